@@ -31,32 +31,34 @@ Top-level ports
 
 Every AXI4-Stream port follows the usual rules: a beat is transferred at an edge where ``tvalid`` and ``tready`` are both high, and a source holds ``tvalid`` and its data until the beat is taken.
 
-=========================  =====  =====  ====================================================
-port                       dir    width  function
-=========================  =====  =====  ====================================================
-``core_clk``               in     1      main clock, 800 MHz
-``ref_clk``                in     1      100 MHz from the time-sync block, asynchronous
-``core_rst_n``             in     1      reset of the ``core_clk`` domain, active low
-``ref_rst_n``              in     1      reset of the ``ref_clk`` domain, active low
-``rowN_tvalid``            in     1      row beat valid (N = 0, 1)
-``rowN_tready``            out    1      row beat ready, driven from a register
-``rowN_tdata``             in     128    row data
-``rowN_tuser``             in     16     sideband, read on the first beat of a row
-``rowN_tlast``             in     1      last beat of a row
-``cr_tvalid``              in     1      credit beat valid
-``cr_tready``              out    1      credit beat ready, driven from a register
-``cr_tdata``               in     32     credit beat
-``txN_tvalid``             out    1      frame beat valid (N = 0, 1)
-``txN_tready``             in     1      frame beat ready
-``txN_tdata``              out    128    header, payload and trailer beats
-``txN_tlast``              out    1      high on the trailer beat
-``scan_en``                in     1      scan shift enable
-``scan_in``, ``scan_out``  in/out 40     scan chains of the ``core_clk`` domain
-``scan_ref_in``,           in/out 1      scan chain of the ``ref_clk`` domain
-``scan_ref_out``
-=========================  =====  =====  ====================================================
+==========================  ======  =====  ====================================================
+port                        dir     width  function
+==========================  ======  =====  ====================================================
+``core_clk``                in      1      main clock, 800 MHz
+``ref_clk``                 in      1      100 MHz from the time-sync block, asynchronous
+``core_rst_n``              in      1      reset of the ``core_clk`` domain, active low
+``ref_rst_n``               in      1      reset of the ``ref_clk`` domain, active low
+``rowN_tvalid``             in      1      row beat valid (N = 0, 1)
+``rowN_tready``             out     1      row beat ready, driven from a register
+``rowN_tdata``              in      128    row data
+``rowN_tuser``              in      16     sideband, read on the first beat of a row
+``rowN_tlast``              in      1      last beat of a row
+``cr_tvalid``               in      1      credit beat valid
+``cr_tready``               out     1      credit beat ready, driven from a register
+``cr_tdata``                in      32     credit beat
+``txN_tvalid``              out     1      frame beat valid (N = 0, 1)
+``txN_tready``              in      1      frame beat ready
+``txN_tdata``               out     128    header, payload and trailer beats
+``txN_tlast``               out     1      high on the trailer beat
+``scan_en``                 in      1      scan shift enable
+``scan_in``                 in      40     scan chains of the ``core_clk`` domain
+``scan_out``                out     40     scan chains of the ``core_clk`` domain
+``scan_ref_in``             in      1      scan chain of the ``ref_clk`` domain
+``scan_ref_out``            out     1      scan chain of the ``ref_clk`` domain
+==========================  ======  =====  ====================================================
 
 Byte k of a 128-bit beat is ``tdata[8k+7:8k]``, and byte 0 is the first byte of the beat.
+Partition p's four scan chains use ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]``, and the top's own eight chains use bits 39:32.
 
 Rows
 ----
@@ -101,13 +103,13 @@ Configuration
 Each beat of a configuration row carries one command.
 The row's length and ``tlast`` follow the rules for data rows, and padding beats are no-operations.
 
-=============  =====================================================
+==============  =====================================================
 ``tdata`` bits  meaning
-=============  =====================================================
-7:0            opcode
-14:8           map index (for a map write)
-47:32          value
-=============  =====================================================
+==============  =====================================================
+7:0             opcode
+14:8            map index (for a map write)
+47:32           value
+==============  =====================================================
 
 ======  ===========  ===============================================  ==================
 opcode  name         effect                                           after reset
@@ -130,7 +132,7 @@ So, with neither port stalled, a ``row1`` row whose first beat is accepted in th
 While either port is stalled only the order of these two internal events counts, and the outcome for rows within the stall is free.
 
 Threshold and timeout writes travel to every partition in the row stream, behind every ``row0`` row accepted before them.
-Each partition applies the new value when the write reaches the head of its input FIFO.
+Each partition applies the new value when the write leaves its input FIFO.
 From then on its seal decisions use the new value, for open pages too.
 The prescaler write takes effect at the tick unit in the cycle after it is decoded.
 
@@ -173,10 +175,12 @@ A beat whose destination is 8·D or more is taken and dropped.
 Credits count pages and start at zero after reset.
 Transport must never let the credits that a destination holds, granted and not yet used, exceed 255.
 The counter is 8 bits and saturates at 255, so a beat that breaks this rule loses the excess credit.
-A credit beat and a grant that use the same counter in one cycle both take effect (count + n − 1).
+A credit beat and a grant that use the same counter in one cycle both take effect, and the counter becomes the smaller of count + n − 1 and 255.
 
 Each frame uses one credit of its destination.
 The seal arbiter may grant a sealed page only when its destination's counter is above zero, and decrements it at the grant.
+It is round robin at two levels, over the partitions and over the destinations of each partition, and a partition's own pointer moves only when that partition is granted.
+So a destination that keeps a sealed page and a credit, in a partition that is free to read, is granted before any other destination of its partition is granted twice, and its partition is granted before any other partition is granted twice.
 
 Frames
 ------
@@ -209,12 +213,12 @@ Latency
 
 These hold without contention, with both transport ports idle and ready.
 
-=================================================  ==================  =======
-from                                               to                  cycles
-=================================================  ==================  =======
-row beat accepted (edge 0)                         SRAM write edge     at most 8
-credit beat accepted (edge 0), sealed page ready   ``txN_tvalid`` high at most 7
-=================================================  ==================  =======
+=================================================  =======================  =========
+from                                               to                       cycles
+=================================================  =======================  =========
+row beat accepted (edge 0)                         SRAM write edge          at most 8
+credit beat accepted (edge 0), sealed page ready   ``txN_tvalid`` high      at most 7
+=================================================  =======================  =========
 
 Throughput
 ----------
@@ -228,26 +232,29 @@ Resets
 Both resets are asynchronous to the clocks, active low, and synchronized inside the block.
 Each clock must run while its reset is asserted.
 
-=============  ===========================  ===============================================================
-reset          minimum asserted length      effect
-=============  ===========================  ===============================================================
-``core_rst_n``  16 cycles of ``core_clk``   clears every page, credit, setting, sequence number and the map
-``ref_rst_n``   4 cycles of ``ref_clk``     stops the tick source
-=============  ===========================  ===============================================================
+==============  ===========================  ===============================================================
+reset           minimum asserted length      effect
+==============  ===========================  ===============================================================
+``core_rst_n``  16 cycles of ``core_clk``    clears every page, credit, setting, sequence number and the map
+``ref_rst_n``   4 cycles of ``ref_clk``      stops the tick source
+==============  ===========================  ===============================================================
 
 While ``core_rst_n`` is asserted and for up to 8 cycles after it is released, ``rowN_tready`` and ``cr_tready`` are low and ``txN_tvalid`` is low.
-A frame in progress at a core reset is cut, and its remaining beats are never sent.
+A frame in progress at a core reset is cut, its remaining beats are never sent, and transport drops it.
 Transport's credit ledger for the block is reset by the same ``core_rst_n``, and transport sends its first credits after ``cr_tready`` rises.
 The query engine's row senders are reset by ``core_rst_n`` too, and the first beat accepted after a reset is the first beat of a row.
 
 A reset of ``ref_clk`` alone holds the tick source still.
-No tick is made while it is asserted, and the release may add or drop one ``ref_clk`` period from the prescaler's count.
+The reset of the toggle flop may count as one change, so one tick can come early, and no tick is made while the reset is held.
+After the release the prescaler's count may be off by one ``ref_clk`` period.
 Pages, credits and settings are kept.
 A reset of ``core_rst_n`` alone leaves the ``ref_clk`` domain running.
 After it the first tick comes within (prescaler + 2) periods of ``ref_clk``.
 
 Ticks
 -----
+
+The timeout counts of every open page advance together at each tick, so no tick is lost at any prescaler value.
 
 The ``ref_clk`` domain toggles one flop every ``ref_clk`` cycle.
 The ``core_clk`` domain synchronizes it, counts its changes, and makes one tick every prescaler + 1 changes.
@@ -284,9 +291,11 @@ port               dir  width     function
 ``cfg_tick``       in   1         timeout tick, one cycle wide
 ``cfg_index``      in   3         partition number p, tied at the top
 ``scan_en``        in   1         scan shift enable
-``scan_in``,       in/  4         scan chains
-``scan_out``       out
+``scan_in``        in   4         scan chains
+``scan_out``       out  4         scan chains
 =================  ===  ========  ===============================================================
+
+A settings beat carries the configuration beat unchanged in ``in_data`` (opcode in bits 7:0, value in bits 47:32), with ``in_dest``, ``in_beats`` and ``in_bytes`` at zero.
 
 The lane is credit based.
 The spine starts with 8 credits for each lane, spends one for each beat it sends, and gets one back for each cycle with ``in_credit`` high.
@@ -297,7 +306,8 @@ The egress side works the same way.
 The read engine starts with 8 credits, spends one for each beat it sends, and gets one back for each cycle with ``out_credit`` high.
 
 ``head_valid`` and ``head_busy`` come from registers and change together.
-``head_busy`` rises in the same cycle in which ``head_valid`` first shows the granted page gone, and falls after the trailer has been sent.
+``head_busy`` rises in the same cycle in which ``head_valid`` first shows the granted page taken off its destination's list, and falls after the trailer has been sent.
+The destination's bit stays set in that cycle when it has another sealed page ready.
 The spine sends a grant only for a destination whose ``head_valid`` bit is set and only while the partition is idle.
 After a grant it sends no other grant to that partition until it has seen ``head_busy`` rise and fall.
 The header leaves the partition's output register in the second cycle after ``grant_valid`` is high, and payload beat 0 follows it directly when credits allow.

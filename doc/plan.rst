@@ -1,0 +1,567 @@
+Kedge-ESP plan
+==============
+
+Kedge-ESP is the exchange sender packer of the 200G query-offload SmartNIC.
+It takes rows from the query engine on two AXI4-Stream ports, hashes each row's 64-bit key to one of 8·D destinations, and packs the rows into 512-byte pages, one open page per destination.
+A page is sealed when it is full, when it reaches the size threshold, or when it has waited past its timeout.
+Once transport has returned a credit for the page's destination, the page leaves on one of two transport ports as a frame of one header beat, the payload beats and a CRC-32C trailer.
+
+The block is built in ASAP7 from RVT and LVT cells only and runs at 800 MHz.
+The top level ``kedge_esp`` keeps the common logic in a central spine and holds eight copies of one hardened partition, ``kedge_part`` (``u_part0`` to ``u_part7``).
+Each partition owns D destinations and four 256x128 SRAM banks that hold its 32 pages.
+D is ``DESTS_PER_PART`` in ``kedge_pkg`` and is planned at 16.
+
+As an example, take D = 16 and a row whose key hashes to map entry 37.
+After reset that entry holds destination 37, which partition 2 owns as its local destination 5 (37 = 2 · 16 + 5).
+The row crosses the ingress crossbar to ``u_part2`` and is written into destination 5's open page there.
+
+What is seen at the ports, including every rule on order, sealing, credits and resets, is specified in the Kedge-ESP interface.
+This plan says how the block is built to meet it.
+Numbers such as DR-15 refer to rows of the Kedge-ESP design review, where each fix made to the plan is listed with its failing case.
+
+Top units and pipeline
+----------------------
+
+The spine holds these units, from west to east.
+
+==========================================  =====================  ===============================================================
+unit                                        place in the spine     contents
+==========================================  =====================  ===============================================================
+ingress port (x2)                           west end               input register, skid buffer, row parser, key hash
+configuration decoder                       west end               reads flagged rows of ``row0``, writes the map and settings
+destination map                             west end               128 entries in flops, two read ports, one write port
+ingress crossbar                            west end, then slots   one row arbiter per lane, lane credit counters, two broadcast buses
+seal arbiter and credit unit                centre                 8·D credit counters, one-cycle round-robin pick
+tick and reset unit                         centre                 ``ref_clk`` toggle, synchronizers, prescaler, reset tree root
+egress crossbar and transport ports (x2)    slots, then east end   two AND-OR buses, skid FIFO per port, output register
+credit-return port                          east end               input register, decoder
+==========================================  =====================  ===============================================================
+
+Ingress
+~~~~~~~
+
+Each ingress port registers the beat, parses the row from its first-beat sideband and hashes the key with CRC-32C.
+The low seven bits of the hash index the destination map, and the destination divided by D selects the partition lane.
+The ingress crossbar is 2x8 with one lane into each partition.
+A lane is held for a whole row, and a new row may take it in the cycle after the previous row's last beat, so two rows for one partition go one after the other.
+Each ingress port puts its beats on its own broadcast bus along the spine, and each partition column has a slot that registers the beats of its lane.
+
+Lane flow control is credit based (Kedge-ESP interface, section "Partition interface").
+We use credits so that no ready signal crosses a partition edge combinationally.
+Every signal between the spine and a partition leaves a register on one side and enters a register on the other.
+
+Egress
+~~~~~~
+
+Each partition slot in the spine has an egress FIFO of 8 beats, deep enough for the stop round trip, and returns a credit to its partition's read engine for each beat it passes on.
+Each transport port has an owner pointer, and only the owner's slot drives that port's AND-OR bus.
+A partition granted early fills its slot FIFO while the current owner finishes.
+The owner pointer moves on the previous frame's trailer, so frames follow each other with no idle cycle while ``txN_tready`` is high.
+A stall of any length stops the slot FIFOs and then the read engines through their credits, and no beat is lost or mixed.
+The skid FIFO of each transport port is sized from the same round trip.
+
+Seal arbiter
+~~~~~~~~~~~~
+
+The seal arbiter sees each partition's registered head vector and busy bit, and the credit counters.
+In one cycle it picks a destination that has a sealed page and a credit, in a partition that is idle, for a transport port that is free now or will be free by the time the header reaches it.
+It decrements that credit at the grant.
+The grant goes out early enough for the header to follow the previous trailer on that port with no idle cycle.
+
+The pick is a two-level round robin.
+One pointer runs over the partitions, and each partition has its own pointer over its destinations.
+A partition's pointer moves only when that partition is granted.
+A flat pointer over all 8·D destinations can pass over one destination for ever when its turn keeps coming while its partition is busy (DR-15).
+
+Until a partition's last trailer has been accepted at its transport port, that partition is granted only to the same port.
+Without this rule a partition that has just sent its trailer into the slot FIFO could be granted the other port, and its next page would overtake the previous one or mix with it in the slot FIFO (DR-16).
+A partition reads one page at a time, so the pages of one destination leave in sequence order.
+
+Latency
+~~~~~~~
+
+The two latency limits of the Kedge-ESP interface (section "Latency") are met by these fixed pipelines.
+Edge 0 is the edge at which the beat is accepted.
+A step marked as a crossing moves between the spine and a partition and gets a whole cycle.
+
+=====================================================  ====  ========
+ingress beat to SRAM write                             edge  crossing
+=====================================================  ====  ========
+beat accepted into the input register                  0
+key hash and map read                                  1
+row arbitration for the partition lane                 2
+broadcast bus into the slot register                   3
+partition input register                               4     yes
+destination table read and fit check                   5
+SRAM input register                                    6
+SRAM captures the write                                7
+=====================================================  ====  ========
+
+The pipeline uses 7 edges against the limit of 8.
+
+=====================================================  ====  ========
+credit beat to first transport beat                    edge  crossing
+=====================================================  ====  ========
+credit beat accepted into the input register           0
+credit counter updated                                 1
+arbiter grant registered                               2
+grant in the partition input register                  3     yes
+header in the partition output register                4
+slot FIFO in the spine, passed through when empty      5     yes
+transport output register, ``txN_tvalid`` high         6
+=====================================================  ====  ========
+
+The pipeline uses 6 edges against the limit of 7.
+The broadcast buses (edge 2 to 3) and the egress buses (edge 5 to 6) are the longest wires in one cycle, about 530 um from the west end to the easternmost slot and from the westernmost slot to the east end.
+
+Partition units
+---------------
+
+============================  ====================================================================================
+unit                          contents
+============================  ====================================================================================
+input stage                   lane register, input FIFO of 8 beats for the lane's credit round trip
+destination table             per destination the open page, fill pointer, byte count, row count, row-start map,
+                              sequence number and timeout counter
+page manager                  free-page list of 32 pages, seal decision, per-destination sealed-page lists,
+                              head vector
+write scheduler               bank selection, write buffer for bank conflicts
+read engine                   page descriptor table, header build, SRAM reads, 4:1 bank mux, output register,
+                              CRC-32C, trailer
+============================  ====================================================================================
+
+The destination table is read at edge 5 and written two edges later.
+Rows, seals and timeout ticks are all operations in this one pipeline, and operations on one destination one or two cycles apart take the newer entry from a bypass.
+A seal that would close a page while a row is still being written to it waits for the row's last beat, and a sealed page joins its destination's list only when the write buffer holds none of its beats (DR-1).
+The seal scan that applies new settings to open pages uses the same pipeline.
+
+Threshold and timeout settings reach a partition as a one-beat settings entry in its lane, behind every ``row0`` row accepted before them.
+The partition applies the value when the entry is taken from the head of its input FIFO, so a setting never overtakes earlier rows (DR-20).
+
+A destination may hold at most 32 − (D − 1) pages, counting open, sealed and in-reading pages.
+The reason is that each of the other D − 1 destinations must still find a page when it needs one.
+At D = 16 the limit is 17 pages, so one destination that transport leaves without credits can tie up 17 pages and the other 15 destinations still have 15.
+A row that needs a page beyond the limit waits at the partition input, and the lane and the ingress ports behind it wait too.
+
+The read engine runs independently of the write side, so sealed pages keep draining while ingress waits for a free page.
+A page returns to the free list after its last beat has been read.
+The read address runs from the grant register through the head-page lookup straight to the SRAM address pins, with no register between, so payload beat 0 follows the header directly (DR-11).
+A read wins over a registered write to the same bank, and the write holds in the bank register.
+
+Memories and bank mapping
+-------------------------
+
+The 32 memories are the kit's ``fakeram_256x128``, four per partition behind the ``kedge_sram`` wrapper.
+
+=========================  ==================================================
+property                   value
+=========================  ==================================================
+size                       16.72 x 84 um (1,404.5 um²)
+pins                       all on the west edge, on M4, clock pin at the top
+clock to output            218 ps
+setup and hold             50 ps
+timing views               one typical Liberty view (TT, 0.7 V, 25 C)
+=========================  ==================================================
+
+Every figure in this plan that rests on the fakeram's typical-only view is an estimate.
+Sign-off derates the macro by 10% because it has only a typical view, so we use 240 ps for clock to output and 55 ps for setup and hold.
+
+Beat i of page p lives in bank i mod 4 at word 8·p + i div 4.
+Page p takes words 8·p to 8·p + 7 of every bank, and the 32 pages fill the 256 words exactly.
+For example, beat 13 of page 5 is in bank 1 at word 43.
+A row writes its beats to the banks in turn, and a read moves through them in the same way.
+A bank does one access per cycle, and the read wins.
+When a streaming read and a streaming write meet on one bank, the write waits one cycle and then trails the read by one bank, so they do not meet again while both keep streaming.
+
+Floorplan
+---------
+
+The top is a rectangle of about 2:1.
+Partitions ``u_part0`` to ``u_part3`` form the north row from west to east, and ``u_part4`` to ``u_part7`` the south row.
+The spine runs west to east between the two rows.
+The north row is placed R0 with the partition's port edge facing south, and the south row is mirrored about the x axis (MX), so every partition faces the spine.
+Mirroring about the x axis keeps the SRAM pins on the west edge and keeps the poly direction, so no SRAM is rotated.
+
+Sizes
+~~~~~
+
+================  ===============  ============================================================================
+item              size             derivation
+================  ===============  ============================================================================
+partition         140 x 127 um     width from the bank row and the ring, depth from the area at 53%
+bank row          131 x 84 um      4 · (16.72 + 16) = 130.9 um, banks flush with the back edge
+port-edge band    140 x 43 um      127 − 84 = 43 um for the input stage, the read engine and the pins
+spine             600 x 48 um      from the cut count, below
+channels          12 um at most    the limit of the Kedge-ESP partition hand-off sheet, section "Floorplan"
+die               600 x 302 um     4 · 140 + 3 · 12 = 596 um plus end margins, 2 · 127 + 48 = 302 um
+================  ===============  ============================================================================
+
+The die's aspect ratio is 600 / 302 = 1.99.
+All of these sizes are redone from the trial synthesis area before the first placement.
+
+The bank row sets the partition width.
+Each bank has a channel of 16 um on its west side for its pins, its bank logic and the hold buffers that the fakeram inputs need.
+Four banks then take 130.9 um, which leaves 4.5 um at each side of a 140 um partition for the block ring of about 1.7 um.
+With 18 um channels the row would take 138.9 um and leave no room for the ring (DR-14).
+
+The partition depth follows from the utilization target of 53%, counted as cell plus macro area over core area.
+
+===============================================  ==============
+quantity                                         value
+===============================================  ==============
+standard-cell area, 24,000 cells (estimate)      3,800 um²
+SRAM area, 4 · 1,404.5 um²                       5,618 um²
+total                                            9,418 um²
+area at 53%, 9,418 / 0.53                        17,770 um²
+depth at 140 um width, 17,770 / 140              127 um
+utilization over 140 x 127 um                    53.0%
+utilization inside a 1.7 um ring                 55.8%
+===============================================  ==============
+
+The 53% is counted over the whole partition outline.
+If the placement check counts it over the core inside the ring, the same partition reads 55.8%, and the depth must grow to about 134 um to stay at 53%.
+
+Spine height
+~~~~~~~~~~~~
+
+The busiest cut of the spine is at its centre.
+It carries about 680 west-to-east signals with D = 16 and 720 with D = 24, made up of the two ingress broadcast buses, the two egress buses, head vectors, grants, configuration, lane credits, the tick and the reset.
+These signals run on the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch), and we plan to fill at most half of their tracks.
+
+=================================================  ===========================
+quantity                                           value
+=================================================  ===========================
+M4 tracks per um                                   1 / 0.048 = 20.8
+M6 tracks per um                                   1 / 0.064 = 15.6
+signals per um at half of the tracks               (20.8 + 15.6) / 2 = 18.2
+least height for 720 signals                       720 / 18.2 = 39.5 um
+signals in 48 um at half of the tracks             48 · 18.2 = 875
+share of half the tracks used at D = 16, D = 24    78%, 82%
+=================================================  ===========================
+
+A 40 um spine would hold 729 signals at half of the tracks, which leaves almost nothing at D = 24 (DR-10).
+The spine is therefore 48 um tall.
+It also holds the top's own logic, about 16,000 cells or 2,500 um² at the partition's average cell size (an estimate), which is 9% of its 28,800 um².
+
+Partition placement
+~~~~~~~~~~~~~~~~~~~
+
+The partitions are placed in two rows of four columns.
+
+===========  =====  ======  ===========
+instance     row    column  orientation
+===========  =====  ======  ===========
+``u_part0``  north  0       R0
+``u_part1``  north  1       R0
+``u_part2``  north  2       R0
+``u_part3``  north  3       R0
+``u_part4``  south  0       MX
+``u_part5``  south  1       MX
+``u_part6``  south  2       MX
+``u_part7``  south  3       MX
+===========  =====  ======  ===========
+
+Column 0 is at the west end, and the partitions of one column face each other across the spine.
+
+Inside a partition the four banks stand in one row along the back edge, all in one orientation.
+The port edge holds the input stage, the read engine and the pin group.
+The pins sit on M5 in data-flow order, lane inputs first and egress outputs last, with the clock pin at the centre of the edge.
+At D = 16 a partition has 313 pins, against 2,916 M5 tracks along its 140 um edge.
+Partitions route on M1 to M6 and put their supply pins on M6.
+The top routes signals up to M7 and keeps M8 and M9 for power.
+
+Pins
+~~~~
+
+=======================  ========================================================  ======
+edge                     ports                                                     pins
+=======================  ========================================================  ======
+west, within the spine   ``row0_*``, ``row1_*``                                    294
+east, within the spine   ``tx0_*``, ``tx1_*``, ``cr_*``                            296
+south, middle            ``core_clk``, ``ref_clk``, ``core_rst_n``, ``ref_rst_n``  4
+north, middle            ``scan_*``                                                83
+=======================  ========================================================  ======
+
+The ingress side faces the query engine and the east side faces transport.
+The west and east pins go on M4 and M6, where 48 um gives 1,000 and 750 tracks.
+The middle of the south edge lies in the channel between ``u_part5`` and ``u_part6``, and the clock and reset pins enter there because the spine's centre is the point nearest every sink.
+The test ports enter the same way through the channel between ``u_part1`` and ``u_part2``.
+
+Clocking
+--------
+
+``core_clk`` (1.25 ns) clocks all the logic except the ``ref_clk`` toggle flop and its reset synchronizer.
+``ref_clk`` (10 ns) comes from the time-sync block and is asynchronous to ``core_clk``.
+The core side synchronizes the toggle through ``kedge_sync`` and counts its changes with the prescaler to make the timeout tick.
+That is the only crossing between the clocks (Kedge-ESP interface, section "Ticks").
+In the scan mode both clocks run at 10 ns.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay from the block's clock pin to any flop or SRAM clock pin must stay within 590 ps across both levels, with at most 100 ps of skew.
+The query engine and transport balance their trees to the same 590 ps.
+We split the budget between the levels.
+
+===============================================================  ========
+stretch of the tree                                              budget
+===============================================================  ========
+top: block clock pin to the partition clock pins                 240 ps
+partition: partition clock pin to flop and SRAM clock pins       340 ps
+sum                                                              580 ps
+limit                                                            590 ps
+===============================================================  ========
+
+The top's tree starts at the south edge at x = 300 um, runs up the channel to the spine centre at y = 151 um, and spreads to the eight partition clock pins at the centres of the port edges.
+The farthest of these are on ``u_part0`` and ``u_part3``, about 228 um to the side of the centre and 175 um up, so about 400 um of wire from the clock pin.
+Inside a partition every SRAM clock pin is at the top of its macro, so at the back edge.
+From the partition clock pin, at (70, 0) in the partition's own coordinates, the bank clock pins lie at 126.6 um depth and 16 to 49 um to the side, or 143 to 176 um of wire.
+
+A partition tree of two buffer levels and a clock gate out to those pins is estimated at 300 to 357 ps derated (DR-12).
+That is why the partition gets 340 ps of the budget, and why its clock gates are ``ICGx4`` or larger and drive their registers directly, with no buffer behind a gate.
+The SRAM clock pins are hung on the register tree, because the tree builder otherwise puts macros on a tree of their own whose arrival differs from the flops'.
+The first partition clock tree checks the split, and the project's insertion-delay script measures it again on the flat top.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ``ICGx*`` cell behind ``kedge_clock_gate``, with its test enable on ``scan_en``.
+The gate opens while its domain's reset is asserted, so gated registers see the synchronous reset (DR-5).
+
+Resets
+------
+
+``core_rst_n`` and ``ref_rst_n`` are active low and asynchronous to the clocks.
+Each reset pin goes to a ``kedge_sync`` synchronizer in its own domain in the tick and reset unit, and all other logic resets synchronously from the synchronizer's output.
+ASAP7 has no scan flop with an asynchronous reset, so only the synchronizers see the raw pins, and they stay out of the scan chains.
+
+The core reset reaches the partitions through a pipelined, registered tree that starts at the centre of the spine.
+Like every other spine-to-partition signal it leaves a register in the spine and enters a register in the partition, and the partition's ``core_rst_n`` port is a synchronous reset.
+No port accepts a transfer until every stage behind it has left reset, so the ingress, credit and transport ports are released after the last stage of the tree.
+
+The minimum length of each reset and what a reset of one domain alone does are given in the Kedge-ESP interface, section "Resets".
+The core minimum covers the synchronizer, every stage of the tree and one edge of every gated register.
+A core reset also resets the query engine's row senders and transport's credit ledger for the block, as that section states (DR-4, DR-19).
+
+Scan
+----
+
+The design is full scan, with two modes, ``func`` and ``scan`` (shift at 100 MHz with ``scan_en`` at 1).
+Scan replacement and stitching are scripts of the project, because the flow's scan commands crash on ASAP7.
+
+==========================  ======  ================================================
+level                       chains  ports
+==========================  ======  ================================================
+each partition              4       ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``
+top's own flops             8       ``scan_in[39:32]``, ``scan_out[39:32]``
+``ref_clk`` domain          1       ``scan_ref_in``, ``scan_ref_out``
+==========================  ======  ================================================
+
+Here p is the partition number, so the top has 8 · 4 + 8 = 40 core chains.
+Partition chains run straight to top ports and never pass through top flops, so no lockup latch is needed between the levels.
+No chain mixes clock domains.
+The scan shift simulation runs through every chain.
+
+Power grid and IR drop
+----------------------
+
+Each partition has M1 and M2 rails along the cell rows, a ring and straps on M5 and M6, and its supply pins on M6.
+The top carries power on M8 and M9 and drops to the partitions' M6 pins and the spine's rails.
+The top is fed at pad areas rather than at one point per bump.
+
+The static drop limit of 3% per rail is split between the levels, because their drops add.
+Kit figures give about 0.2% inside a block and 2.3% to 2.7% at a top fed at one point per bump, so most of the budget goes to the top (DR-13).
+
+=====================================  ======  =============
+level                                  share   at 0.7 V (TT)
+=====================================  ======  =============
+inside a partition                     0.5%    3.5 mV
+top                                    2.5%    17.5 mV
+together                               3.0%    21 mV
+=====================================  ======  =============
+
+The IR runs use 4 mW per SRAM macro, so 16 mW for the four banks of a partition (an estimate).
+At the top each hardened ``kedge_part`` is loaded with its own sign-off run's power, which is the sign-off command's default for a hardened block and already holds its 16 mW of SRAM (DR-17).
+The top's IR run must show the partitions' power, and the first top IR run confirms it.
+The sign-off command's notes on ASAP7 say that M8 and M9 have no resistance in the kit, so the top's figure may leave out the drop in its M8 and M9 straps, and the run record must say what was counted.
+
+Timing budgets
+--------------
+
+``core_clk`` is met at SS (0.63 V, 100 C) with maximum RC, and hold is met at FF with minimum RC as well.
+
+==========================================  =======================================================
+item                                        figure
+==========================================  =======================================================
+period, ``core_clk``                        1.25 ns (800 MHz)
+period, ``ref_clk`` and scan shift          10 ns
+clock uncertainty                           35 ps setup, 8 ps hold
+on-chip variation                           5% early and late on cells and nets
+derate on the fakeram (typical view only)   10%
+==========================================  =======================================================
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the port registers, and the same budget holds in both directions of each interface.
+Every input is driven by a ``BUFx4``, and every output drives 4 fF.
+
+=============================  =============  =====================  ====================================
+interface                      ports          outside the block      inside, period − outside − 35
+=============================  =============  =====================  ====================================
+ingress rows                   ``row*``       560 ps                 655 ps
+credit return                  ``cr_*``       625 ps                 590 ps
+transport                      ``tx*``        500 ps                 715 ps
+scan shift (10 ns)             all            5,000 ps               4,965 ps
+=============================  =============  =====================  ====================================
+
+The ingress port registers sit at the west end of the spine and the credit and transport port registers at the east end, next to their pins, so the inside budget covers the port buffer, a short wire and the register.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The read path is a known risk, because the SRAM data passes through the bank mux into the egress register with no SLVT cells to help.
+These figures rest on the fakeram's typical-only view and are estimates.
+
+===========================================================  =============
+read address: grant register to SRAM address pins            figure
+===========================================================  =============
+period less setup uncertainty, 1,250 − 35                    1,215 ps
+SRAM setup, 50 ps derated                                    55 ps
+skew allowed between grant register and SRAM clock           100 ps
+left for the grant register, the lookup and the wire         1,060 ps
+estimated at SS with LVT                                     about 550 ps
+===========================================================  =============
+
+===========================================================  =============
+read data: SRAM clock to the egress register                 figure
+===========================================================  =============
+period less setup uncertainty, 1,250 − 35                    1,215 ps
+SRAM clock to output, 218 ps derated                         240 ps
+skew allowed between SRAM clock and egress register          100 ps
+left for the 4:1 bank mux, the wire and the register setup   875 ps
+===========================================================  =============
+
+The read data leaves each bank on its west edge, 43 to 80 um from the port edge, and the bank mux and output register sit at the port edge.
+Placed timing of the read address path at SS is the first check of this budget (DR-11).
+
+Sizing parameter
+----------------
+
+``DESTS_PER_PART`` (D) is planned at 16, and any value from 12 to 24 is accepted once trial synthesis gives the area.
+Ingress throughput does not depend on it.
+
+=============================================  ======  ======  ======
+quantity                                       D = 12  D = 16  D = 24
+=============================================  ======  ======  ======
+destinations, 8·D                              96      128     192
+destination number width, clog2(8·D)           7       7       8
+local destination width, clog2(D)              4       4       5
+pages a destination may hold, 32 − (D − 1)     21      17      9
+=============================================  ======  ======  ======
+
+The map always has 128 entries.
+A larger D adds destination table entries, credit counters and head bits, so the cell count grows with it, and so does the spine cut (section "Spine height").
+
+.. admonition:: Trial synthesis result
+
+   Chosen value of ``DESTS_PER_PART``: to be entered from the trial synthesis.
+
+   Cells per partition and cells of the top's own logic at that value: to be entered from the trial synthesis.
+
+   Until then the plan uses D = 16 with the estimates of 24,000 cells per partition and 16,000 for the top's own logic, about 208,000 placed cells in all.
+
+Throughput
+----------
+
+The block must accept at least 1.8 ingress beats per cycle, of the 2 offered, with the traffic and settings given in the Kedge-ESP interface, section "Throughput".
+Two ceilings lie just above that figure.
+
+=============================================================================  ==========
+limit                                                                          figure
+=============================================================================  ==========
+required ingress rate                                                          1.8
+crossbar ceiling, 2x8 with row-held lanes and no idle cycle between rows       about 1.84
+transport ceiling, mean fill of 27.2 beats, no idle cycle between frames       1.86
+=============================================================================  ==========
+
+A frame of f payload beats takes f + 2 cycles on its port, so two ports carry at most 2f/(f + 2) payload beats per cycle.
+With rows of 1 to 16 beats, a 512 B threshold and the timeout off, the mean fill is about 27.2 beats and the ceiling is 54.4 / 29.2 = 1.86.
+The ceiling equals 1.8 at f = 18 beats, so any setting that brings the mean fill below 18 beats misses the target.
+A 192 B threshold gives a mean fill of 16.6 beats and a ceiling of 1.78, and a 1 µs timeout at full load gives about 1.79 (DR-9).
+
+These figures come from a short queueing estimate.
+The reference model must reproduce them before the RTL is written, and the workload run of the testbench measures the real figure.
+Any idle cycle between rows or frames comes straight off them.
+
+Verification and sign-off
+-------------------------
+
+Order of work
+~~~~~~~~~~~~~
+
+The Kedge-ESP interface, a Python reference model of packing, headers, CRC and credits, and two small Murphi models come before the RTL.
+The first Murphi model covers the page and credit protocol at two destinations, two ingress ports, two transport ports and three pages.
+The second follows the partition pipeline cycle by cycle through the destination table, its bypass, seals, timeouts and grants.
+Both check ownership, data, order and deadlock.
+``make model`` runs them with rumur outside CI.
+A model that runs for more than five minutes is cut down, and this section then records what it leaves out.
+
+Testbench
+~~~~~~~~~
+
+The self-checking top-level testbench is written from the Kedge-ESP interface by someone other than the RTL's author.
+The partition has no bench of its own and is tested where it stands, by the top's bench, whose workload also gives the partition's power.
+
+========================  =============================================================================
+run                       what it exercises
+========================  =============================================================================
+``+test=workload``        sustained uniform traffic, prints its settings and ``FIGURE ingress_beats_per_cycle``, activity for power
+``+test=latency``         both latency limits without contention, payload beat 0 right behind the header
+``+test=config``          map writes against ``row1``, settings behind earlier rows, out-of-range map writes and credits
+``+test=seal``            every seal rule, ticks around a row's table access, a ``tvalid`` pause across a seal
+``+test=starve``          one destination held at its page limit, credits up to 255
+``+test=stall``           ``txN_tready`` low for 1 to 40 cycles around every trailer, on both ports
+``+test=format``          header fields, row-start map, byte count, CRC, short and long rows
+``+test=reset_core``      core reset alone in mid-traffic and in mid-row, an access in the first cycle after
+``+test=reset_ref``       ``ref_clk`` reset alone in mid-traffic
+``+test=reset_random``    both resets at their minimum length, alone and together, from a random start state
+``+test=fair``            many destinations with sealed pages and credits, every one served
+``+test=random``          random traffic, stalls, credits and configuration against the reference model
+========================  =============================================================================
+
+Sign-off
+~~~~~~~~
+
+Sign-off is the installed ``signoff`` command, configured for ``kedge_part`` and for ``kedge_esp``.
+It runs on ``kedge_part`` first and then on ``kedge_esp``.
+It checks the bench on RTL and netlists, coverage and mutants, equivalence, clock-domain crossings, timing in both modes at the slow and fast corners with extracted parasitics and 5% OCV, port budgets, electrical limits, placement, routing, the power grid, static IR drop, DRC and LVS.
+The project's own scripts cover what the command does not measure:
+
+* a scan shift simulation through every chain,
+* a four-state simulation (Icarus) in which no control output is unknown after reset,
+* flat timing across both levels,
+* clock insertion delay and skew across both levels,
+* utilization,
+* the two latency limits,
+* the Vt mix, with zero SLVT instances in every netlist and GDS.
+
+CI runs ``signoff run --only lock,design,bench`` on every landing, with mutants from the first landing whose bench passes and coverage from RTL freeze on.
+It also runs the partition flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
+``signoff run --early`` runs on every level, and a short script holds the placed design and the flow's settings to the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, chains and routing layers).
+
+``make signoff`` rebuilds both levels from a clean checkout to GDS and runs the command and the project's scripts.
+It takes hours and runs outside CI.
+The design is signed off when one such run gives SIGNOFF PASS at both levels and the project's scripts pass.
+Until then each miss stands in the pending list with its figure.
+
+Known risks
+-----------
+
+The crossbar and transport ceilings leave only a few percent above 1.8, so any bubble costs the target.
+About 2,300 crossbar wires run between the spine and the partitions at 1.25 ns on RVT and LVT alone, with one stage for each crossing.
+The 590 ps insertion cap leaves no room for long buffer chains to the far partition corners or the SRAM clock pins.
+The SRAM read path has 240 ps of derated clock to output before the bank mux.
+The one-cycle arbiter over 8·D candidates is the deepest logic in the spine.
+One credit-starved destination is enough to stop its lane, and then both ingress ports and the configuration path behind them, until transport returns its credit.
+Many starved destinations at once fill the free lists and push traffic into crossbar and bank conflicts.
