@@ -10,17 +10,17 @@ Sizes
 -----
 
 The partition count is fixed at 8.
-The destinations per partition, ``DESTS_PER_PART`` (D) in ``kedge_pkg``, is 16 in this build.
+The destinations per partition, ``DESTS_PER_PART`` (D) in ``kedge_pkg``, is 12 in this build, chosen from the trial synthesis.
 
 ============================  ==================  ===========
-quantity                      formula             D = 16
+quantity                      formula             D = 12
 ============================  ==================  ===========
-destinations                  8·D                 128
+destinations                  8·D                 96
 destination number width      clog2(8·D)          7
 map entries                   fixed               128
 pages per partition           fixed               32
 page size                     32 beats of 16 B    512 B
-pages a destination may hold  32 − (D − 1)        17
+pages a destination may hold  32 − (D − 1)        21
 ============================  ==================  ===========
 
 Partition p owns destinations p·D to p·D + D − 1.
@@ -123,6 +123,7 @@ other   --           no effect
 ======  ===========  ===============================================  ==================
 
 A map write whose value is 8·D or more is dropped.
+Because the reset map folds 128 entries onto 96 destinations, destinations 0 to 31 get two entries each until the map is written, and a balanced load needs a map that gives every partition 16 entries.
 A threshold of 0, or of more than 512, sets 512.
 
 Map writes take effect in order with the data rows of ``row0``.
@@ -151,10 +152,13 @@ A page is sealed when any of these holds:
 * its byte count reaches the size threshold,
 * its timeout is on and the page has held data for that many ticks.
 
-The tick count starts at 0 when the page's first row is written and goes up by one at every tick, so a timeout of T ticks seals a page between T − 1 and T tick periods after its first row.
+The tick count starts at 0 when the page's first row is written and goes up by one at every tick, so a timeout of T ticks is due between T − 1 and T tick periods after its first row.
+The seal itself is made by the seal scan (below), so it can come up to 2·D further cycles in which the partition's lane delivers no beat.
 A page with a row in progress is never sealed.
 A threshold or timeout seal that falls in the middle of a row waits for the row's last beat.
-A page that already meets the threshold or the timeout when a new setting is applied is sealed by the partition's seal scan, which visits every destination at least once every 2·D cycles.
+Timeout seals, and threshold seals of pages that already meet a new threshold when it is applied, are made by the partition's seal scan.
+The scan uses the table in cycles in which no row beat does, and visits every destination at least once in every 2·D such cycles.
+A row that reaches the table for such a page before the scan does seals the page first and opens a new one.
 
 A destination may hold at most 32 − (D − 1) pages, open, sealed and being read together.
 A row that needs a new page for a destination at that limit, or finds the free list empty, waits at its partition's input.
@@ -304,6 +308,7 @@ The beats of one row arrive in order, though not always in consecutive cycles.
 
 The egress side works the same way.
 The read engine starts with 8 credits, spends one for each beat it sends, and gets one back for each cycle with ``out_credit`` high.
+A header that is ready while no credit is left waits in the output register with ``out_valid`` low.
 
 ``head_valid`` and ``head_busy`` come from registers and change together.
 ``head_busy`` rises in the same cycle in which ``head_valid`` first shows the granted page taken off its destination's list, and falls after the trailer has been sent.

@@ -1,7 +1,7 @@
 package kedge_pkg;
 
   // sizing
-  localparam int DESTS_PER_PART = 16;
+  localparam int DESTS_PER_PART = 12;
   localparam int PARTS = 8;
   localparam int DESTS = PARTS * DESTS_PER_PART;
   localparam int DEST_W = $clog2(DESTS);
