@@ -1,0 +1,808 @@
+// Test sequences of kedge_esp_tb, included in the bench module
+
+  localparam real TICK_SLACK = 2 * D + 32;
+
+  // a frame that a timeout seals must leave within its window
+  function automatic void check_timeout_window(int id, int timeout, int prescaler, string what);
+    real period;
+    longint age;
+    period = (prescaler + 1) * ref_period_ns / period_ns;
+    if (rows[id].state != ROW_SEEN) begin
+      fail($sformatf("%s: row %0d for destination %0d not sent by its timeout", what, id, rows[id].dest));
+      return;
+    end
+    age = rows[id].seen_at - rows[id].accepted;
+    $display("%s: destination %0d frame %0d cycles after its row (timeout %0d ticks of %0.0f cycles)", what, rows[id].seen_dest, age, timeout, period);
+    if (age < (timeout - 1) * period) fail($sformatf("%s: destination %0d sealed after %0d cycles, before %0d ticks", what, rows[id].seen_dest, age, timeout - 1));
+    if (age > timeout * period + TICK_SLACK) fail($sformatf("%s: destination %0d sealed after %0d cycles, later than %0d ticks", what, rows[id].seen_dest, age, timeout));
+  endfunction
+
+  function automatic void expect_seen(int id, string what);
+    if (rows[id].state != ROW_SEEN) fail($sformatf("%s: row %0d for destination %0d not sent", what, id, rows[id].dest));
+  endfunction
+
+  function automatic void expect_waiting(int id, string what);
+    if (rows[id].state == ROW_SEEN) fail($sformatf("%s: row %0d for destination %0d was sent", what, id, rows[id].dest));
+  endfunction
+
+  task automatic keep_busy(int cycles, int longest);
+    for (int c = 0; c < cycles; c++) begin
+      for (int p = 0; p < 2; p++) begin
+        while (send_queue[p].size() < 3) void'(send_key(p, random_key(), $urandom_range(longest, 1), $urandom_range(16, 1), 0, 0));
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic settle();
+    wait_sent(4000);
+    wait_cycles(40);
+  endtask
+
+  // sustained traffic at the row ports
+  task automatic test_workload();
+    longint first_cycle;
+    longint first_beats;
+    longint beats;
+    real figure;
+    int warm;
+    int window;
+    warm = 1000;
+    window = 6000;
+    watchdog_cycles = warm + window + 12000;
+    all_credits(1'b1);
+    $display("workload: both ports always offering, uniform keys, lengths 1 to 16 beats, credits kept available");
+    $display("workload: threshold %0d B, timeout off, transport always ready, window of %0d cycles after %0d", MAX_THRESHOLD, window, warm);
+    for (int c = 0; c < warm + window; c++) begin
+      for (int p = 0; p < 2; p++) begin
+        while (send_queue[p].size() < 3) void'(send_random(p));
+      end
+      if (c == warm) begin
+        first_cycle = cycle;
+        first_beats = taken_beats[0] + taken_beats[1];
+      end
+      @(negedge core_clk);
+    end
+    beats = taken_beats[0] + taken_beats[1] - first_beats;
+    figure = real'(beats) / real'(cycle - first_cycle);
+    $display("workload: %0d beats in %0d cycles", beats, cycle - first_cycle);
+    $display("FIGURE ingress_beats_per_cycle %0.3f", figure);
+    if (figure < 1.8) $display("NOTE ingress_beats_per_cycle %0.3f is under the specified 1.8", figure);
+    cancel_queued();
+  endtask
+
+  // credit beat to the first transport beat
+  task automatic test_latency();
+    int worst;
+    int dest;
+    int id;
+    int waited;
+    watchdog_cycles = 12000;
+    worst = 0;
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 1, 0));
+    settle();
+    for (int trial = 0; trial < 16; trial++) begin
+      dest = (trial % PARTS) * D + (trial * 5) % D;
+      if (trial >= PARTS) dest = DESTS - 1 - dest;
+      id = send_to(trial % 2, dest, 1 + trial % 4, 16, 0);
+      settle();
+      probe_dest = dest;
+      probe_latency = -1;
+      push_credit(dest, 1, 0);
+      waited = 0;
+      while (probe_latency < 0 && waited < 200) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      wait_row(id, 200);
+      if (probe_latency < 0) fail($sformatf("latency: no frame for destination %0d after its credit", dest));
+      else begin
+        $display("latency: destination %0d, credit to txN_tvalid %0d cycles", dest, probe_latency);
+        if (probe_latency > worst) worst = probe_latency;
+      end
+      expect_seen(id, "latency");
+      probe_dest = -1;
+    end
+    $display("FIGURE credit_to_tx_cycles %0d", worst);
+    if (worst > 7) fail($sformatf("latency: credit to txN_tvalid %0d cycles, more than 7", worst));
+  endtask
+
+  // map writes, their timing against row1, and the settings
+  task automatic test_config();
+    int index;
+    int old_dest;
+    int new_dest;
+    int id;
+    int write;
+    int first;
+    int late;
+    int blocker;
+    int starved;
+    int target;
+    longint start;
+    logic [127:0] commands [$];
+    int taken_rows [$];
+
+    watchdog_cycles = 30000;
+    starved = 4 * D + 1;
+    all_credits(1'b1);
+    auto_credit[starved] = 1'b0;
+
+    // map writes in order with row0 rows, several in one configuration row
+    for (int trial = 0; trial < 6; trial++) begin
+      index = 3 + trial * 11;
+      old_dest = map_now[index];
+      void'(send_key(0, keys[index][0], 2, 9, 2, 0));
+      void'(set_one(kedge_pkg::OP_MAP, index, (old_dest + 29 + trial) % DESTS, 0));
+      void'(send_key(0, keys[index][1], 1, 16, 1, 0));
+      void'(set_one(kedge_pkg::OP_MAP, index, (old_dest + 61 + trial) % DESTS, 0));
+      void'(send_key(0, keys[index][2], 3, 1, 3, 0));
+    end
+    commands.delete();
+    commands.push_back(command(kedge_pkg::OP_MAP, 90, 7));
+    commands.push_back(command(kedge_pkg::OP_NOP, 0, 0));
+    commands.push_back(command(kedge_pkg::OP_MAP, 91, DESTS - 1));
+    commands.push_back(command(8'hA5, 92, 3));
+    void'(send_config(0, commands, 0));
+    void'(send_key(0, keys[90][0], 1, 4, 1, 0));
+    void'(send_key(0, keys[91][0], 1, 4, 1, 0));
+    void'(send_key(0, keys[92][0], 1, 4, 1, 0));
+    settle();
+
+    // a row1 row near a map write: old, old, new with neither port stalled
+    for (int delta = -1; delta <= 3; delta++) begin
+      index = 20 + delta;
+      old_dest = map_now[index];
+      new_dest = (old_dest + 45) % DESTS;
+      settle();
+      start = cycle + 6;
+      write = set_one(kedge_pkg::OP_MAP, index, new_dest, start);
+      id = send_key(1, keys[index][3], 1, 16, 1, start + delta);
+      settle();
+      if (rows[id].accepted - rows[write].accepted != delta) fail($sformatf("config: row1 row taken %0d cycles after the map write, not %0d", rows[id].accepted - rows[write].accepted, delta));
+      resolve(id);
+      if ($countones(rows[id].allowed) != 1) fail($sformatf("config: a port stalled around the map write at offset %0d, so the case was not tested", delta));
+      if (rows[id].dest != (delta >= 2 ? new_dest : old_dest)) fail("config: bench map timing model");
+      $display("config: row1 row %0d cycles after a map write expects destination %0d (old %0d, new %0d)", delta, rows[id].dest, old_dest, new_dest);
+    end
+
+    // configuration rows on row1 are dropped
+    commands.delete();
+    commands.push_back(command(kedge_pkg::OP_MAP, 33, (map_now[33] + 1) % DESTS));
+    commands.push_back(command(kedge_pkg::OP_THRESHOLD, 0, 1));
+    void'(send_config(1, commands, 0));
+    settle();
+    void'(send_key(0, keys[33][0], 1, 16, 1, 0));
+    void'(send_key(1, keys[33][1], 1, 16, 1, 0));
+    void'(send_key(0, keys[33][2], 1, 16, 1, 0));
+
+    // map values of 8*D or more are dropped
+    void'(set_one(kedge_pkg::OP_MAP, 40, DESTS, 0));
+    void'(set_one(kedge_pkg::OP_MAP, 41, DESTS + 5, 0));
+    void'(set_one(kedge_pkg::OP_MAP, 42, 16'hFFFF, 0));
+    void'(set_one(kedge_pkg::OP_MAP, 43, 255, 0));
+    void'(set_one(kedge_pkg::OP_MAP, 44, 16'h8000 + 44, 0));
+    for (int i = 40; i <= 44; i++) void'(send_key(0, keys[i][0], 1, 16, 1, 0));
+    settle();
+    for (int i = 40; i <= 44; i++) void'(send_key(1, keys[i][1], 1, 16, 1, 0));
+    settle();
+    restore_map();
+    settle();
+
+    // a threshold write does not overtake the row0 row in front of it
+    target = 2 * D + 3;
+    first = send_to(0, target, 3, 8, 0);
+    late = send_to(0, D + 6, 3, 8, 0);
+    settle();
+    id = send_to(0, target, 1, 8, 0);
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 32, 0));
+    settle();
+    wait_row(late, 2 * D + 100);
+    wait_row(id, 200);
+    expect_seen(late, "config: open page under a lowered threshold");
+    expect_seen(id, "config: row ahead of a threshold write");
+    if (rows[id].state == ROW_SEEN && rows[id].frame_pos == 0) fail("config: the threshold write overtook the row0 row before it");
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, MAX_THRESHOLD, 0));
+    settle();
+
+    // the same while that row waits in its partition behind a destination at its page limit
+    target = 4 * D + 9;
+    settle();
+    wait_cycles(100);
+    for (int k = 0; k < 2 * PAGE_LIMIT; k++) void'(send_to(k % 2, starved, 16, 16, 0));
+    first = send_to(0, target, 3, 8, 0);
+    settle();
+    wait_cycles(100);
+    blocker = send_to(0, starved, 4, 16, 0);
+    id = send_to(0, target, 1, 8, 0);
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 32, 0));
+    wait_cycles(300);
+    expect_waiting(blocker, "config: row over the page limit");
+    expect_waiting(first, "config: page behind a blocked row");
+    auto_credit[starved] = 1'b1;
+    wait_row(id, 3000);
+    expect_seen(id, "config: row behind a blocked row");
+    if (rows[id].state == ROW_SEEN && rows[id].frame_pos == 0) fail("config: the threshold write overtook the waiting row0 row before it");
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, MAX_THRESHOLD, 0));
+    settle();
+
+    // a timeout write does not overtake the row0 row in front of it
+    void'(set_one(kedge_pkg::OP_PRESCALER, 0, 0, 0));
+    settle();
+    target = 6 * D + 4;
+    first = send_to(0, target, 3, 8, 0);
+    settle();
+    wait_cycles(40);
+    id = send_to(0, target, 1, 8, 0);
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 2, 0));
+    settle();
+    wait_row(id, 300);
+    expect_seen(id, "config: row ahead of a timeout write");
+    if (rows[id].state == ROW_SEEN && rows[id].frame_pos == 0) fail("config: the timeout write overtook the row0 row before it");
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 0, 0));
+    settle();
+
+    // prescaler
+    for (int trial = 0; trial < 2; trial++) begin
+      int prescaler;
+      int timeout;
+      prescaler = trial == 0 ? 3 : 7;
+      timeout = trial == 0 ? 3 : 2;
+      void'(set_one(kedge_pkg::OP_PRESCALER, 0, prescaler, 0));
+      settle();
+      wait_cycles(int'((prescaler + 2) * ref_period_ns / period_ns));
+      void'(set_one(kedge_pkg::OP_TIMEOUT, 0, timeout, 0));
+      settle();
+      taken_rows.delete();
+      wait_quiet(2000);
+      for (int k = 0; k < 4; k++) taken_rows.push_back(send_to(k % 2, (k * 2 + 1) * D + trial, 1 + k, 16, 0));
+      foreach (taken_rows[k]) wait_row(taken_rows[k], 3000);
+      foreach (taken_rows[k]) check_timeout_window(taken_rows[k], timeout, prescaler, "config: prescaler");
+      void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 0, 0));
+      settle();
+    end
+  endtask
+
+  // timeouts, ticks around a row, pauses across a seal, and the full-page seal
+  task automatic test_seal();
+    int id;
+    int second;
+    int dest;
+    int rows_now [$];
+    longint start;
+    watchdog_cycles = 20000;
+    all_credits(1'b1);
+
+    // timeout seals in every partition
+    void'(set_one(kedge_pkg::OP_PRESCALER, 0, 1, 0));
+    settle();
+    wait_cycles(40);
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 2, 0));
+    settle();
+    wait_quiet(2000);
+    for (int p = 0; p < PARTS; p++) rows_now.push_back(send_to(p % 2, p * D + (p * 3) % D, 1 + p % 3, 5, 0));
+    foreach (rows_now[k]) wait_row(rows_now[k], 2000);
+    foreach (rows_now[k]) check_timeout_window(rows_now[k], 2, 1, "seal: timeout");
+
+    // a tick in every cycle around the table access of a row that follows into the same page
+    void'(set_one(kedge_pkg::OP_PRESCALER, 0, 0, 0));
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 1, 0));
+    settle();
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int gap = 1; gap <= 4; gap++) begin
+        for (int shape = 0; shape < 2; shape++) begin
+          dest = ((phase * 8 + gap * 2 + shape) * 5) % DESTS;
+          @(posedge ref_clk);
+          @(negedge core_clk);
+          wait_cycles(phase);
+          start = cycle + 2;
+          id = send_to(0, dest, 1, 12, start);
+          second = send_to(shape, dest, shape == 0 ? 1 : 3, 7, start + gap);
+          wait_sent(200);
+          wait_row(id, 80);
+          wait_row(second, 80);
+          expect_seen(id, "seal: first row near a tick");
+          expect_seen(second, "seal: second row near a tick");
+        end
+      end
+    end
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 0, 0));
+    settle();
+
+    // a tvalid pause inside a row across a threshold seal
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 64, 0));
+    settle();
+    for (int trial = 0; trial < 4; trial++) begin
+      dest = trial * 2 * D + 5;
+      void'(send_to(trial % 2, dest, 3, 16, 0));
+      settle();
+      id = send_to(trial % 2, dest, 4, 16, 0);
+      rows[id].pause_at = 1 + trial % 3;
+      rows[id].pause_len = trial == 0 ? 1 : trial * 12;
+      settle();
+      wait_row(id, 200);
+      expect_seen(id, "seal: paused row across the threshold");
+      if (rows[id].state == ROW_SEEN && rows[id].frame_pos != 3) fail("seal: the paused row did not join the page it fitted in");
+    end
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, MAX_THRESHOLD, 0));
+
+    // a long pause inside a row while ticks seal by timeout
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 1, 0));
+    settle();
+    for (int trial = 0; trial < 3; trial++) begin
+      dest = trial * 3 * D + 2;
+      void'(send_to(0, dest, 2, 16, 0));
+      id = send_to(0, dest, 6, 3, 0);
+      rows[id].pause_at = 2 + trial;
+      rows[id].pause_len = 30 + trial * 7;
+      settle();
+      wait_row(id, 200);
+      expect_seen(id, "seal: paused row across ticks");
+    end
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 0, 0));
+    settle();
+
+    // two 16-beat rows with one byte in their last beat fill the page at 482 bytes
+    for (int trial = 0; trial < 2; trial++) begin
+      dest = 5 * D + 7 + trial;
+      id = send_to(trial, dest, 16, 1, 0);
+      second = send_to(trial, dest, 16, 1, 0);
+      settle();
+      wait_row(second, 150);
+      if (rows[second].state != ROW_SEEN) fail($sformatf("seal: destination %0d page of 32 beats and 482 bytes not sealed", dest));
+    end
+  endtask
+
+  // one credit-starved destination up to its page limit
+  task automatic test_starve();
+    int starved;
+    int blocker;
+    int others [$];
+    int behind [$];
+    watchdog_cycles = 20000;
+    starved = 0;
+    all_credits(1'b1);
+    auto_credit[starved] = 1'b0;
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 16, 0));
+    settle();
+    for (int k = 0; k < PAGE_LIMIT; k++) begin
+      void'(send_to(0, starved, 1, 16, 0));
+      others.push_back(send_to(0, 1 + k % (D - 1), 1, 16, 0));
+      others.push_back(send_to(1, 1 + (k * 7) % (D - 1), 2, 16, 0));
+      void'(send_to(1, D + k % D, 2, 16, 0));
+    end
+    settle();
+    wait_cycles(300);
+    foreach (others[k]) expect_seen(others[k], "starve: other destination of the partition");
+    if (frames_seen[starved] != 0) fail("starve: a frame for the destination without credit");
+
+    blocker = send_to(0, starved, 1, 16, 0);
+    wait_cycles(20);
+    behind.push_back(send_to(0, 2, 1, 16, 0));
+    behind.push_back(send_to(0, 3, 2, 16, 0));
+    for (int k = 0; k < 6; k++) void'(send_to(1, 2 * D + k, 2, 16, 0));
+    wait_cycles(300);
+    expect_waiting(blocker, "starve: row over the page limit");
+    foreach (behind[k]) expect_waiting(behind[k], "starve: row behind the blocked row");
+
+    auto_credit[starved] = 1'b1;
+    settle();
+    wait_row(blocker, 3000);
+    expect_seen(blocker, "starve: row over the page limit after credit");
+    foreach (behind[k]) wait_row(behind[k], 500);
+    foreach (behind[k]) expect_seen(behind[k], "starve: row behind the blocked row after credit");
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, MAX_THRESHOLD, 0));
+  endtask
+
+  // tready low for 1 to 40 cycles from 8 before a trailer to 8 after it
+  task automatic test_stall();
+    int waited;
+    watchdog_cycles = 30000;
+    all_credits(1'b1);
+    sweep_on = 1'b1;
+    waited = 0;
+    while ((sweep_count[0] < 51 || sweep_count[1] < 51) && waited < 16000) begin
+      for (int p = 0; p < 2; p++) begin
+        if (send_queue[p].size() < 2 && rows_outstanding() < 40) void'(send_to(p, $urandom_range(PARTS - 1, 0) * D + $urandom_range(1, 0), $urandom_range(16, 9), $urandom_range(16, 1), 0));
+      end
+      @(negedge core_clk);
+      waited++;
+    end
+    sweep_on = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      $display("stall: tx%0d had %0d stalls, offsets covered %b", p, sweep_count[p], sweep_offsets[p]);
+      if (sweep_offsets[p] != '1) fail($sformatf("stall: tx%0d did not reach every offset around a trailer", p));
+    end
+  endtask
+
+  // tlast against the declared length, row-start maps, credit edge cases
+  task automatic test_format();
+    int id;
+    int length;
+    int dest;
+    int count;
+    int waited;
+    int quiet [$];
+    int held [2];
+    int left [$];
+    logic [127:0] commands [$];
+    int gap_dest [5];
+    watchdog_cycles = 30000;
+    quiet = '{72, 0, DESTS - 1};
+    held = '{3 * D + 5, 6 * D + 10};
+    for (int gap = 1; gap <= 5; gap++) gap_dest[gap - 1] = gap * D + 1 + gap;
+    all_credits(1'b1);
+    foreach (quiet[k]) auto_credit[quiet[k]] = 1'b0;
+    foreach (held[k]) auto_credit[held[k]] = 1'b0;
+    foreach (gap_dest[k]) auto_credit[gap_dest[k]] = 1'b0;
+    for (int d = 0; d < DESTS; d++) reserved[d] = !auto_credit[d];
+
+    // tlast early and late
+    for (int k = 0; k < 40; k++) begin
+      length = $urandom_range(16, 2);
+      dest = map_now[key_hash(random_key()) & 32'h7F];
+      if (k % 2 == 0) id = send_key(k % 4 / 2, keys[index_for(dest)][0], length, $urandom_range(16, 1), $urandom_range(length - 1, 1), 0);
+      else id = send_key(k % 4 / 2, keys[index_for(dest)][1], length, $urandom_range(16, 1), length + $urandom_range(4, 1), 0);
+      void'(send_to(k % 4 / 2, dest, $urandom_range(4, 1), $urandom_range(16, 1), 0));
+    end
+    commands.delete();
+    commands.push_back(command(kedge_pkg::OP_MAP, 50, 11));
+    commands.push_back(command(kedge_pkg::OP_MAP, 51, 12));
+    commands.push_back(command(kedge_pkg::OP_MAP, 52, 13));
+    id = send_config(0, commands, 0);
+    rows[id].sent = 1;
+    commands.delete();
+    commands.push_back(command(kedge_pkg::OP_MAP, 53, 14));
+    commands.push_back(command(kedge_pkg::OP_MAP, 54, 15));
+    commands.push_back(command(kedge_pkg::OP_MAP, 55, 16));
+    id = send_config(0, commands, 0);
+    rows[id].length = 1;
+    rows[id].user[3:0] = 4'd0;
+    for (int i = 50; i <= 55; i++) void'(send_key(0, keys[i][0], 1, 16, 1, 0));
+    settle();
+    restore_map();
+    settle();
+
+    // every last-beat byte count into a few pages
+    for (int k = 0; k < 48; k++) void'(send_to(k % 2, 7 + (k % 3) * D, $urandom_range(5, 1), 1 + k % 16, 0));
+    settle();
+
+    // credit beats for destinations of 8*D or more, which a 7-bit index would alias to 72, 127 and 0
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 1, 0));
+    settle();
+    foreach (quiet[k]) left.push_back(send_to(k % 2, quiet[k], 2, 16, 0));
+    settle();
+    wait_cycles(40);
+    push_credit(200, 3, 0);
+    push_credit(255, 1, 0);
+    push_credit(DESTS, 2, 0);
+    if (DESTS <= 128) push_credit(128, 1, 0);
+    wait_cycles(150);
+    foreach (quiet[k]) if (frames_seen[quiet[k]] != 0) fail($sformatf("format: a credit beat for a destination of 8*D or more credited destination %0d", quiet[k]));
+    foreach (quiet[k]) push_credit(quiet[k], 1, 0);
+    foreach (left[k]) wait_row(left[k], 300);
+    foreach (left[k]) expect_seen(left[k], "format: row after its credit");
+
+    // a credit beat and a grant on one counter in one cycle
+    for (int gap = 1; gap <= 5; gap++) begin
+      dest = gap_dest[gap - 1];
+      for (int k = 0; k < 3; k++) void'(send_to(0, dest, 1, 16, 0));
+      settle();
+      wait_cycles(20);
+      push_credit(dest, 1, cycle + 4);
+      push_credit(dest, 1, cycle + 4 + gap);
+      wait_cycles(120);
+      if (frames_seen[dest] != 2) fail($sformatf("format: two credits %0d cycles apart gave %0d frames for destination %0d", gap, frames_seen[dest], dest));
+      push_credit(dest, 1, 0);
+      wait_cycles(80);
+      if (frames_seen[dest] != 3) fail($sformatf("format: third credit gave %0d frames in all for destination %0d", frames_seen[dest], dest));
+    end
+
+    // 255 credits held at once, in two beats and in one
+    push_credit(held[0], 200, 0);
+    push_credit(held[0], 55, 0);
+    push_credit(held[1], 255, 0);
+    for (int k = 0; k < 256; k++) begin
+      void'(send_to(k % 2, held[0], 1, 1 + k % 16, 0));
+      void'(send_to(1 - k % 2, held[1], 1, 16, 0));
+    end
+    waited = 0;
+    while ((frames_seen[held[0]] < 255 || frames_seen[held[1]] < 255) && waited < 6000) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    wait_cycles(100);
+    foreach (held[k]) begin
+      count = frames_seen[held[k]];
+      if (count != 255) fail($sformatf("format: 255 credits gave %0d frames for destination %0d", count, held[k]));
+      push_credit(held[k], 1, 0);
+    end
+    wait_cycles(100);
+    foreach (held[k]) if (frames_seen[held[k]] != 256) fail($sformatf("format: destination %0d has %0d frames after its 256th credit", held[k], frames_seen[held[k]]));
+    all_credits(1'b1);
+    for (int d = 0; d < DESTS; d++) reserved[d] = 1'b0;
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, MAX_THRESHOLD, 0));
+  endtask
+
+  // core reset alone in mid-traffic, at its minimum length
+  task automatic test_reset_core();
+    int id;
+    longint released;
+    watchdog_cycles = 20000;
+    all_credits(1'b1);
+    for (int trial = 0; trial < 3; trial++) begin
+      void'(set_one(kedge_pkg::OP_MAP, 5, 77 % DESTS, 0));
+      void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 200, 0));
+      void'(set_one(kedge_pkg::OP_PRESCALER, 0, 2, 0));
+      void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 6, 0));
+      idle_pct = '{10, 20};
+      ready_pct = '{80, 90};
+      keep_busy(300, 16);
+      case (trial)
+        0: while (!in_frame[0] && !in_frame[1]) keep_busy(1, 16);
+        1: while (current[0] < 0 || beat_index[0] == 0) keep_busy(1, 16);
+        default: keep_busy($urandom_range(40, 1), 16);
+      endcase
+      $display("reset_core: core reset at cycle %0d, frames open %b%b", cycle, in_frame[1], in_frame[0]);
+      core_reset(16);
+      keep_busy(400, 16);
+      idle_pct = '{0, 0};
+      ready_pct = '{100, 100};
+      settle();
+      drain(4000);
+      final_checks();
+    end
+
+    // after a core reset alone, the first tick comes within prescaler + 2 periods
+    wait_quiet(2000);
+    core_reset(16);
+    released = cycle;
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 1, 0));
+    id = send_to(0, 9, 1, 16, 0);
+    wait_row(id, 1200);
+    expect_seen(id, "reset_core: first timeout after the reset");
+    if (rows[id].state == ROW_SEEN) begin
+      $display("reset_core: first timeout frame %0d cycles after the release", rows[id].seen_at - released);
+      if (rows[id].seen_at - released > 101 * ref_period_ns / period_ns + TICK_SLACK) fail("reset_core: first tick later than prescaler + 2 periods after the core reset");
+    end
+  endtask
+
+  // ref reset alone, and both resets together
+  task automatic test_reset_ref();
+    int id;
+    int kept;
+    int kept_rows [$];
+    longint released;
+    watchdog_cycles = 20000;
+    all_credits(1'b1);
+    kept = 3 * D + 3;
+    auto_credit[kept] = 1'b0;
+    reserved[kept] = 1'b1;
+    void'(set_one(kedge_pkg::OP_PRESCALER, 0, 0, 0));
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 4, 0));
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 300, 0));
+    settle();
+    push_credit(kept, 3, 0);
+    ready_pct = '{85, 95};
+    keep_busy(300, 16);
+
+    // at its minimum length in mid-traffic: pages, credits and settings kept
+    fork
+      keep_busy(200, 16);
+      ref_reset(4);
+    join
+    keep_busy(200, 16);
+    for (int k = 0; k < 3; k++) kept_rows.push_back(send_to(k % 2, kept, 1, 16, 0));
+    ready_pct = '{100, 100};
+    settle();
+    foreach (kept_rows[k]) wait_row(kept_rows[k], 400);
+    foreach (kept_rows[k]) expect_seen(kept_rows[k], "reset_ref: credits held across a ref reset");
+    reserved[kept] = 1'b0;
+    auto_credit[kept] = 1'b1;
+
+    // ticks resume after the release
+    wait_quiet(2000);
+    id = send_to(0, 2 * D + 2, 1, 16, 0);
+    wait_row(id, 600);
+    check_timeout_window(id, 4, 0, "reset_ref: timeout after a ref reset");
+
+    // no tick while ref_rst_n is low
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 2, 0));
+    wait_quiet(2000);
+    @(negedge ref_clk);
+    ref_rst_n = 1'b0;
+    wait_cycles(24);
+    id = send_to(1, 5 * D + 1, 1, 16, 0);
+    wait_cycles(300);
+    expect_waiting(id, "reset_ref: timeout seal while ref_rst_n is low");
+    ref_rst_n = 1'b1;
+    released = cycle;
+    wait_row(id, 400);
+    expect_seen(id, "reset_ref: timeout seal after the ref reset");
+    if (rows[id].state == ROW_SEEN) begin
+      $display("reset_ref: frame %0d cycles after the ref release", rows[id].seen_at - released);
+      if (rows[id].seen_at - released > 3 * ref_period_ns / period_ns + TICK_SLACK) fail("reset_ref: timeout late after the ref reset");
+    end
+
+    // both resets together at their minimum lengths
+    keep_busy(200, 16);
+    @(negedge core_clk);
+    #(period_ns / 4.0);
+    core_rst_n = 1'b0;
+    ref_rst_n = 1'b0;
+    #(16 * period_ns);
+    core_rst_n = 1'b1;
+    #(4 * ref_period_ns - 16 * period_ns);
+    ref_rst_n = 1'b1;
+    keep_busy(400, 16);
+  endtask
+
+  // resets from random points, released in each core cycle of a ref_clk period
+  task automatic test_reset_random();
+    int offset;
+    int ref_offset;
+    int jitter;
+    bit both;
+    logic [127:0] commands [$];
+    watchdog_cycles = 30000;
+    all_credits(1'b1);
+    for (int trial = 0; trial < 8; trial++) begin
+      commands.delete();
+      commands.push_back(command(kedge_pkg::OP_THRESHOLD, 0, $urandom_range(512, 48)));
+      commands.push_back(command(kedge_pkg::OP_TIMEOUT, 0, $urandom_range(6, 0)));
+      commands.push_back(command(kedge_pkg::OP_PRESCALER, 0, $urandom_range(2, 0)));
+      commands.push_back(command(kedge_pkg::OP_MAP, $urandom_range(127, 0), $urandom_range(DESTS - 1, 0)));
+      void'(send_config(0, commands, 0));
+      idle_pct = '{$urandom_range(30, 0), $urandom_range(30, 0)};
+      ready_pct = '{$urandom_range(100, 60), $urandom_range(100, 60)};
+      keep_busy($urandom_range(300, 60), 16);
+
+      both = trial % 2;
+      offset = trial;
+      ref_offset = (trial * 3) % 8 - 4;
+      jitter = $urandom_range(8, 1);
+      #((jitter >= 5 ? jitter + 1 : jitter) * period_ns / 10.0);
+      core_rst_n = 1'b0;
+      if (both) ref_rst_n = 1'b0;
+      #((both ? 40 : 16) * period_ns);
+      @(posedge ref_clk);
+      #(offset * period_ns + period_ns / 3.0);
+      if (both && ref_offset < 0) begin
+        ref_rst_n = 1'b1;
+        #(-ref_offset * period_ns);
+        core_rst_n = 1'b1;
+      end else if (both) begin
+        core_rst_n = 1'b1;
+        #(ref_offset * period_ns);
+        ref_rst_n = 1'b1;
+      end else begin
+        core_rst_n = 1'b1;
+      end
+      $display("reset_random: core release %0d core cycles after a ref_clk edge%s", offset, both ? $sformatf(", ref release %0d cycles from it", ref_offset) : "");
+      keep_busy(200, 16);
+      idle_pct = '{0, 0};
+      ready_pct = '{100, 100};
+      drain(4000);
+      final_checks();
+    end
+  endtask
+
+  // arbiter fairness, and frame order of one destination across both ports
+  task automatic test_fair();
+    int late [2];
+    int busy [$];
+    int dest;
+    int pages [$];
+    int waited;
+    watchdog_cycles = 20000;
+    all_credits(1'b1);
+    for (int trial = 0; trial < 3; trial++) auto_credit[(3 + trial * 2) * D + 2 + trial] = 1'b0;
+    for (int p = 0; p < PARTS; p++) busy.push_back(p * D);
+    void'(set_one(kedge_pkg::OP_PRESCALER, 0, 0, 0));
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 2, 0));
+    settle();
+    for (int c = 0; c < 2600; c++) begin
+      for (int p = 0; p < 2; p++) begin
+        while (send_queue[p].size() < 2) void'(send_to(p, busy[$urandom_range(PARTS - 1, 0)], 16, 16, 0));
+      end
+      if (c == 400) late[0] = send_to(1, D - 1, 1, 16, 0);
+      if (c == 600) late[1] = send_to(0, 2 * D - 1, 1, 16, 0);
+      @(negedge core_clk);
+    end
+    cancel_queued();
+    foreach (late[k]) begin
+      if (rows[late[k]].state != ROW_SEEN) fail($sformatf("fair: destination %0d not sent within 2000 cycles among busy partitions", rows[late[k]].dest));
+      else begin
+        $display("fair: destination %0d sent %0d cycles after its row", rows[late[k]].seen_dest, rows[late[k]].seen_at - rows[late[k]].accepted);
+        if (rows[late[k]].seen_at - rows[late[k]].accepted > 2000) fail($sformatf("fair: destination %0d waited more than 2000 cycles", rows[late[k]].seen_dest));
+      end
+    end
+    wait_sent(4000);
+    waited = 0;
+    while (rows_outstanding() > 0 && waited < 6000) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+
+    // two sealed pages of one destination with the first frame held on its port
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 0, 0));
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 1, 0));
+    settle();
+    for (int trial = 0; trial < 3; trial++) begin
+      dest = (3 + trial * 2) * D + 2 + trial;
+      pages.delete();
+      pages.push_back(send_to(0, dest, 6, 16, 0));
+      pages.push_back(send_to(0, dest, 5, 16, 0));
+      settle();
+      hold_dest = dest;
+      hold_count = 0;
+      hold_len = 40 + trial * 20;
+      push_credit(dest, 2, 0);
+      waited = 0;
+      while (frames_seen[dest] < 2 && waited < 400) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      foreach (pages[k]) expect_seen(pages[k], "fair: page held behind a stalled frame");
+      hold_dest = -1;
+    end
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, MAX_THRESHOLD, 0));
+  endtask
+
+  // a random mix
+  task automatic test_random();
+    logic [127:0] commands [$];
+    int length;
+    int sent;
+    int id;
+    int choice;
+    watchdog_cycles = 30000;
+    all_credits(1'b1);
+    for (int phase = 0; phase < 8; phase++) begin
+      idle_pct = '{$urandom_range(40, 0), $urandom_range(40, 0)};
+      ready_pct = '{$urandom_range(100, 60), $urandom_range(100, 60)};
+      for (int k = 0; k < 4; k++) auto_credit[$urandom_range(DESTS - 1, 0)] = $urandom_range(3, 0) != 0;
+      for (int c = 0; c < 500; c++) begin
+        for (int p = 0; p < 2; p++) begin
+          if (send_queue[p].size() >= 2) continue;
+          choice = $urandom_range(99, 0);
+          length = $urandom_range(16, 1);
+          if (choice < 3) begin
+            commands.delete();
+            for (int k = 0; k < $urandom_range(3, 1); k++) begin
+              case ($urandom_range(4, 0))
+                0: commands.push_back(command(kedge_pkg::OP_THRESHOLD, 0, $urandom_range(600, 0)));
+                1: commands.push_back(command(kedge_pkg::OP_TIMEOUT, 0, $urandom_range(8, 0)));
+                2: commands.push_back(command(kedge_pkg::OP_PRESCALER, 0, $urandom_range(3, 0)));
+                default: commands.push_back(command(kedge_pkg::OP_MAP, $urandom_range(127, 0), $urandom_range(DESTS + 20, 0)));
+              endcase
+            end
+            void'(send_config(p, commands, 0));
+          end else begin
+            sent = length;
+            if (choice < 10) sent = $urandom_range(length + 3, 1);
+            id = send_key(p, random_key(), length, $urandom_range(16, 1), sent, 0);
+            if (choice >= 90 && length > 1) begin
+              rows[id].pause_at = $urandom_range(length - 1, 1);
+              rows[id].pause_len = $urandom_range(20, 1);
+            end
+          end
+        end
+        if ($urandom_range(999, 0) == 0) begin
+          choice = $urandom_range(1, 0);
+          stall_from[choice] = cycle + 2;
+          stall_to[choice] = cycle + 2 + $urandom_range(60, 1);
+        end
+        @(negedge core_clk);
+      end
+      if (phase == 4 && seed % 2 == 1) begin
+        $display("random: core reset at cycle %0d", cycle);
+        core_reset(16 + $urandom_range(8, 0));
+      end
+      if (phase == 6) begin
+        $display("random: ref reset at cycle %0d", cycle);
+        ref_reset(4 + $urandom_range(3, 0));
+      end
+    end
+    all_credits(1'b1);
+  endtask
