@@ -30,7 +30,7 @@ Bench runs are named by their plusargs, and ``make model`` runs the two Murphi m
        Either the skid FIFO overflows, or a common stop releases both and A's beat and B's header meet on the bus.
      - high
      - One owner pointer per port, and only the owner's slot drives the bus.
-       Each slot has an egress FIFO of 8 beats that returns credits to its read engine, and the owner moves on the trailer.
+       Each slot has an egress FIFO of 6 beats, the measured credit round trip, that returns credits to its read engine, and the owner moves on the trailer.
      - Planned: ``+test=stall``, with ``tready`` low for 1 to 40 cycles from every cycle between 8 before a trailer and 8 after it, on both ports.
    * - DR-3
      - Destination X never gets a credit.

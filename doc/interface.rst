@@ -307,7 +307,7 @@ A beat is taken in every cycle with ``in_valid`` high, so the partition never st
 The beats of one row arrive in order, though not always in consecutive cycles.
 
 The egress side works the same way.
-The read engine starts with 8 credits, spends one for each beat it sends, and gets one back for each cycle with ``out_credit`` high.
+The read engine starts with 6 credits, spends one for each beat it sends, and gets one back for each cycle with ``out_credit`` high.
 A header that is ready while no credit is left waits in the output register with ``out_valid`` low.
 
 ``head_valid`` and ``head_busy`` come from registers and change together.

@@ -53,7 +53,9 @@ Every signal between the spine and a partition leaves a register on one side and
 Egress
 ~~~~~~
 
-Each partition slot in the spine has an egress FIFO of 8 beats, deep enough for the stop round trip, and returns a credit to its partition's read engine for each beat it passes on.
+Each partition slot in the spine has an egress FIFO of 6 beats, deep enough for the stop round trip, and returns a credit to its partition's read engine for each beat it passes on.
+The round trip is six cycles: the pop, the registered credit in the slot, the partition's input register, the read engine's credit count, the SRAM read and the partition's output register.
+With 5 entries the stall run showed an idle cycle inside a frame every sixth beat, and with 6 the workload figure was 1.833 against 1.835 with 8, so we keep 6 and save 2,064 flops in the spine.
 Each transport port has an owner pointer, and only the owner's slot drives that port's AND-OR bus.
 A partition granted early fills its slot FIFO while the current owner finishes.
 The owner pointer moves on the previous frame's trailer, so frames follow each other with no idle cycle while ``txN_tready`` is high.

@@ -22,7 +22,7 @@ package kedge_pkg;
 
   // lane and slot flow control
   localparam int LANE_FIFO_DEPTH = 8;
-  localparam int SLOT_FIFO_DEPTH = 8;
+  localparam int SLOT_FIFO_DEPTH = 6;
 
   // scan chains
   localparam int PART_CHAINS = 4;

@@ -172,8 +172,12 @@ module kedge_slot
       fill <= '0;
       out_credit <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + POINTER_W'(out_valid);
-      read_pointer <= read_pointer + POINTER_W'(pop);
+      if (out_valid) begin
+        write_pointer <= write_pointer == POINTER_W'(SLOT_FIFO_DEPTH - 1) ? '0 : write_pointer + POINTER_W'(1);
+      end
+      if (pop) begin
+        read_pointer <= read_pointer == POINTER_W'(SLOT_FIFO_DEPTH - 1) ? '0 : read_pointer + POINTER_W'(1);
+      end
       fill <= fill + (POINTER_W + 1)'(out_valid) - (POINTER_W + 1)'(pop);
       out_credit <= pop;
     end
