@@ -193,6 +193,7 @@ A frame is one header beat, the page's payload beats and one trailer beat, with 
 Which transport port carries a frame is free.
 Frames of one destination are accepted by transport in sequence order, and the header of a frame is accepted only after the trailer of that destination's previous frame.
 A frame is never interleaved with another on its port, and the beats of a frame follow each other with no idle cycle while ``tready`` is high.
+Until transport has accepted the trailer of a partition's last granted frame, the next frame of that partition goes to the same port, so a stall on one port can hold back another destination of the same partition.
 
 Header beat:
 

@@ -509,6 +509,34 @@ Both check ownership, data, order and deadlock.
 ``make model`` runs them with rumur outside CI.
 A model that runs for more than five minutes is cut down, and this section then records what it leaves out.
 
+Both models run in under three minutes on two threads, with no error found.
+
+==================  ===========================================================  ==========  =========
+model               size                                                         states      time
+==================  ===========================================================  ==========  =========
+``page_credit.m``   2 destinations, 2 ingress and 2 transport ports, 3 pages,    1,149,484   75-91 s
+                    2 credits per destination
+``pipeline.m``      2 destinations, 3 pages of 3 beats, rows of 1 to 3 beats,    1,890,792   119-142 s
+                    2 banks, a timeout of 1 tick
+==================  ===========================================================  ==========  =========
+
+The page and credit model leaves out resets, configuration rows, byte counts, the map, the arbiter's round robin and the free-list order.
+It takes a threshold seal, or a timeout that falls in mid-row, as a free choice at the row's last beat.
+The pipeline model leaves out resets, settings beats, byte counts, headers, lane credits, the input FIFO and egress stalls, and it takes the lowest free page.
+
+Writing the models settled these points, which the RTL follows:
+
+* The table is read in the first stage, bypassed from the second stage (newest) and then the third, and written at the end of the third.
+* The seal scan uses the table slot whenever no row beat does, and skips a destination whose row beat is in the first stage.
+* A tick sets a mark per destination outside the table, cleared by the table write that opens a page, and a tick in that same cycle is not counted.
+* A first beat that does not fit seals the open page at once, even if the row must then wait for a free page or the cap.
+* Pages enter their destination's list in seal order, once no beat of theirs is in the write buffer.
+* Until transport has accepted the trailer of a partition's last granted frame, that partition is granted only to the same port.
+
+Each model fails on a deliberate bad variant, which was run once and not kept: the early grant on the other port (frame out of sequence), a missing bypass from the second or third stage (a lost table update), a missing write-buffer rule (a page listed with a beat unwritten), a scan that ignores a row in progress (the DR-1 case), and a tick counted in the cycle that opens a page.
+The port-rule sequence is the second case of ``+test=fair``, and the mid-row tick and pause cases of ``+test=seal`` cover the scan sequence.
+The other four sequences (the two bypasses, the write-buffer rule and the tick mark) are not yet replayed as directed cases.
+
 Testbench
 ~~~~~~~~~
 
