@@ -249,8 +249,33 @@ module kedge_ingress
     end
   end
 
+  // The index bits are linear in the key, so each is the parity of a fixed set of
+  // key bits plus a constant from the initial value. The sets come from the
+  // bit-serial function at elaboration; the serial form mapped to a chain of 26 XOR
+  // gates that missed the cycle by 500 ps at placement.
+  function automatic logic [7*64-1:0] hash_masks();
+    logic [7*64-1:0]   masks;
+    logic [DATA_W-1:0] unit;
+    logic [31:0]       column;
+    masks = '0;
+    for (int i = 0; i < 64; i++) begin
+      unit = '0;
+      unit[i] = 1'b1;
+      column = crc32c_next(32'd0, unit, 8);
+      for (int j = 0; j < 7; j++) begin
+        masks[j*64+i] = column[j];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [7*64-1:0] HASH_MASKS = hash_masks();
+  localparam logic [31:0] HASH_CONSTANT = crc32c_next(32'hFFFF_FFFF, '0, 8);
+
   // key hash
-  assign map_index = ~7'(crc32c_next(32'hFFFF_FFFF, main_data, 8));
+  for (genvar j = 0; j < 7; j++) begin : g_hash
+    assign map_index[j] = ~(^(main_data[63:0] & HASH_MASKS[j*64 +: 64]) ^ HASH_CONSTANT[j]);
+  end
 
   // commands
   if (CONFIG_PORT) begin : g_command
