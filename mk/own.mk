@@ -12,7 +12,7 @@ latency:
 	scripts/latency.sh $(BUILD)/own/latency
 
 # Floorplan check of the placed partition, and of the top once it is placed
-FLOORPLAN_PART_DB ?= $(BUILD)/kedge_part/detail_place.odb
+FLOORPLAN_PART_DB ?= $(BUILD)/kedge_part/stitch.odb
 FLOORPLAN_TOP_DB ?= $(BUILD)/kedge_esp/detail_place.odb
 FLOORPLAN_OPENROAD = $(OPENROAD) -exit -no_init -threads 2
 

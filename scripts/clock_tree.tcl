@@ -27,7 +27,7 @@ foreach net [$block getNets] {
 }
 if {$routed} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    extract_parasitics -ext_model_file [file dirname $tech_rc]/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }
@@ -68,7 +68,7 @@ foreach pin [all_registers -clock_pins] {
     }
     set gated 0
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        if {[string match ICG* [get_property [get_property $driver instance] ref_name]]} { set gated 1 }
+        if {[string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} { set gated 1 }
     }
     lappend sinks [list [get_full_name $pin] [expr {$arrival - $port_arrival}] [get_property $pin slew_max] $gated]
 }

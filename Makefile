@@ -1,0 +1,38 @@
+# Kedge-ESP build and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := check
+
+BUILD ?= build
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+PYTHON ?= python3
+OPENROAD ?= openroad
+export FLOW_HOME ?= /opt/orfs/flow
+
+include $(wildcard mk/*.mk)
+
+.PHONY: check check-rtl check-part-bench check-top-bench check-own check-early check-floorplan signoff clean
+
+# CI: locked limits, design and bench (with mutants at the top, whose RTL holds the
+# partition), the own checks, the partition flow through placement with its checks,
+# early sign-off of both levels, and the floorplan and scan settings
+check: check-rtl check-own check-flow check-early check-floorplan
+
+check-rtl: check-part-bench check-top-bench
+
+check-part-bench:
+	$(SIGNOFF) run signoff/kedge_part.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/ci/kedge_part_bench
+
+check-top-bench:
+	$(SIGNOFF) run signoff/kedge_esp.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/kedge_esp_bench
+
+check-own: $(BUILD)/kedge_part/detail_place.odb $(BUILD)/kedge_part/stitch.odb
+	$(PYTHON) -m pytest -q tests
+
+check-early: part-early
+
+check-floorplan: floorplan-check
+
+clean:
+	rm -rf $(BUILD)/*
