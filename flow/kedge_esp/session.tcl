@@ -1,0 +1,25 @@
+# Opening a stage of the top, on the shared session procedures
+
+source [file dirname [info script]]/../common/session.tcl
+set top_dir $env(TOP_DIR)
+set part_views $env(PART_VIEWS)
+set top_sdc $project_dir/constraints/kedge_esp.func.sdc
+
+proc read_partition_views {corners} {
+    global part_views
+    if {[llength $corners] > 1} {
+        foreach corner $corners { read_liberty -corner $corner $part_views/kedge_part_$corner.lib }
+    } else {
+        read_liberty $part_views/kedge_part_$corners.lib
+    }
+}
+
+proc open_top_stage {before {corners SS}} {
+    global tech_rc top_sdc
+    read_libraries $corners
+    read_partition_views $corners
+    read_db $before
+    read_constraints $top_sdc
+    source $tech_rc
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}

@@ -1,0 +1,154 @@
+# kedge_esp flow: partition views, ORFS synthesis, then the project's own stages
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+TECH_DIR := $(BUILD)/tech
+PART_DIR := $(BUILD)/kedge_part
+TOP_DIR := $(BUILD)/kedge_esp
+TOP_THREADS := 4
+OPENROAD ?= openroad
+
+.PHONY: top-views top-synth top-floorplan top-place top-route top-check top-early top-redo
+.PHONY: FORCE
+FORCE:
+
+# Content stamps
+# A stamp holds the hashes of a step's inputs and is rewritten only when one of them changes,
+# so make redoes a step on new content and never on a new date alone.
+define top_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Partition views
+# Until the partition is routed, the top reads views of its placed database. Each corner's
+# Liberty is written in a session of its own.
+PART_VIEW_SOURCE ?= $(PART_DIR)/detail_place.odb
+PART_VIEWS := $(TOP_DIR)/part_views
+VIEW_CORNERS := SS TT FF
+VIEW_ENV = PART_DB=$(PART_VIEW_SOURCE) VIEW_DIR=$(PART_VIEWS) TECH_DIR=$(TECH_DIR)
+TOP_OPENROAD = $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
+
+$(PART_VIEWS)/abstract.stamp: $(PART_VIEW_SOURCE) flow/part_views/abstract.tcl flow/common/session.tcl \
+        $(TECH_DIR)/tech.tcl FORCE
+	$(top_stamp)
+
+$(PART_VIEWS)/kedge_part.lef: $(PART_VIEWS)/abstract.stamp
+	@mkdir -p $(PART_VIEWS)/logs
+	rm -f $@
+	$(VIEW_ENV) $(TOP_OPENROAD) -log $(PART_VIEWS)/logs/abstract.log flow/part_views/abstract.tcl > /dev/null
+	@test -f $@
+
+define view_corner
+$(PART_VIEWS)/timing_$(1).stamp: $(PART_VIEW_SOURCE) flow/part_views/timing_model.tcl flow/common/session.tcl \
+        constraints/kedge_part.func.sdc $(TECH_DIR)/tech.tcl FORCE
+	$$(top_stamp)
+
+$(PART_VIEWS)/kedge_part_$(1).lib: $(PART_VIEWS)/timing_$(1).stamp
+	@mkdir -p $(PART_VIEWS)/logs
+	rm -f $$@
+	$(VIEW_ENV) VIEW_CORNER=$(1) $(TOP_OPENROAD) -log $(PART_VIEWS)/logs/timing_$(1).log \
+	    flow/part_views/timing_model.tcl > /dev/null
+	@test -f $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+
+PART_VIEW_FILES = $(PART_VIEWS)/kedge_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/kedge_part_$(corner).lib)
+top-views: $(PART_VIEW_FILES)
+
+# Synthesis
+# The partition is a black box from its LEF and slow Liberty. Only the spine's own units are read.
+TOP_RTL = rtl/kedge_pkg.sv rtl/kedge_esp.sv \
+          $(filter-out rtl/kedge_part.sv rtl/kedge_part_%.sv rtl/kedge_sram.sv rtl/kedge_pkg.sv rtl/kedge_esp.sv, \
+            $(sort $(wildcard rtl/kedge_*.sv)))
+TOP_ORFS_DIR = $(abspath $(TOP_DIR))/orfs
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/kedge_esp/config.mk PROJECT_DIR=$(CURDIR) \
+    WORK_HOME=$(TOP_ORFS_DIR) NUM_CORES=$(TOP_THREADS) \
+    PART_LEF=$(abspath $(PART_VIEWS))/kedge_part.lef PART_LIB=$(abspath $(PART_VIEWS))/kedge_part_SS.lib \
+    YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad) \
+    OPENSTA_EXE=$(shell command -v sta) DONT_USE_CELLS="$(TOP_DONT_USE)"
+TOP_ORFS_RESULTS = $(TOP_ORFS_DIR)/results/asap7/kedge_esp/base
+
+$(TOP_DIR)/synth.stamp: $(TOP_RTL) flow/kedge_esp/config.mk constraints/kedge_esp.func.sdc $(TECH_DIR)/tech.mk \
+        $(PART_VIEWS)/kedge_part.lef $(PART_VIEWS)/kedge_part_SS.lib FORCE
+	$(top_stamp)
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
+	rm -rf $(TOP_ORFS_DIR)
+	@mkdir -p $(TOP_DIR)/logs
+	/usr/bin/time -f "synthesis: %e s" -o $(TOP_DIR)/logs/synth.time $(TOP_ORFS) synth
+	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@.tmp
+	tclsh flow/common/netlist_check.tcl $@.tmp $(TOP_ORFS_DIR)/logs/asap7/kedge_esp/base/1_2_yosys.log
+	mv $@.tmp $@
+	cp $(TOP_ORFS_DIR)/reports/asap7/kedge_esp/base/synth_stat.txt $(TOP_DIR)/synth_stat.txt
+	@cat $(TOP_DIR)/logs/synth.time
+
+top-synth: $(TOP_DIR)/synth.v
+
+# Own stages
+# Each stage reads the database of the one before and writes its own. A stage is redone when
+# its script, the shared Tcl, the constraints, the set-up, the partition views or the database
+# before it changes.
+TOP_COMMON = $(wildcard flow/common/*.tcl) flow/kedge_esp/session.tcl flow/kedge_esp/sizes.tcl \
+             constraints/kedge_esp.func.sdc $(TECH_DIR)/tech.tcl $(PART_VIEW_FILES)
+TOP_STAGES = floorplan partitions pins pdn taps scan global_place repair detail_place global_route
+TOP_ENV = TOP_DIR=$(TOP_DIR) TECH_DIR=$(TECH_DIR) PART_VIEWS=$(PART_VIEWS)
+
+top_before_floorplan = synth.v
+top_before_partitions = floorplan.odb
+top_before_pins = partitions.odb
+top_before_pdn = pins.odb
+top_before_taps = pdn.odb
+top_before_scan = taps.odb
+top_before_global_place = scan.odb
+top_before_repair = global_place.odb
+top_before_detail_place = repair.odb
+top_before_global_route = detail_place.odb
+
+define top_stage
+$(TOP_DIR)/$(1).stamp: $(TOP_DIR)/$(top_before_$(1)) flow/kedge_esp/$(1).tcl $(TOP_COMMON) FORCE
+	$$(top_stamp)
+
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	rm -f $$@
+	$(TOP_ENV) QT_QPA_PLATFORM=offscreen /usr/bin/time -f "$(1): %e s" -o $(TOP_DIR)/logs/$(1).time \
+	    $(TOP_OPENROAD) -log $(TOP_DIR)/logs/$(1).log flow/kedge_esp/$(1).tcl > /dev/null
+	@test -f $$@ || { echo "$(1) wrote no database"; exit 1; }
+	@cat $(TOP_DIR)/logs/$(1).time
+endef
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
+
+top-floorplan: $(TOP_DIR)/taps.odb
+top-place: $(TOP_DIR)/detail_place.odb $(TOP_DIR)/placed.png
+top-route: $(TOP_DIR)/global_route.odb
+
+# Redo one stage and those after it: make top-redo STAGE=global_place
+top-redo:
+	rm -f $(TOP_DIR)/$(STAGE).stamp
+	$(MAKE) top-place
+
+# Flow check of the placed top: constraints, partitions and supplies
+$(TOP_DIR)/check.stamp: $(TOP_DIR)/detail_place.odb flow/kedge_esp/check.tcl $(TOP_COMMON) FORCE
+	$(top_stamp)
+
+$(TOP_DIR)/check.pass: $(TOP_DIR)/check.stamp
+	rm -f $@
+	$(TOP_ENV) CHECK_DB=$(TOP_DIR)/detail_place.odb \
+	    $(TOP_OPENROAD) -log $(TOP_DIR)/logs/check.log flow/kedge_esp/check.tcl > /dev/null
+	touch $@
+
+top-check: $(TOP_DIR)/check.pass
+
+# Picture of the placed top; the global route stage draws its own congestion map.
+$(TOP_DIR)/placed.png: $(TOP_DIR)/detail_place.odb flow/kedge_esp/image.tcl
+	$(TOP_ENV) QT_QPA_PLATFORM=offscreen \
+	    $(TOP_OPENROAD) -log $(TOP_DIR)/logs/image.log flow/kedge_esp/image.tcl > /dev/null
+	@test -f $@
+
+# Early sign-off of the placed top
+top-early: $(TOP_DIR)/detail_place.odb
+	signoff run signoff/kedge_esp.toml --early $(TOP_DIR)/detail_place.odb --out $(TOP_DIR)/signoff_early
