@@ -101,11 +101,32 @@ proc stitch_scan_chains {in_base out_base enable_port buffer_master report {avoi
     }
     set enable [[$block findBTerm $enable_port] getNet]
 
+    # The enable may already carry a buffer tree from placement repair, so every net reached
+    # from the port through buffers counts as the enable.
+    set enable_nets [dict create $enable 1]
+    set frontier [list $enable]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![dict exists $enable_nets [$out getNet]]} {
+                        dict set enable_nets [$out getNet] 1
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+
     # Scan flops
     set flops {}
     foreach inst [$block getInsts] {
         if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} continue
-        if {[[$inst findITerm SE] getNet] ne $enable} { error "[$inst getName]/SE is not on $enable_port" }
+        if {![dict exists $enable_nets [[$inst findITerm SE] getNet]]} { error "[$inst getName]/SE is not on $enable_port" }
         lappend flops [list $inst {*}[scan_centre [$inst getBBox]]]
     }
     if {[llength $flops] < 2 * $count} { error "only [llength $flops] scan flops for $count chains" }
