@@ -120,7 +120,7 @@ $(PART_DIR)/placed.png: $(PART_DIR)/detail_place.odb flow/kedge_part/image.tcl
 part-image: $(PART_DIR)/placed.png
 
 # Early sign-off of the placed partition
-part-early: $(PART_DIR)/detail_place.odb
-	signoff run signoff/kedge_part.toml --early $(PART_DIR)/detail_place.odb --out $(PART_DIR)/signoff_early
+part-early: $(PART_DIR)/stitch.odb
+	signoff run signoff/kedge_part.toml --early $(PART_DIR)/stitch.odb --out $(PART_DIR)/signoff_early
 
 check-flow: part-check
