@@ -12,12 +12,12 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include $(wildcard mk/*.mk)
 
-.PHONY: check check-rtl check-part-bench check-top-bench check-own check-early check-floorplan signoff clean
+.PHONY: check check-rtl check-part-bench check-top-bench check-own check-early check-top-early check-floorplan check-vt signoff clean
 
 # CI: locked limits, design and bench (with mutants at the top, whose RTL holds the
 # partition), the own checks, the partition flow through placement with its checks,
 # early sign-off of both levels, and the floorplan and scan settings
-check: check-rtl check-own check-flow check-early check-floorplan
+check: check-rtl check-own check-flow check-early check-floorplan check-vt
 
 check-rtl: check-part-bench check-top-bench
 
@@ -30,7 +30,14 @@ check-top-bench:
 check-own: $(BUILD)/kedge_part/detail_place.odb $(BUILD)/kedge_part/stitch.odb
 	$(PYTHON) -m pytest -q tests
 
-check-early: part-early
+check-early: part-early check-top-early
+
+# The top is not placed in CI, so its early run reads the synthesized netlist.
+check-top-early: $(BUILD)/kedge_esp/synth.v
+	$(SIGNOFF) run signoff/kedge_esp.toml --early $(BUILD)/kedge_esp/synth.v --out $(BUILD)/kedge_esp/signoff_early_synth
+
+check-vt: $(BUILD)/kedge_part/synth.v $(BUILD)/kedge_esp/synth.v
+	$(PYTHON) scripts/vt_mix.py $^
 
 check-floorplan: floorplan-check
 

@@ -4,3 +4,33 @@ design = "designs/kedge_esp.json"
 # the kit SRAM of every partition bank
 [[macro]]
 name = "fakeram_256x128"
+
+[[macro]]
+name = "kedge_part"
+lef = "build/kedge_esp/part_views/kedge_part.lef"
+lib = { slow = "build/kedge_esp/part_views/kedge_part_SS.lib", typical = "build/kedge_esp/part_views/kedge_part_TT.lib", fast = "build/kedge_esp/part_views/kedge_part_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kedge_esp.func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/kedge_esp.scan.sdc"]
+
+[files]
+synth = "build/kedge_esp/synth.v"
+
+[[inserted]]
+stage = "layout"
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan replacement and stitching are stages of the layout flow, after synthesis"
+
+# The chain ends keep the scan mode's budget in the functional mode too, where scan_en is held
+# at 0 and their paths are false; the limits give them a budget in the scan mode only.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]

@@ -1,0 +1,26 @@
+Kedge-ESP runs
+==============
+
+One row per run that decided something.
+Timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup and 8 ps hold uncertainty, scan flops and clock gates in, and estimated parasitics unless the row says otherwise.
+Stages before the clock tree use ideal clocks.
+Figures that rest on the fakeram's typical-only Liberty view are estimates.
+
+====================  ========  =====================  ========  ==========  ========  ========  ======  ============================
+run                   commit    stage reached          WNS, ps   TNS, ps     hold, ps  overflow  DRC     area or cells
+====================  ========  =====================  ========  ==========  ========  ========  ======  ============================
+trial synthesis D=16  fe51288   partition synthesis    --        --          --        --        --      32,544 cells, 10,000 um²
+trial synthesis D=12  fe51288   partition synthesis    --        --          --        --        --      28,966 cells, 9,579 um²
+top synthesis D=12    fe51288   top synthesis          --        --          --        --        --      57,040 cells (own logic)
+partition placement   5cf894d   detailed placement     +19.5     0           +19.1     --        --      27,414 cells, 53.2%
+partition clock tree  5cf894d   clock tree, repaired   +7.6      0           +7.8      --        --      34,165 cells, 57.0%
+partition route       5cf894d   global route           +6.1      0           +10.0     see note  --      34,303 cells, 57.1%
+top placement         cc07206   detailed placement     -508.7    -303,825    +20.1     --        --      see top_placement.rst
+====================  ========  =====================  ========  ==========  ========  ========  ======  ============================
+
+Records:
+
+* trial_synthesis.rst, the cell counts and the choice of D = 12.
+* top_placement.rst, the first placed top and the key-hash path that missed the cycle.
+
+The partition's clock tree reads 293 ps of insertion at SS against its 340 ps share, and 65 ps of skew (scripts/clock_tree.tcl on the tree with estimated parasitics).
