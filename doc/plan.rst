@@ -534,8 +534,10 @@ Writing the models settled these points, which the RTL follows:
 * Until transport has accepted the trailer of a partition's last granted frame, that partition is granted only to the same port.
 
 Each model fails on a deliberate bad variant, which was run once and not kept: the early grant on the other port (frame out of sequence), a missing bypass from the second or third stage (a lost table update), a missing write-buffer rule (a page listed with a beat unwritten), a scan that ignores a row in progress (the DR-1 case), and a tick counted in the cycle that opens a page.
-The port-rule sequence is the second case of ``+test=fair``, and the mid-row tick and pause cases of ``+test=seal`` cover the scan sequence.
-The other four sequences (the two bypasses, the write-buffer rule and the tick mark) are not yet replayed as directed cases.
+Each sequence is replayed as a directed case of the bench.
+The early grant on the other port and the write-buffer sweep (partition A's credit from 8 cycles before to 8 after B's row) are in ``+test=fair``.
+The two bypasses (back-to-back two-beat rows, and one-beat rows with 0 and 1 idle cycles between them), the scan against a paused row with the tick phase swept, and the tick in the cycle that opens a page are in ``+test=seal``.
+Two of these cases do not fail on the bad variant they came from: the write-buffer case passes because a partition is granted again only after its previous trailer, and the tick-mark case passes because the interface's window of T − 1 to T tick periods cannot tell the two apart.
 
 Testbench
 ~~~~~~~~~

@@ -658,8 +658,8 @@ module kedge_esp_tb;
       end
       reset_edges++;
 
-      // a synchronous reset acts from the edge after core_rst_n falls, and the power-on state is unknown until then
-      if (reset_edges >= (powered ? 2 : 8)) begin
+      // The ports close as soon as core_rst_n falls. Only the power-on state is unknown for a few edges.
+      if (reset_edges >= (powered ? 1 : 8)) begin
         if (row_ready != 2'b00) fail($sformatf("rowN_tready %b during core reset", row_ready));
         if (cr_ready) fail("cr_tready high during core reset");
         if (tx_valid != 2'b00) fail($sformatf("txN_tvalid %b during core reset", tx_valid));

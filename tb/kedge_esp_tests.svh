@@ -39,6 +39,23 @@
     wait_cycles(40);
   endtask
 
+  // seal every open page by a timeout of one tick, then turn the timeout off
+  task automatic close_pages();
+    logic [127:0] commands [$];
+    int waited;
+    commands.push_back(command(kedge_pkg::OP_PRESCALER, 0, 0));
+    commands.push_back(command(kedge_pkg::OP_TIMEOUT, 0, 1));
+    void'(send_config(0, commands, 0));
+    wait_sent(2000);
+    waited = 0;
+    while (rows_outstanding() > 0 && waited < 4000) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 0, 0));
+    settle();
+  endtask
+
   // sustained traffic at the row ports
   task automatic test_workload();
     longint first_cycle;
@@ -122,11 +139,46 @@
     longint start;
     logic [127:0] commands [$];
     int taken_rows [$];
+    int clamp [2] = '{0, 1040};
 
     watchdog_cycles = 30000;
     starved = 4 * D + 1;
     all_credits(1'b1);
     auto_credit[starved] = 1'b0;
+
+    // every map entry at its reset value, on both ports
+    for (int i = 0; i < MAP_SIZE; i++) if (map_now[i] != starved) void'(send_key(i % 2, keys[i][0], 1, 16, 1, 0));
+    settle();
+
+    // every map entry written, then used from row0 and row1
+    commands.delete();
+    for (int i = 0; i < MAP_SIZE; i++) begin
+      commands.push_back(command(kedge_pkg::OP_MAP, i, (i * 37 + 11) % DESTS));
+      if (commands.size() == 16) begin
+        void'(send_config(0, commands, 0));
+        commands.delete();
+      end
+    end
+    for (int i = 0; i < MAP_SIZE; i++) if ((i * 37 + 11) % DESTS != starved) void'(send_key(0, keys[i][1], 1, 16, 1, 0));
+    settle();
+    for (int i = 0; i < MAP_SIZE; i++) if (map_now[i] != starved) void'(send_key(1, keys[i][2], 1, 16, 1, 0));
+    settle();
+    restore_map();
+    settle();
+
+    // a threshold of 0 or above 512 sets 512, so two 16-byte rows share one page
+    foreach (clamp[k]) begin
+      target = 7 * D + 2 + k;
+      void'(set_one(kedge_pkg::OP_THRESHOLD, 0, clamp[k], 0));
+      first = send_to(0, target, 1, 16, 0);
+      id = send_to(0, target, 1, 16, 0);
+      settle();
+      wait_cycles(60);
+      expect_waiting(first, $sformatf("config: first row under a threshold write of %0d", clamp[k]));
+      expect_waiting(id, $sformatf("config: second row under a threshold write of %0d", clamp[k]));
+    end
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, MAX_THRESHOLD, 0));
+    close_pages();
 
     // map writes in order with row0 rows, several in one configuration row
     for (int trial = 0; trial < 6; trial++) begin
@@ -243,10 +295,10 @@
     settle();
 
     // prescaler
-    for (int trial = 0; trial < 2; trial++) begin
+    for (int trial = 0; trial < 3; trial++) begin
       int prescaler;
       int timeout;
-      prescaler = trial == 0 ? 3 : 7;
+      prescaler = trial == 0 ? 3 : (trial == 1 ? 7 : 47);
       timeout = trial == 0 ? 3 : 2;
       void'(set_one(kedge_pkg::OP_PRESCALER, 0, prescaler, 0));
       settle();
@@ -261,6 +313,34 @@
       void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 0, 0));
       settle();
     end
+
+    // A timeout write seals open pages that are already older than it, without waiting for a tick.
+    // The prescaler goes to 60000 in the same row, so no tick comes before the check.
+    void'(set_one(kedge_pkg::OP_PRESCALER, 0, 0, 0));
+    settle();
+    taken_rows.delete();
+    for (int p = 0; p < PARTS; p++) begin
+      taken_rows.push_back(send_to(p % 2, p * D + 3, 1, 16, 0));
+      taken_rows.push_back(send_to(1 - p % 2, p * D + 8, 2, 16, 0));
+    end
+    settle();
+    wait_cycles(100);
+    commands.delete();
+    commands.push_back(command(kedge_pkg::OP_PRESCALER, 0, 60000));
+    commands.push_back(command(kedge_pkg::OP_TIMEOUT, 0, 2));
+    write = send_config(0, commands, 0);
+    wait_sent(200);
+    foreach (taken_rows[k]) wait_row(taken_rows[k], 2 * D + 100);
+    foreach (taken_rows[k]) begin
+      id = taken_rows[k];
+      expect_seen(id, "config: page older than a new timeout");
+      if (rows[id].state == ROW_SEEN && rows[id].seen_at - rows[write].accepted > 2 * D + 80) fail($sformatf("config: destination %0d sealed %0d cycles after a timeout write that it was already past", rows[id].dest, rows[id].seen_at - rows[write].accepted));
+    end
+    commands.delete();
+    commands.push_back(command(kedge_pkg::OP_TIMEOUT, 0, 0));
+    commands.push_back(command(kedge_pkg::OP_PRESCALER, 0, 99));
+    void'(send_config(0, commands, 0));
+    settle();
   endtask
 
   // timeouts, ticks around a row, pauses across a seal, and the full-page seal
@@ -269,8 +349,9 @@
     int second;
     int dest;
     int rows_now [$];
+    int limits [2] = '{MAX_THRESHOLD, 64};
     longint start;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 40000;
     all_credits(1'b1);
 
     // timeout seals in every partition
@@ -351,6 +432,156 @@
       wait_row(second, 150);
       if (rows[second].state != ROW_SEEN) fail($sformatf("seal: destination %0d page of 32 beats and 482 bytes not sealed", dest));
     end
+
+    // two-beat rows back to back for one destination, at two thresholds
+    foreach (limits[k]) begin
+      void'(set_one(kedge_pkg::OP_THRESHOLD, 0, limits[k], 0));
+      settle();
+      for (int p = 0; p < PARTS; p++) begin
+        for (int r = 0; r < 20; r++) void'(send_to(p % 2, p * D + (p * 7 + 4) % D, 2, 1 + r % 16, 0));
+      end
+      settle();
+    end
+
+    // two one-beat rows for one destination with no idle cycle, and with one, between them
+    close_pages();
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 16, 0));
+    settle();
+    for (int gap = 1; gap <= 2; gap++) begin
+      rows_now.delete();
+      start = cycle + 4;
+      for (int p = 0; p < PARTS; p++) begin
+        dest = p * D + (p * 5 + gap) % D;
+        void'(send_to(p % 2, dest, 1, 8, start + 8 * p));
+        rows_now.push_back(send_to(p % 2, dest, 1, 8, start + 8 * p + gap));
+      end
+      settle();
+      foreach (rows_now[k]) begin
+        wait_row(rows_now[k], 200);
+        expect_seen(rows_now[k], "seal: second of two close rows");
+        if (rows[rows_now[k]].state == ROW_SEEN && rows[rows_now[k]].frame_pos != 1) fail($sformatf("seal: destination %0d row %0d cycles behind the one before it opened its own page", rows[rows_now[k]].dest, gap));
+      end
+    end
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, MAX_THRESHOLD, 0));
+
+    // a one-beat row, two idle cycles, then a two-beat row that meets a tick on its first beat and pauses
+    void'(set_one(kedge_pkg::OP_PRESCALER, 0, 0, 0));
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 1, 0));
+    settle();
+    for (int phase = 0; phase < 8; phase++) begin
+      dest = ((phase * 3 + 1) * 7) % DESTS;
+      @(posedge ref_clk);
+      @(negedge core_clk);
+      wait_cycles(phase);
+      start = cycle + 2;
+      id = send_to(0, dest, 1, 12, start);
+      second = send_to(0, dest, 2, 7, start + 3);
+      rows[second].pause_at = 1;
+      rows[second].pause_len = 6;
+      wait_sent(200);
+      wait_row(id, 80);
+      wait_row(second, 80);
+      expect_seen(id, "seal: one-beat row before a paused row");
+      expect_seen(second, "seal: paused two-beat row meeting a tick");
+    end
+
+    // A page opened by a two-beat row cannot time out at that row's last beat, because a timeout of
+    // 2 ticks is due one tick period after the first row at the earliest. A row 3 cycles behind joins it.
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 2, 0));
+    settle();
+    for (int phase = 0; phase < 8; phase++) begin
+      dest = ((phase * 5 + 3) * 11) % DESTS;
+      @(posedge ref_clk);
+      @(negedge core_clk);
+      wait_cycles(phase);
+      start = cycle + 2;
+      id = send_to(1, dest, 2, 16, start);
+      second = send_to(1, dest, 1, 5, start + 3);
+      wait_sent(200);
+      wait_row(second, 120);
+      expect_seen(second, "seal: row behind a two-beat row near a tick");
+      if (rows[second].state == ROW_SEEN && rows[second].frame_pos != 2) fail($sformatf("seal: destination %0d page timed out within one tick period of its first row", dest));
+    end
+
+    // a destination whose timer ran out while it had no open page starts its next page afresh
+    close_pages();
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 16, 0));
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 3, 0));
+    settle();
+    // A second row one tick period behind the first joins its page, because a timeout of 3 ticks
+    // is due two periods after the first row at the earliest.
+    for (int d = 0; d < DESTS; d++) void'(send_to(d % 2, d, 1, 16, 0));
+    settle();
+    wait_cycles(40);
+    rows_now.delete();
+    start = cycle + 4;
+    for (int n = 0; n < D; n++) begin
+      for (int p = 0; p < PARTS; p++) void'(send_to(n % 2, p * D + n, 1, 4, start + 20 * (n / 2) + p));
+      for (int p = 0; p < PARTS; p++) rows_now.push_back(send_to(n % 2, p * D + n, 1, 4, start + 20 * (n / 2) + p + 8));
+    end
+    settle();
+    foreach (rows_now[k]) begin
+      wait_row(rows_now[k], 200);
+      expect_seen(rows_now[k], "seal: row behind the first row of a page");
+      if (rows[rows_now[k]].state == ROW_SEEN && rows[rows_now[k]].frame_pos != 1) fail($sformatf("seal: destination %0d sealed its new page at once because its old timer had run out", rows[rows_now[k]].dest));
+    end
+
+    // A page's timeout is not restarted by the pages that another destination of its partition opens,
+    // one every tick period at a fixed phase to ref_clk, swept over the eight phases. A row sent long
+    // after the timeout must open a new page.
+    close_pages();
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 4, 0));
+    settle();
+    for (int round = 0; round < 16; round++) begin
+      int other;
+      int parts [$];
+      wait_quiet(2000);
+      parts.delete();
+      for (int p = round % 2; p < PARTS; p += 2) parts.push_back(p);
+      other = (round * 5) % D;
+      foreach (parts[k]) begin
+        for (int n = 0; n < D; n++) if (n != other) void'(send_to(n % 2, parts[k] * D + n, 1, 4, 0));
+      end
+      wait_sent(200);
+      @(posedge ref_clk);
+      @(negedge core_clk);
+      wait_cycles(round / 2);
+      start = cycle + 8;
+      rows_now.delete();
+      for (int period = 0; period < 16; period++) begin
+        foreach (parts[k]) void'(send_to(k % 2, parts[k] * D + other, 1, 16, start + 8 * period));
+        if (period == 14) begin
+          foreach (parts[k]) begin
+            for (int n = 0; n < D; n++) if (n != other) rows_now.push_back(send_to(n % 2, parts[k] * D + n, 1, 4, start + 8 * period));
+          end
+        end
+      end
+      settle();
+      foreach (rows_now[k]) begin
+        wait_row(rows_now[k], 800);
+        expect_seen(rows_now[k], "seal: row long after a timeout");
+        if (rows[rows_now[k]].state == ROW_SEEN && rows[rows_now[k]].frame_pos != 0) fail($sformatf("seal: destination %0d page still open long after its timeout, while another destination opened pages", rows[rows_now[k]].dest));
+      end
+    end
+
+    // a timeout of 6 ticks on every destination, and a row long after it opens a new page
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 6, 0));
+    settle();
+    wait_quiet(2000);
+    for (int d = 0; d < DESTS; d++) void'(send_to(d % 2, d, 1, 4, 0));
+    settle();
+    wait_cycles(100);
+    rows_now.delete();
+    for (int d = 0; d < DESTS; d++) rows_now.push_back(send_to(d % 2, d, 1, 4, 0));
+    settle();
+    foreach (rows_now[k]) begin
+      wait_row(rows_now[k], 400);
+      expect_seen(rows_now[k], "seal: row after a timeout of 6 ticks");
+      if (rows[rows_now[k]].state == ROW_SEEN && rows[rows_now[k]].frame_pos != 0) fail($sformatf("seal: destination %0d page still open long after its timeout of 6 ticks", rows[rows_now[k]].dest));
+    end
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 0, 0));
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, MAX_THRESHOLD, 0));
+    settle();
   endtask
 
   // one credit-starved destination up to its page limit
@@ -359,12 +590,69 @@
     int blocker;
     int others [$];
     int behind [$];
-    watchdog_cycles = 20000;
+    int blockers [$];
+    int held [$];
+    int dest;
+    int other;
+    watchdog_cycles = 60000;
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 16, 0));
+    settle();
+
+    // Every destination holds four sealed pages without a credit, then gets its credits one beat
+    // of one at a time. Half of the destinations at a time, so that no partition runs out of pages.
+    for (int half = 0; half < 2; half++) begin
+      held.delete();
+      for (int d = half; d < DESTS; d += 2) held.push_back(d);
+      foreach (held[k]) for (int r = 0; r < 4; r++) void'(send_to((k + r) % 2, held[k], 1, 16, 0));
+      settle();
+      wait_cycles(40);
+      foreach (held[k]) if (frames_seen[held[k]] != 0) fail($sformatf("starve: destination %0d sent %0d frames without a credit", held[k], frames_seen[held[k]]));
+      for (int step = 1; step <= 4; step++) begin
+        foreach (held[k]) push_credit(held[k], 1, 0);
+        wait_cycles(200);
+        foreach (held[k]) if (frames_seen[held[k]] != step) fail($sformatf("starve: destination %0d sent %0d frames for %0d credits", held[k], frames_seen[held[k]], step));
+      end
+      foreach (held[k]) frames_seen[held[k]] = 0;
+    end
+
+    // Every destination in turn, in all partitions at once, held at its page limit. The row over
+    // the limit and 7 beats behind it fill the partition's input FIFO, which then drains and wraps.
+    for (int local_dest = 0; local_dest < D; local_dest++) begin
+      others.delete();
+      blockers.delete();
+      behind.delete();
+      for (int p = 0; p < PARTS; p++) begin
+        for (int k = 0; k < PAGE_LIMIT; k++) void'(send_to((p + k) % 2, p * D + local_dest, 1, 16, 0));
+      end
+      settle();
+      for (int p = 0; p < PARTS; p++) begin
+        other = p * D + (local_dest + 1) % D;
+        push_credit(other, 3, 0);
+        others.push_back(send_to(p % 2, other, 1, 16, 0));
+      end
+      settle();
+      foreach (others[k]) wait_row(others[k], 200);
+      foreach (others[k]) expect_seen(others[k], "starve: row behind a destination that reached its page limit");
+      for (int p = 0; p < PARTS; p++) blockers.push_back(send_to(p % 2, p * D + local_dest, 1, 16, 0));
+      for (int p = 0; p < PARTS; p++) behind.push_back(send_to(p % 2, p * D + (local_dest + 1) % D, 4, 16, 0));
+      for (int p = 0; p < PARTS; p++) behind.push_back(send_to(1 - p % 2, p * D + (local_dest + 1) % D, 3, 16, 0));
+      wait_cycles(100);
+      foreach (blockers[k]) expect_waiting(blockers[k], "starve: row over the page limit");
+      foreach (behind[k]) expect_waiting(behind[k], "starve: row behind a row over the page limit");
+      for (int p = 0; p < PARTS; p++) push_credit(p * D + local_dest, PAGE_LIMIT + 1, 0);
+      foreach (behind[k]) wait_row(behind[k], 2000);
+      foreach (blockers[k]) wait_row(blockers[k], 2000);
+      foreach (blockers[k]) expect_seen(blockers[k], "starve: row over the page limit after credit");
+      foreach (behind[k]) expect_seen(behind[k], "starve: row behind the blocked row after credit");
+    end
+    settle();
+    others.delete();
+    behind.delete();
+    foreach (frames_seen[d]) frames_seen[d] = 0;
+
     starved = 0;
     all_credits(1'b1);
     auto_credit[starved] = 1'b0;
-    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 16, 0));
-    settle();
     for (int k = 0; k < PAGE_LIMIT; k++) begin
       void'(send_to(0, starved, 1, 16, 0));
       others.push_back(send_to(0, 1 + k % (D - 1), 1, 16, 0));
@@ -391,13 +679,22 @@
     expect_seen(blocker, "starve: row over the page limit after credit");
     foreach (behind[k]) wait_row(behind[k], 500);
     foreach (behind[k]) expect_seen(behind[k], "starve: row behind the blocked row after credit");
+
+    // bursts of one-beat pages for one destination, listed while its earlier pages are read
+    for (int d = 0; d < DESTS; d++) begin
+      for (int r = 0; r < 10; r++) void'(send_to(d % 2, d, 1, 16, 0));
+    end
+    settle();
     void'(set_one(kedge_pkg::OP_THRESHOLD, 0, MAX_THRESHOLD, 0));
   endtask
 
   // tready low for 1 to 40 cycles from 8 before a trailer to 8 after it
   task automatic test_stall();
     int waited;
-    watchdog_cycles = 30000;
+    int dest;
+    int length;
+    int pair [2];
+    watchdog_cycles = 40000;
     all_credits(1'b1);
     sweep_on = 1'b1;
     waited = 0;
@@ -413,6 +710,26 @@
       $display("stall: tx%0d had %0d stalls, offsets covered %b", p, sweep_count[p], sweep_offsets[p]);
       if (sweep_offsets[p] != '1) fail($sformatf("stall: tx%0d did not reach every offset around a trailer", p));
     end
+
+    // Both ports held low while one partition sends two frames of one destination. At some
+    // lengths the first frame ends with the slot FIFO full, so the second header waits for a credit.
+    wait_quiet(4000);
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 16, 0));
+    settle();
+    for (int trial = 0; trial < 3 * PARTS; trial++) begin
+      dest = (trial % PARTS) * D + 4;
+      length = 6 + trial / PARTS;
+      wait_quiet(2000);
+      for (int p = 0; p < 2; p++) begin
+        stall_from[p] = cycle + 1;
+        stall_to[p] = cycle + 1 + 60;
+      end
+      pair[0] = send_to(0, dest, length, 16, 0);
+      pair[1] = send_to(0, dest, length, 16, 0);
+      foreach (pair[k]) wait_row(pair[k], 400);
+      foreach (pair[k]) expect_seen(pair[k], "stall: frame behind a header that waited for slot credit");
+    end
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, MAX_THRESHOLD, 0));
   endtask
 
   // tlast against the declared length, row-start maps, credit edge cases
@@ -553,6 +870,26 @@
       final_checks();
     end
 
+    // every destination holds an open or sealed page at a reset, and every one is used again after it
+    wait_quiet(2000);
+    for (int d = 0; d < DESTS; d += 5) auto_credit[d] = 1'b0;
+    for (int d = 0; d < DESTS; d++) begin
+      if (d % 5 == 0) begin
+        void'(send_to(d % 2, d, 16, 1, 0));
+        void'(send_to(d % 2, d, 16, 1, 0));
+      end
+      void'(send_to(d % 2, d, 1 + d % 4, 16, 0));
+    end
+    settle();
+    keep_busy($urandom_range(30, 5), 16);
+    $display("reset_core: core reset at cycle %0d with a page on every destination", cycle);
+    core_reset(16);
+    all_credits(1'b1);
+    for (int d = 0; d < DESTS; d++) void'(send_to(d % 2, d, 1 + (d * 7) % 16, 16, 0));
+    settle();
+    drain(4000);
+    final_checks();
+
     // after a core reset alone, the first tick comes within prescaler + 2 periods
     wait_quiet(2000);
     core_reset(16);
@@ -565,6 +902,14 @@
       $display("reset_core: first timeout frame %0d cycles after the release", rows[id].seen_at - released);
       if (rows[id].seen_at - released > 101 * ref_period_ns / period_ns + TICK_SLACK) fail("reset_core: first tick later than prescaler + 2 periods after the core reset");
     end
+
+    // the prescaler after reset gives ticks of 1 us
+    void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 2, 0));
+    settle();
+    wait_quiet(2000);
+    id = send_to(1, 4 * D + 7, 1, 16, 0);
+    wait_row(id, 2400);
+    check_timeout_window(id, 2, 99, "reset_core: timeout at the reset prescaler");
   endtask
 
   // ref reset alone, and both resets together
@@ -694,9 +1039,15 @@
     int dest;
     int pages [$];
     int waited;
-    watchdog_cycles = 20000;
+    int first;
+    int second;
+    int port;
+    longint start;
+    watchdog_cycles = 30000;
     all_credits(1'b1);
     for (int trial = 0; trial < 3; trial++) auto_credit[(3 + trial * 2) * D + 2 + trial] = 1'b0;
+    for (int trial = 0; trial < 2; trial++) auto_credit[(2 + trial * 3) * D + 6] = 1'b0;
+    for (int p = 0; p < PARTS; p++) auto_credit[p * D + 9] = 1'b0;
     for (int p = 0; p < PARTS; p++) busy.push_back(p * D);
     void'(set_one(kedge_pkg::OP_PRESCALER, 0, 0, 0));
     void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 2, 0));
@@ -745,6 +1096,57 @@
       end
       foreach (pages[k]) expect_seen(pages[k], "fair: page held behind a stalled frame");
       hold_dest = -1;
+    end
+
+    // A full page (seq 0) and a one-beat page sealed by threshold (seq 1) of one destination, with
+    // 2 credits. Both ports start low, and the port that shows header 0 stays low for 40 more cycles
+    // while the other one opens, so frame 1 must wait for frame 0's trailer.
+    for (int trial = 0; trial < 2; trial++) begin
+      dest = (2 + trial * 3) * D + 6;
+      void'(set_one(kedge_pkg::OP_THRESHOLD, 0, MAX_THRESHOLD, 0));
+      pages.delete();
+      pages.push_back(send_to(0, dest, 16, 1, 0));
+      pages.push_back(send_to(0, dest, 16, 1, 0));
+      void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 16, 0));
+      pages.push_back(send_to(0, dest, 1, 16, 0));
+      settle();
+      for (int p = 0; p < 2; p++) begin
+        stall_from[p] = cycle + 1;
+        stall_to[p] = cycle + 1000;
+      end
+      first = frames_seen[dest];
+      push_credit(dest, 2, 0);
+      waited = 0;
+      while (tx_valid == 2'b00 && waited < 100) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      port = tx_valid[1] ? 1 : 0;
+      if (tx_valid == 2'b00) fail("fair: no header of sequence 0 while both ports were held");
+      else if (tx_data[port][15:0] != dest || tx_data[port][31:16] != 0) fail($sformatf("fair: tx%0d shows %h first, not header 0 of destination %0d", port, tx_data[port][31:0], dest));
+      stall_to[1 - port] = cycle;
+      stall_to[port] = cycle + 40;
+      waited = 0;
+      while (frames_seen[dest] < first + 2 && waited < 400) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      foreach (pages[k]) expect_seen(pages[k], "fair: frame 1 behind frame 0 held on its port");
+    end
+
+    // Write buffer: A's page is sealed by threshold, B's one-beat page of the same partition two cycles
+    // later, and A's credit beat swept from 8 cycles before B's row to 8 after. B's frame is checked.
+    for (int offset = -8; offset <= 8; offset++) begin
+      dest = ((offset + 8) % PARTS) * D + 9;
+      wait_quiet(2000);
+      start = cycle + 20;
+      first = send_to(0, dest, 2, 16, start);
+      second = send_to(1, dest + 1, 1, 16, start + 3);
+      push_credit(dest, 1, start + 3 + offset);
+      wait_row(first, 300);
+      wait_row(second, 300);
+      expect_seen(first, "fair: page A of the write-buffer case");
+      expect_seen(second, "fair: page B of the write-buffer case");
     end
     void'(set_one(kedge_pkg::OP_THRESHOLD, 0, MAX_THRESHOLD, 0));
   endtask
