@@ -76,7 +76,8 @@
   "spec": "doc/interface.rst",
   "model": "model/kedge_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "kedge_part"
   ],
   "platform": "asap7",
   "flow": {
