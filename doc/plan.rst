@@ -187,41 +187,33 @@ Mirroring about the x axis keeps the SRAM pins on the west edge and keeps the po
 Sizes
 ~~~~~
 
-================  ===============  ============================================================================
-item              size             derivation
-================  ===============  ============================================================================
-partition         140 x 127 um     width from the bank row and the ring, depth from the area at 53%
-bank row          131 x 84 um      4 · (16.72 + 16) = 130.9 um, banks flush with the back edge
-port-edge band    140 x 43 um      127 − 84 = 43 um for the input stage, the read engine and the pins
-spine             600 x 48 um      from the cut count, below
-channels          12 um at most    the limit of the Kedge-ESP partition hand-off sheet, section "Floorplan"
-die               600 x 302 um     4 · 140 + 3 · 12 = 596 um plus end margins, 2 · 127 + 48 = 302 um
-================  ===============  ============================================================================
+The plan's first sizes came from the estimate of 24,000 cells per partition.
+They were redone from the trial synthesis at D = 12 before the first placement (runs/trial_synthesis.rst), and these are the sizes that the flow uses.
 
-The die's aspect ratio is 600 / 302 = 1.99.
-All of these sizes are redone from the trial synthesis area before the first placement.
-
-The bank row sets the partition width.
-Each bank has a channel of 16 um on its west side for its pins, its bank logic and the hold buffers that the fakeram inputs need.
-Four banks then take 130.9 um, which leaves 4.5 um at each side of a 140 um partition for the block ring of about 1.7 um.
-With 18 um channels the row would take 138.9 um and leave no room for the ring (DR-14).
-
-The partition depth follows from the utilization target of 53%, counted as cell plus macro area over core area.
+================  ===================  ============================================================================
+item              size                 derivation
+================  ===================  ============================================================================
+partition         140 x 144.3 um       width from the bank row, depth from the synthesized area at 53%
+partition core    137.8 x 140.4 um     inside the rows' margins, 520 rows
+bank row          84 um deep           4 · (16.72 + 16) = 130.9 um of banks and channels, bank 3 flush east
+spine             600 x 48 um          from the cut count, below
+channels          11.9 um              at most 12 um, the limit of the Kedge-ESP partition hand-off sheet
+die               599.8 x 336.7 um     4 · 140 + 3 · 11.9 plus end margins, 2 · 144.3 + 48 = 336.6 um
+================  ===================  ============================================================================
 
 ===============================================  ==============
 quantity                                         value
 ===============================================  ==============
-standard-cell area, 24,000 cells (estimate)      3,800 um²
+standard-cell area after scan replacement        4,676 um² (taps included)
 SRAM area, 4 · 1,404.5 um²                       5,618 um²
-total                                            9,418 um²
-area at 53%, 9,418 / 0.53                        17,770 um²
-depth at 140 um width, 17,770 / 140              127 um
-utilization over 140 x 127 um                    53.0%
-utilization inside a 1.7 um ring                 55.8%
+total                                            10,294 um²
+core area at 53%, 10,294 / 0.53                  19,420 um²
+core depth at 137.8 um width                     140.9 um
+utilization of the placed partition              53.2%
 ===============================================  ==============
 
-The 53% is counted over the whole partition outline.
-If the placement check counts it over the core inside the ring, the same partition reads 55.8%, and the depth must grow to about 134 um to stay at 53%.
+The 53% is counted as cell, tap and SRAM area over the core area, which is what the floorplan check in CI reads.
+The die's aspect ratio comes out at 1.78 rather than 2, because the partitions grew deeper with their measured area and their width is fixed by the bank row.
 
 Spine height
 ~~~~~~~~~~~~
@@ -467,11 +459,9 @@ A larger D adds destination table entries, credit counters and head bits, so the
 
 .. admonition:: Trial synthesis result
 
-   Chosen value of ``DESTS_PER_PART``: to be entered from the trial synthesis.
-
-   Cells per partition and cells of the top's own logic at that value: to be entered from the trial synthesis.
-
-   Until then the plan uses D = 16 with the estimates of 24,000 cells per partition and 16,000 for the top's own logic, about 208,000 placed cells in all.
+   ``DESTS_PER_PART`` is 12.
+   The partition synthesized to 28,966 cells at D = 12 and 32,544 at D = 16, and the top's own logic to 57,040 cells at D = 12 (runs/trial_synthesis.rst).
+   Both values of D give more than the planned 208,000 placed cells, and D = 12 comes nearest, so it was chosen.
 
 Throughput
 ----------
