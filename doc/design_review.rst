@@ -78,7 +78,7 @@ Bench runs are named by their plusargs, and ``make model`` runs the two Murphi m
    * - DR-10
      - At the spine centre the west-to-east demand is about 680 signals with D = 16 and 720 with D = 24, against 600 in a 40 um spine.
      - medium-high
-     - The spine is 48 um tall, sized from the cut count, and the die is about 600 x 302 um.
+     - The spine is 48 um tall, sized from the cut count, and the die is about 600 x 302 um in the plan and 599.8 x 336.7 um once sized from the trial synthesis.
      - Open: the first global route of the top ended without overflow, but its congestion picture was not written (runs/top_placement.rst).
    * - DR-11
      - The header leaves at edge 4, so bank 0 must capture the read address at edge 4.

@@ -2,7 +2,7 @@ Kedge-ESP integration notes
 ===========================
 
 Kedge-ESP sits between the query engine on its west side and transport on its east side.
-It is handed over as one hardened block, ``kedge_esp``, of about 600 x 302 um, which contains eight hardened copies of ``kedge_part``.
+It is handed over as one hardened block, ``kedge_esp``, of 599.8 x 336.7 um, which contains eight hardened copies of ``kedge_part``.
 These notes give what the chip team needs to place, clock, reset and connect the block.
 The port behaviour is specified in the Kedge-ESP interface, and the sizes and budgets are derived in the Kedge-ESP plan.
 
