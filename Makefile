@@ -33,7 +33,7 @@ check-own: $(BUILD)/kedge_part/detail_place.odb $(BUILD)/kedge_part/stitch.odb
 check-early: part-early check-top-early
 
 # The top is not placed in CI, so its early run reads the synthesized netlist.
-check-top-early: $(BUILD)/kedge_esp/synth.v
+check-top-early: $(BUILD)/kedge_esp/synth.v $(PART_VIEW_FILES)
 	$(SIGNOFF) run signoff/kedge_esp.toml --early $(BUILD)/kedge_esp/synth.v --out $(BUILD)/kedge_esp/signoff_early_synth
 
 check-vt: $(BUILD)/kedge_part/synth.v $(BUILD)/kedge_esp/synth.v
