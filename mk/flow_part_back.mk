@@ -4,8 +4,8 @@
 .PHONY: part-back part-route part-gds part-clock part-scan-shift part-routed-image part-signoff
 
 # Stages
-# Each reads the database of the one before. route also leaves global_route.odb, and finish
-# writes final.odb with its DEF and netlist.
+# Each reads the database of the one before. finish writes final.odb with its DEF, netlist and
+# a picture of the routed partition.
 define part_back_stage
 $(PART_DIR)/$(1).stamp: $(PART_DIR)/$(2) flow/kedge_part/$(1).tcl $(PART_COMMON) FORCE
 	$$(content_stamp)
@@ -21,7 +21,8 @@ $(PART_DIR)/$(3): $(PART_DIR)/$(1).stamp
 endef
 $(eval $(call part_back_stage,stitch,detail_place.odb,stitch.odb))
 $(eval $(call part_back_stage,cts,stitch.odb,cts.odb))
-$(eval $(call part_back_stage,route,cts.odb,route.odb))
+$(eval $(call part_back_stage,global_route,cts.odb,global_route.odb))
+$(eval $(call part_back_stage,route,global_route.odb,route.odb))
 $(eval $(call part_back_stage,finish,route.odb,final.odb))
 
 $(PART_DIR)/scan_chains.txt: $(PART_DIR)/stitch.odb
@@ -44,10 +45,10 @@ $(PART_DIR)/final.gds: $(PART_DIR)/gds.stamp
 	    --output $(PART_LYT) --lef-files $$(cat $(TECH_DIR)/lefs) --reference-dir $(PART_DIR)
 	GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "gds: %e s" -o $(PART_DIR)/logs/gds.time \
 	    klayout -zz -rd design_name=kedge_part -rd in_def=$(PART_DIR)/final.def \
-	    -rd in_files="$$(cat $(TECH_DIR)/gds)" -rd seal_file= -rd out_file=$@.tmp \
+	    -rd in_files="$$(cat $(TECH_DIR)/gds)" -rd seal_file= -rd out_file=$(PART_DIR)/final.tmp.gds \
 	    -rd tech_file=$(PART_LYT) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(PART_DIR)/logs/gds.log 2>&1 \
 	    || { tail -20 $(PART_DIR)/logs/gds.log; exit 1; }
-	mv $@.tmp $@
+	mv $(PART_DIR)/final.tmp.gds $@
 	@cat $(PART_DIR)/logs/gds.time
 
 part-gds: $(PART_DIR)/final.gds

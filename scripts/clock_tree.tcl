@@ -28,6 +28,9 @@ foreach net [$block getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file [file dirname $tech_rc]/rcx_patterns.rules
+    # The extraction lands in the database; the timer reads it only from a SPEF.
+    write_spef [file rootname $report_path].spef
+    read_spef [file rootname $report_path].spef
 } else {
     estimate_parasitics -placement
 }

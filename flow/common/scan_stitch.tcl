@@ -56,8 +56,8 @@ proc scan_split {items count} {
     return $pieces
 }
 
-# A buffer between a port and its net, placed at the port for the legalizer to move. The
-# buffer is NAME_buffer and the net between it and the port NAME_port.
+# A buffer NAME_buffer between a port and its net, placed at the port for the legalizer to move.
+# The port keeps the net of its own name, and the far side of the buffer is the net NAME_buffered.
 proc scan_port_buffer {bterm master name} {
     set block [ord::get_db_block]
     foreach mterm [$master getMTerms] {
@@ -65,16 +65,25 @@ proc scan_port_buffer {bterm master name} {
         set pin([$mterm getIoType]) [$mterm getName]
     }
     set net [$bterm getNet]
-    set port_net [odb::dbNet_create $block ${name}_port]
-    $bterm disconnect
-    $bterm connect $port_net
+    set inner [odb::dbNet_create $block ${name}_buffered]
     set buffer [odb::dbInst_create $block $master ${name}_buffer]
     if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm $pin(INPUT)] connect $port_net
-        [$buffer findITerm $pin(OUTPUT)] connect $net
-    } else {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
         [$buffer findITerm $pin(INPUT)] connect $net
-        [$buffer findITerm $pin(OUTPUT)] connect $port_net
+        [$buffer findITerm $pin(OUTPUT)] connect $inner
+    } else {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm $pin(INPUT)] connect $inner
+        [$buffer findITerm $pin(OUTPUT)] connect $net
+    }
+    if {[$net getName] ne [$bterm getName] && [$block findNet [$bterm getName]] eq "NULL"} {
+        $net rename [$bterm getName]
     }
     $buffer setLocation {*}[scan_centre [$bterm getBBox]]
     $buffer setPlacementStatus PLACED

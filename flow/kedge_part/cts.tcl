@@ -34,8 +34,8 @@ proc cut_by_place {sinks limit span} {
         [cut_by_place [lrange $sorted $half end] $limit $span]]
 }
 
-# The wrapper instantiates the RVT ICGx4. The gates become LVT ICGx4, as fast as the LVT clock
-# buffers, which takes about 20 ps off the insertion at SS.
+# The wrapper instantiates the RVT ICGx4. The gates become LVT ICGx4, like the clock buffers,
+# since the RVT gate is the slowest stage of the tree.
 set gates {}
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach inst [$block getInsts] {
@@ -66,7 +66,7 @@ foreach gate $gates {
         set name [$gate getName]_clone$index
         set clone [odb::dbInst_create $block [$gate getMaster] $name]
         foreach pin {CLK ENA SE} { [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_gclk]
         $net setSigType CLOCK
         [$clone findITerm GCLK] connect $net
         foreach sink $group {
@@ -90,16 +90,16 @@ set bank_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm clk]
-    lappend bank_pins [list $iterm [$iterm getNet]]
+    lappend bank_pins $iterm
     $iterm disconnect
 }
 
 # Tree
 # The tree is built on core_clk alone, so it ends at the gates' clock pins and puts nothing
-# behind a gate.
+# behind a gate. The builder takes the gates as a macro tree of its own, and clusters of eight
+# gates within 25 um keep its leaf nets short. No dummy loads are added, since they would be
+# cells that drive nothing.
 set root_net [[$block findBTerm core_clk] getNet]
-# The gates form the builder's macro tree. Clusters of eight gates within 25 um keep its leaf
-# nets short. No dummy loads are added, since they would be cells that drive nothing.
 clock_tree_synthesis -clk_nets [$root_net getName] -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx12_ASAP7_75t_L} -sink_clustering_enable -dont_use_dummy_load \
     -macro_clustering_size 8 -macro_clustering_max_diameter 25 \
@@ -108,8 +108,7 @@ clock_tree_synthesis -clk_nets [$root_net getName] -root_buf BUFx16f_ASAP7_75t_L
 # Each bank gets a clock buffer of its own beside its clock pin, which sits at the bank's
 # north-west corner. The ungated registers all lie far to the south, so the buffer hangs on the
 # tree net whose driver is nearest, most often a leaf that feeds the gates of the bank's own
-# write registers. The bank is then clocked a little ahead of those registers, which eases the
-# hold of its inputs and the setup of its read data.
+# write registers, so the bank is clocked about when those registers are.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -119,8 +118,7 @@ foreach inst [$block getInsts] {
 }
 if {![llength $leaves]} { error "no net in the clock tree" }
 set bank_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-foreach entry $bank_pins {
-    set iterm [lindex $entry 0]
+foreach iterm $bank_pins {
     set box [$iterm getBBox]
     set best {}
     foreach leaf $leaves {
@@ -130,7 +128,7 @@ foreach entry $bank_pins {
     }
     set bank [[$iterm getInst] getName]
     set name [string map {\\ {} [ _ ] {} . _} $bank]_clock
-    set buffer [odb::dbInst_create $block $bank_buffer $name]
+    set buffer [odb::dbInst_create $block $bank_buffer ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [lindex $best 0]
@@ -157,7 +155,11 @@ report_timing_summary $part_dir/reports/cts_before_repair.timing
 # a chain often hang on different gates, so most shift paths take a hold buffer; the buffer
 # budget is raised for them.
 unset_case_analysis [get_ports scan_en]
-repair_design
+# The extracted wires of the scan enable tree are slower than the estimate: with 112 gate SE
+# pins on one net its far pins came out 60 ps over the slew limit. The repair here splits such
+# nets and keeps a slew margin.
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 repair_timing -setup -setup_margin 5 -repair_tns 100

@@ -8,15 +8,13 @@ open_stage $part_dir/route.odb $project_dir/constraints/kedge_part.func.sdc {SS 
 # Antennas
 # The kit has no antenna rules and no diode cell, so a violation here cannot be repaired and
 # stops the stage.
-check_antennas -report_file $part_dir/reports/antenna.rpt
-set channel [open $part_dir/reports/antenna.rpt]
-set antenna_text [read $channel]
-close $channel
-if {[regexp -line {^\s*(Net|net)\s} $antenna_text]} { error "antenna violations, see $part_dir/reports/antenna.rpt" }
+set antenna_nets [check_antennas -report_file $part_dir/reports/antenna.rpt]
+if {$antenna_nets != 0} { error "$antenna_nets nets break the antenna rules, see $part_dir/reports/antenna.rpt" }
 
 # Fill
-# Every free site gets a filler, so each row is continuous; the taps stay where they are.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every free site gets a filler, so each row is continuous. The taps stay where they are. The
+# placer matches each gap's filler to the implant of its neighbours, so both flavours are given.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 
@@ -36,7 +34,7 @@ foreach inst [$block getInsts] {
     foreach segment $segments index [lsearch -all $segments *] {
         lassign $segment left right covered
         if {[$box xMin] >= $left && [$box xMax] <= $right} {
-            lset segments $index 2 [expr {$covered + [$box dx]}]
+            lset segments $index 2 [expr {$covered + [$box getDX]}]
             break
         }
     }
@@ -56,11 +54,14 @@ if {![design_is_routed -verbose]} { error "unrouted nets in the final database" 
 # They are written ahead of extraction, which drops the router's patches from the database.
 save_stage $part_dir/final.odb
 write_def $part_dir/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $part_dir/final.v
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} \
+    $part_dir/final.v
 
 # Timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file dirname $tech_rc]/rcx_patterns.rules
+write_spef $part_dir/final.spef
+read_spef $part_dir/final.spef
 report_timing_summary $part_dir/reports/final.timing
 foreach corner {SS FF} {
     report_checks -path_delay max -corner $corner -format end -endpoint_path_count 1 >> $part_dir/reports/final.timing

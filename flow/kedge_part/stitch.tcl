@@ -6,7 +6,8 @@ set part_dir $env(PART_DIR)
 open_stage $part_dir/detail_place.odb $project_dir/constraints/kedge_part.func.sdc
 set_dont_use $flow_dont_use
 
-# Four chains to the port edge; the partition has no synchronizer to keep off a chain's end
+# Four chains to the port edge. The partition has no synchronizer, so no flop is kept off a
+# chain end.
 stitch_scan_chains scan_in scan_out scan_en BUFx2_ASAP7_75t_R $part_dir/scan_chains.txt
 
 # Scan enable
