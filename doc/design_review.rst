@@ -79,7 +79,7 @@ Bench runs are named by their plusargs, and ``make model`` runs the two Murphi m
      - At the spine centre the west-to-east demand is about 680 signals with D = 16 and 720 with D = 24, against 600 in a 40 um spine.
      - medium-high
      - The spine is 48 um tall, sized from the cut count, and the die is about 600 x 302 um in the plan and 599.8 x 336.7 um once sized from the trial synthesis.
-     - Open: the first global route of the top ended without overflow, but its congestion picture was not written (runs/top_placement.rst).
+     - The first global route of the placed top ends with zero overflow on M2 to M7 after 26 extra router iterations, with M4 at 41.6% and M6 at 24.9% of their tracks; the congestion map (runs/kedge_esp_congestion.png) is densest at the spine's centre (runs/top_placement.rst).
    * - DR-11
      - The header leaves at edge 4, so bank 0 must capture the read address at edge 4.
        Through the write side's bank register it arrives at edge 6, which adds an idle beat to every frame and drops the transport ceiling to 1.80.

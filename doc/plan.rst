@@ -34,7 +34,7 @@ ingress crossbar                            west end, then slots   one row arbit
 seal arbiter and credit unit                centre                 8·D credit counters, one-cycle round-robin pick
 tick and reset unit                         centre                 ``ref_clk`` toggle, synchronizers, prescaler, reset tree root
 egress crossbar and transport ports (x2)    slots, then east end   two AND-OR buses, skid FIFO per port, output register
-credit-return port                          east end               input register, decoder
+credit-return port                          centre                 input register, decoder
 ==========================================  =====================  ===============================================================
 
 Ingress
@@ -409,7 +409,8 @@ transport                      ``tx*``        500 ps                 715 ps
 scan shift (10 ns)             all            5,000 ps               4,965 ps
 =============================  =============  =====================  ====================================
 
-The ingress port registers sit at the west end of the spine and the credit and transport port registers at the east end, next to their pins, so the inside budget covers the port buffer, a short wire and the register.
+The ingress port registers sit at the west end of the spine and the transport port registers at the east end, next to their pins, so the inside budget covers the port buffer, a short wire and the register.
+The credit-return port sits at the centre beside the arbiter, because its beat register fans out to every credit counter; its inputs then cross half the spine from the east pins inside their 590 ps, which met at placement.
 
 SRAM read path
 ~~~~~~~~~~~~~~

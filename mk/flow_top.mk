@@ -124,7 +124,14 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 
 top-floorplan: $(TOP_DIR)/taps.odb
 top-place: $(TOP_DIR)/detail_place.odb $(TOP_DIR)/placed.png
-top-route: $(TOP_DIR)/global_route.odb
+top-route: $(TOP_DIR)/global_route.odb $(TOP_DIR)/reports/global_route.overflow
+
+# Overflow of the global route, taken from the router's final congestion table
+$(TOP_DIR)/reports/global_route.overflow: $(TOP_DIR)/global_route.odb
+	sed -n '/Final congestion report/,/^Total/p' $(TOP_DIR)/logs/global_route.log > $@.tmp
+	@grep -q '^Total' $@.tmp || { echo "no congestion table in $(TOP_DIR)/logs/global_route.log"; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@tail -1 $@
 
 # Redo one stage and those after it: make top-redo STAGE=global_place
 top-redo:

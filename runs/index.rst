@@ -14,13 +14,17 @@ trial synthesis D=12  fe51288   partition synthesis    --        --          -- 
 top synthesis D=12    fe51288   top synthesis          --        --          --        --        --      57,040 cells (own logic)
 partition placement   5cf894d   detailed placement     +19.5     0           +19.1     --        --      27,414 cells, 53.2%
 partition clock tree  5cf894d   clock tree, repaired   +7.6      0           +7.8      --        --      34,165 cells, 57.0%
-partition route       5cf894d   global route           +6.1      0           +10.0     see note  --      34,303 cells, 57.1%
+partition route       5cf894d   global route           +6.1      0           +10.0     0         --      34,303 cells, 57.1%
 top placement         cc07206   detailed placement     -508.7    -303,825    +20.1     --        --      see top_placement.rst
+top placement         e95cb26   detailed placement     -158.3    -47,515     +19.8     --        --      47,056 cells after scan
+top placement         next      detailed placement     -5.3      -30.6       +19.5     --        --      48,912 cells, 84.3%
+partition sign-off    5cf894d   GDS, whole signoff     +4.0      0           +0.24     0         0       34,303 cells, 57.1%
 ====================  ========  =====================  ========  ==========  ========  ========  ======  ============================
 
 Records:
 
 * trial_synthesis.rst, the cell counts and the choice of D = 12.
 * top_placement.rst, the first placed top and the key-hash path that missed the cycle.
+* part_first_signoff.rst, the partition through GDS and its first whole sign-off run.
 
 The partition's clock tree reads 293 ps of insertion at SS against its 340 ps share, and 65 ps of skew (scripts/clock_tree.tcl on the tree with estimated parasitics).

@@ -21,5 +21,8 @@ Projected placed cells, with about 3,500 taps per partition and the buffers that
 Both are above the planned 208,000, and D = 12 comes nearest, so the package now sets D = 12 (96 destinations, a page cap of 21 pages).
 Ingress throughput does not depend on D, and the workload run measured 1.835 beats per cycle at D = 12 against 1.857 at D = 16.
 
-The top's synthesized logic, 52,980 cells without buffers and ties, is over the 48,000 that the sign-off size check allows (1.5 times the planned 32,000).
-This is listed in ``signoff/pending`` with its cause.
+The top's synthesized logic, 52,980 cells without buffers and ties, was over the 48,000 that the sign-off size check allows (1.5 times the planned 32,000).
+Two changes brought it down.
+The slot FIFOs were cut from 8 to 6 beats, the measured credit round trip (with 5 the stall run showed an idle cycle every sixth beat, and with 6 the workload gave 1.83 beats per cycle against 1.835), which saved 2,064 flops.
+The key hash became seven parity trees (runs/top_placement.rst).
+The top then synthesized to 46,984 cells in all, buffers and ties included (``make top-synth`` on commit e95cb26).

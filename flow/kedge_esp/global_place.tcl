@@ -55,11 +55,74 @@ proc fence {name cells x0 y0 x1 y1} {
     if {$fill > 0.6} { error "fence $name is $fill full" }
 }
 
+# Lane arbiters
+# Each slot's lane arbiter and credit counter answer the ingress ports' requests in the cycle
+# they are made, so they are taken out of the slot and placed with the ingress ports. They are
+# the u_lane flops and every gate of the slot in the fan-in of those flops or of a grant to an
+# ingress port, back to the nearest flop. The credit return register stays in the slot.
+proc lane_cells {slot} {
+    set cells {}
+    set pending {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string first "$slot/" $name] != 0} continue
+        if {[string first "$slot/u_lane." $name] == 0} {
+            lappend pending $inst
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[string match "u_ingress*" [[$load getInst] getName]]} {
+                    lappend pending $inst
+                    break
+                }
+            }
+        }
+    }
+    set seen [dict create]
+    while {[llength $pending]} {
+        set inst [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        lappend cells $inst
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach driver [[$iterm getNet] getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [$driver getInst]
+                if {[string first "$slot/" [$source getName]] != 0} continue
+                if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$source getMaster] getName]]} continue
+                lappend pending $source
+            }
+        }
+    }
+    set flops 0
+    foreach inst $cells {
+        if {[string first "$slot/u_lane." [$inst getName]] == 0} { incr flops }
+    }
+    if {$flops == 0} { error "no lane flops found in $slot" }
+    puts [format "lane of %-8s %4d cells, %d flops" $slot [llength $cells] $flops]
+    return $cells
+}
+
+set lanes {}
+set lane_names [dict create]
+for {set index 0} {$index < 8} {incr index} {
+    foreach inst [lane_cells u_slot$index] {
+        lappend lanes $inst
+        dict set lane_names [$inst getName] 1
+    }
+}
+
 # End and centre units
-# The ingress ports, the configuration decoder and the map sit at the west end, next to the
-# ingress pins. The seal arbiter and the tick unit sit at the centre, nearest every slot, and
-# the transport and credit ports at the east end. Each band takes the full spine height and is
-# as wide as its cells need at half fill.
+# The ingress ports, the configuration decoder, the map and the lane arbiters sit at the west
+# end, next to the ingress pins. The seal arbiter, the tick unit and the credit-return port sit
+# at the centre, and the transport ports at the east end. The credit port's beat register feeds
+# all 96 credit counters in the next edge, so it stands beside them, and the cr_ pins reach it
+# inside their 625 ps input budget. Each band takes the full spine height and is as wide as
+# its cells need at half fill.
 set rows_height [expr {$rows_top - $rows_bottom}]
 set band_fill 0.5
 proc band_width {cells} {
@@ -68,17 +131,17 @@ proc band_width {cells} {
     return [expr {ceil($width / $site_width) * $site_width}]
 }
 
-set west_cells [unit_cells {u_ingress0 u_ingress1 u_config u_map}]
+set west_cells [concat [unit_cells {u_ingress0 u_ingress1 u_config u_map}] $lanes]
 set west_right [band_width $west_cells]
 fence west $west_cells 0 $rows_bottom $west_right $rows_top
 
-set centre_cells [unit_cells {u_arbiter u_tick}]
+set centre_cells [unit_cells {u_arbiter u_tick u_credit_port}]
 set centre_width [band_width $centre_cells]
 set centre_left [expr {$die_width / 2 - $centre_width / 2}]
 set centre_right [expr {$centre_left + $centre_width}]
 fence centre $centre_cells $centre_left $rows_bottom $centre_right $rows_top
 
-set east_cells [unit_cells {u_tx0 u_tx1 u_credit_port}]
+set east_cells [unit_cells {u_tx0 u_tx1}]
 set east_left [expr {$die_width - [band_width $east_cells]}]
 fence east $east_cells $east_left $rows_bottom $die_width $rows_top
 
@@ -106,10 +169,14 @@ for {set index 0} {$index < 8} {incr index} {
             error "band $low to $high splits the column of slot $index"
         }
     }
+    set slot_cells {}
+    foreach inst [unit_cells u_slot$index] {
+        if {![dict exists $lane_names [$inst getName]]} { lappend slot_cells $inst }
+    }
     if {$index < 4} {
-        fence slot$index [unit_cells u_slot$index] $left [expr {$spine_middle + $lane / 2}] $right $rows_top
+        fence slot$index $slot_cells $left [expr {$spine_middle + $lane / 2}] $right $rows_top
     } else {
-        fence slot$index [unit_cells u_slot$index] $left $rows_bottom $right [expr {$spine_middle - $lane / 2}]
+        fence slot$index $slot_cells $left $rows_bottom $right [expr {$spine_middle - $lane / 2}]
     }
 }
 
