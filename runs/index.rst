@@ -17,7 +17,8 @@ partition clock tree  5cf894d   clock tree, repaired   +7.6      0           +7.
 partition route       5cf894d   global route           +6.1      0           +10.0     0         --      34,303 cells, 57.1%
 top placement         cc07206   detailed placement     -508.7    -303,825    +20.1     --        --      see top_placement.rst
 top placement         e95cb26   detailed placement     -158.3    -47,515     +19.8     --        --      47,056 cells after scan
-top placement         next      detailed placement     -5.3      -30.6       +19.5     --        --      48,912 cells, 84.3%
+top placement         f09bc7a   detailed placement     -5.3      -30.6       +19.5     --        --      48,912 cells, 84.3%
+top global route      f09bc7a   global route           -197.2    -113,439    +20.3     0         --      no repair after route
 partition sign-off    5cf894d   GDS, whole signoff     +4.0      0           +0.24     0         0       34,303 cells, 57.1%
 ====================  ========  =====================  ========  ==========  ========  ========  ======  ============================
 
