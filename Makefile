@@ -22,24 +22,34 @@ check: check-rtl check-own check-flow check-early check-floorplan check-vt
 check-rtl: check-part-bench check-top-bench
 
 check-part-bench:
-	$(SIGNOFF) run signoff/kedge_part.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/ci/kedge_part_bench
+	$(SIGNOFF) run signoff/kedge_part.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/ci/kedge_part_bench
 
 check-top-bench:
-	$(SIGNOFF) run signoff/kedge_esp.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/kedge_esp_bench
+	$(SIGNOFF) run signoff/kedge_esp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/kedge_esp_bench
 
 check-own: $(BUILD)/kedge_part/detail_place.odb $(BUILD)/kedge_part/stitch.odb
 	$(PYTHON) -m pytest -q tests
 
 check-early: part-early check-top-early
 
-# The top is not placed in CI, so its early run reads the synthesized netlist.
-check-top-early: $(BUILD)/kedge_esp/synth.v $(PART_VIEW_FILES)
-	$(SIGNOFF) run signoff/kedge_esp.toml --early $(BUILD)/kedge_esp/synth.v --out $(BUILD)/kedge_esp/signoff_early_synth
+# The top is not placed in CI, so its early run reads the synthesized netlist. It is built
+# apart from the top's own build, against views of the placed partition.
+CI_TOP_DIR = $(BUILD)/ci/kedge_esp
 
-check-vt: $(BUILD)/kedge_part/synth.v $(BUILD)/kedge_esp/synth.v
-	$(PYTHON) scripts/vt_mix.py $^
+check-top-early: $(PART_DIR)/detail_place.odb
+	$(MAKE) --no-print-directory $(CI_TOP_DIR)/synth.v TOP_DIR=$(CI_TOP_DIR) \
+	    PART_VIEW_SOURCE=$(PART_DIR)/detail_place.odb PART_VIEW_SPEF=
+	$(SIGNOFF) run signoff/kedge_esp.toml -D top_build=$(CI_TOP_DIR) --early $(CI_TOP_DIR)/synth.v \
+	    --out $(CI_TOP_DIR)/signoff_early_synth
+
+check-vt: $(BUILD)/kedge_part/synth.v check-top-early
+	$(PYTHON) scripts/vt_mix.py $(BUILD)/kedge_part/synth.v $(CI_TOP_DIR)/synth.v
 
 check-floorplan: floorplan-check
+
+# Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own
+# checks across the hierarchy. It runs outside CI and takes several hours.
+signoff: part-back part-signoff top-signoff top-scan-shift flat-timing flat-clock views
 
 clean:
 	rm -rf $(BUILD)/*

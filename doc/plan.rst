@@ -379,6 +379,24 @@ At the top each hardened ``kedge_part`` is loaded with its own sign-off run's po
 The top's IR run must show the partitions' power, and the first top IR run confirms it.
 The sign-off command's notes on ASAP7 say that M8 and M9 have no resistance in the kit, so the top's figure may leave out the drop in its M8 and M9 straps, and the run record must say what was counted.
 
+Bump pads
+~~~~~~~~~
+
+The block sits under the package's bump field, so we feed the top from bump pads on M9 rather than from the edges.
+The pads are 16 um squares on a 40 um grid, centred on the die, with VDD and VSS alternating like a checkerboard.
+On the 599.8 x 336.7 um die that gives 15 columns and 9 rows, 68 VDD and 67 VSS pads, with the first pad centre at (19.92, 8.34) um.
+Each rail's nearest pads are then 57 um apart on the diagonal.
+
+The grid is sized from the current.
+The partition's first whole sign-off run gave 30.1 mW on the workload, so the eight partitions draw about 0.24 W, and with the spine's own logic we plan for about 0.3 W.
+At 0.7 V that is about 0.43 A, or 6.3 mA for each of the 68 VDD pads.
+The M9 straps of each rail stand 10.8 um apart, so every 16 um pad lies over one or two straps of its own rail.
+A feed point at the pad centre alone would put the whole pad current into one strap point.
+We place a feed point every 3.5 um along each of the pad's own straps instead, which is how the pad's metal takes the current from the straps in silicon.
+
+``scripts/pad_sources.tcl`` finds those points on the top's power grid and writes them into the top's sign-off configuration as its supply sources.
+A pad that lies on no strap of its rail stops the script.
+
 Timing budgets
 --------------
 

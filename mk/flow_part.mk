@@ -4,7 +4,7 @@ BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 TECH_DIR := $(BUILD)/tech
 PART_DIR := $(BUILD)/kedge_part
-PART_THREADS := 4
+PART_THREADS := 8
 OPENROAD ?= openroad
 
 .PHONY: tech part-synth part-floorplan part-place part-check part-image part-early part-redo check-flow

@@ -5,10 +5,10 @@ FLOW_HOME ?= /opt/orfs/flow
 TECH_DIR := $(BUILD)/tech
 PART_DIR := $(BUILD)/kedge_part
 TOP_DIR := $(BUILD)/kedge_esp
-TOP_THREADS := 4
+TOP_THREADS := 8
 OPENROAD ?= openroad
 
-.PHONY: top-views top-synth top-floorplan top-place top-route top-check top-early top-redo
+.PHONY: top-views top-synth top-floorplan top-place top-route top-gds top-check top-early top-redo top-signoff
 .PHONY: FORCE
 FORCE:
 
@@ -22,12 +22,14 @@ define top_stamp
 endef
 
 # Partition views
-# Until the partition is routed, the top reads views of its placed database. Each corner's
+# The top reads views of the routed partition, timed on its extracted parasitics. CI, which
+# does not route, builds them from the placed database with PART_VIEW_SPEF empty. Each corner's
 # Liberty is written in a session of its own.
-PART_VIEW_SOURCE ?= $(PART_DIR)/detail_place.odb
+PART_VIEW_SOURCE ?= $(PART_DIR)/final.odb
+PART_VIEW_SPEF ?= $(PART_DIR)/final.spef
 PART_VIEWS := $(TOP_DIR)/part_views
 VIEW_CORNERS := SS TT FF
-VIEW_ENV = PART_DB=$(PART_VIEW_SOURCE) VIEW_DIR=$(PART_VIEWS) TECH_DIR=$(TECH_DIR)
+VIEW_ENV = PART_DB=$(PART_VIEW_SOURCE) PART_SPEF=$(PART_VIEW_SPEF) VIEW_DIR=$(PART_VIEWS) TECH_DIR=$(TECH_DIR)
 TOP_OPENROAD = $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
 
 $(PART_VIEWS)/abstract.stamp: $(PART_VIEW_SOURCE) flow/part_views/abstract.tcl flow/common/session.tcl \
@@ -41,7 +43,7 @@ $(PART_VIEWS)/kedge_part.lef: $(PART_VIEWS)/abstract.stamp
 	@test -f $@
 
 define view_corner
-$(PART_VIEWS)/timing_$(1).stamp: $(PART_VIEW_SOURCE) flow/part_views/timing_model.tcl flow/common/session.tcl \
+$(PART_VIEWS)/timing_$(1).stamp: $(PART_VIEW_SOURCE) $(PART_VIEW_SPEF) flow/part_views/timing_model.tcl flow/common/session.tcl \
         constraints/kedge_part.func.sdc $(TECH_DIR)/tech.tcl FORCE
 	$$(top_stamp)
 
@@ -94,7 +96,7 @@ top-synth: $(TOP_DIR)/synth.v
 # before it changes.
 TOP_COMMON = $(wildcard flow/common/*.tcl) flow/kedge_esp/session.tcl flow/kedge_esp/sizes.tcl \
              constraints/kedge_esp.func.sdc $(TECH_DIR)/tech.tcl $(PART_VIEW_FILES)
-TOP_STAGES = floorplan partitions pins pdn taps scan global_place repair detail_place global_route
+TOP_STAGES = floorplan partitions pins pdn taps scan global_place repair detail_place stitch cts global_route route finish
 TOP_ENV = TOP_DIR=$(TOP_DIR) TECH_DIR=$(TECH_DIR) PART_VIEWS=$(PART_VIEWS)
 
 top_before_floorplan = synth.v
@@ -106,7 +108,11 @@ top_before_scan = taps.odb
 top_before_global_place = scan.odb
 top_before_repair = global_place.odb
 top_before_detail_place = repair.odb
-top_before_global_route = detail_place.odb
+top_before_stitch = detail_place.odb
+top_before_cts = stitch.odb
+top_before_global_route = cts.odb
+top_before_route = global_route.odb
+top_before_finish = route.odb
 
 define top_stage
 $(TOP_DIR)/$(1).stamp: $(TOP_DIR)/$(top_before_$(1)) flow/kedge_esp/$(1).tcl $(TOP_COMMON) FORCE
@@ -125,6 +131,34 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 top-floorplan: $(TOP_DIR)/taps.odb
 top-place: $(TOP_DIR)/detail_place.odb $(TOP_DIR)/placed.png
 top-route: $(TOP_DIR)/global_route.odb $(TOP_DIR)/reports/global_route.overflow
+
+# finish writes final.odb with its DEF, netlist, SPEF and a picture of the routed top.
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/finish.odb
+$(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/stitch.odb
+
+# GDS
+# As for the partition, with the routed partition's GDS merged in. The banks have no layout in
+# the kit and stay empty cells.
+TOP_LYT = $(TOP_DIR)/klayout.lyt
+
+$(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.def $(PART_DIR)/final.gds $(TECH_DIR)/lefs $(TECH_DIR)/gds FORCE
+	$(top_stamp)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
+	rm -f $@
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $(TOP_LYT) --lef-files $$(cat $(TECH_DIR)/lefs) $(abspath $(PART_VIEWS))/kedge_part.lef \
+	    --reference-dir $(TOP_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "gds: %e s" -o $(TOP_DIR)/logs/gds.time \
+	    klayout -zz -rd design_name=kedge_esp -rd in_def=$(TOP_DIR)/final.def \
+	    -rd in_files="$$(cat $(TECH_DIR)/gds) $(abspath $(PART_DIR))/final.gds" -rd seal_file= \
+	    -rd out_file=$(TOP_DIR)/final.tmp.gds -rd tech_file=$(TOP_LYT) -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/gds.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	mv $(TOP_DIR)/final.tmp.gds $@
+	@cat $(TOP_DIR)/logs/gds.time
+
+top-gds: $(TOP_DIR)/final.gds
 
 # Overflow of the global route, taken from the router's final congestion table
 $(TOP_DIR)/reports/global_route.overflow: $(TOP_DIR)/global_route.odb
@@ -159,3 +193,7 @@ $(TOP_DIR)/placed.png: $(TOP_DIR)/detail_place.odb flow/kedge_esp/image.tcl
 # Early sign-off of the placed top
 top-early: $(TOP_DIR)/detail_place.odb
 	signoff run signoff/kedge_esp.toml --early $(TOP_DIR)/detail_place.odb --out $(TOP_DIR)/signoff_early
+
+# Whole sign-off run of the top, after the partition's
+top-signoff: part-signoff top-gds
+	$(SIGNOFF) run signoff/kedge_esp.toml --out $(TOP_DIR)/signoff_full

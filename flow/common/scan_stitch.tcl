@@ -89,29 +89,11 @@ proc scan_port_buffer {bterm master name} {
     $buffer setPlacementStatus PLACED
 }
 
-# Stitching
-# Every scan flop goes into one of the chains in_base[k] -> out_base[k]. The flops are cut into
-# one vertical band per chain, west to east, with lengths that differ by one flop at most. A
-# chain runs up the west half of its band and down the east half, four rows at a time in a
-# serpentine, so both of its ends lie near the port edge. QN feeds the next SI, so the chain
-# inverts at every flop. A flop whose name matches avoid_last never ends a chain. The chains go
-# to report, one flop a line, for the shift simulation.
-proc stitch_scan_chains {in_base out_base enable_port buffer_master report {avoid_last {}}} {
-    set db [ord::get_db]
+# Every net reached from the enable port through buffers. The enable may already carry a buffer
+# tree from placement repair.
+proc scan_enable_nets {enable_port} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set master [$db findMaster $buffer_master]
-    if {$master eq "NULL"} { error "no buffer master $buffer_master" }
-    set inputs [scan_port_bits $in_base]
-    set outputs [scan_port_bits $out_base]
-    set count [llength $inputs]
-    if {$count == 0 || $count != [llength $outputs]} {
-        error "scan ports: [llength $inputs] $in_base bits and [llength $outputs] $out_base bits"
-    }
     set enable [[$block findBTerm $enable_port] getNet]
-
-    # The enable may already carry a buffer tree from placement repair, so every net reached
-    # from the port through buffers counts as the enable.
     set enable_nets [dict create $enable 1]
     set frontier [list $enable]
     while {[llength $frontier]} {
@@ -130,15 +112,49 @@ proc stitch_scan_chains {in_base out_base enable_port buffer_master report {avoi
         }
         set frontier $next
     }
+    return $enable_nets
+}
 
-    # Scan flops
+# Scan flops as {inst x y}, each checked to hang on the enable
+proc scan_flops {enable_port} {
+    set enable_nets [scan_enable_nets $enable_port]
     set flops {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} continue
         if {![dict exists $enable_nets [[$inst findITerm SE] getNet]]} { error "[$inst getName]/SE is not on $enable_port" }
         lappend flops [list $inst {*}[scan_centre [$inst getBBox]]]
     }
-    if {[llength $flops] < 2 * $count} { error "only [llength $flops] scan flops for $count chains" }
+    return $flops
+}
+
+# Stitching
+# Every scan flop goes into one of the chains in_base[k] -> out_base[k]. The flops are cut into
+# one vertical band per chain, west to east, with lengths that differ by one flop at most. A
+# chain runs up the west half of its band and down the east half, four rows at a time in a
+# serpentine, so both of its ends lie near the port edge. QN feeds the next SI, so the chain
+# inverts at every flop. A flop whose name matches avoid_last never ends a chain. The chains go
+# to report, one flop a line, for the shift simulation.
+proc stitch_scan_chains {in_base out_base enable_port buffer_master report {avoid_last {}}} {
+    set channel [open $report w]
+    set chains [stitch_chain_set [scan_port_bits $in_base] [scan_port_bits $out_base] [scan_flops $enable_port] \
+        $buffer_master $channel 0 $avoid_last]
+    close $channel
+    return $chains
+}
+
+# One set of chains between the given port bits, over the given flops. Chain lines in the report
+# are numbered from first.
+proc stitch_chain_set {inputs outputs flops buffer_master channel first {avoid_last {}}} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [$db findMaster $buffer_master]
+    if {$master eq "NULL"} { error "no buffer master $buffer_master" }
+    set count [llength $inputs]
+    if {$count == 0 || $count != [llength $outputs]} {
+        error "scan ports: [llength $inputs] inputs and [llength $outputs] outputs"
+    }
+    if {[llength $flops] < $count} { error "only [llength $flops] scan flops for $count chains" }
 
     # Bands
     # Chain k takes the band whose place along the edge matches its ports' place among the others.
@@ -173,14 +189,13 @@ proc stitch_scan_chains {in_base out_base enable_port buffer_master report {avoi
     dict for {name net} $ties { $net setDoNotTouch 0 }
 
     # Links
-    set channel [open $report w]
     foreach chain $chains in_bterm $inputs out_bterm $outputs index [lsearch -all $chains *] {
         set previous [$in_bterm getNet]
         if {$previous eq "NULL"} {
             set previous [odb::dbNet_create $block [$in_bterm getName]]
             $in_bterm connect $previous
         }
-        puts $channel "chain $index [$in_bterm getName] [$out_bterm getName] [llength $chain]"
+        puts $channel "chain [expr {$first + $index}] [$in_bterm getName] [$out_bterm getName] [llength $chain]"
         foreach inst $chain {
             set si [$inst findITerm SI]
             $si disconnect
@@ -196,7 +211,6 @@ proc stitch_scan_chains {in_base out_base enable_port buffer_master report {avoi
         $out_bterm disconnect
         $out_bterm connect $previous
     }
-    close $channel
 
     # Ties with nothing left to drive go, with their nets.
     dict for {name net} $ties {

@@ -1,16 +1,32 @@
-# kedge_esp first global route: overflow, congestion map and timing on routed wire estimates
+# kedge_esp global route, with repair on its parasitics
 source [file dirname [info script]]/session.tcl
 source $flow_dir/common/report.tcl
-open_top_stage $top_dir/detail_place.odb
+source $flow_dir/common/route.tcl
+set ::clock_tree_built 1
+open_top_stage $top_dir/cts.odb {SS FF}
+set_dont_use $flow_dont_use
 
-# The route may finish with overflow, so that its congestion map shows where. The figure stands
-# in the final congestion report of the log.
+# Layers
+# Signals run on M2 to M7 and clocks on M4 to M7, as open_top_stage sets them. The partitions
+# block M1 to M6 under them, so only M7 crosses them.
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -verbose \
-    -congestion_report_file $top_dir/reports/global_route.congestion.rpt
+
+# Global route
+route_global $top_dir
+estimate_parasitics -global_routing
+report_timing_summary $top_dir/reports/global_route_before_repair.timing
+
+# Repair on the routed estimate
+repair_on_global_route $top_dir 10
 
 estimate_parasitics -global_routing
 report_timing_summary $top_dir/reports/global_route.timing
+foreach corner {SS FF} {
+    report_checks -path_delay max -corner $corner -group_path_count 5 -format end >> $top_dir/reports/global_route.timing
+    report_checks -path_delay min -corner $corner -group_path_count 5 -format end >> $top_dir/reports/global_route.timing
+}
+report_area_summary $top_dir/reports/global_route.area
+write_guides $top_dir/route.guide
 save_stage $top_dir/global_route.odb
 
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \

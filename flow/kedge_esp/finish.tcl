@@ -1,0 +1,25 @@
+# kedge_esp antennas, fill, final checks and the final views
+source [file dirname [info script]]/session.tcl
+source $flow_dir/common/report.tcl
+source $flow_dir/common/finish.tcl
+set ::clock_tree_built 1
+open_top_stage $top_dir/route.odb {SS FF}
+
+check_antenna_rules $top_dir/reports/antenna.rpt
+fill_rows
+check_rows_filled
+
+# Final views and timing on extracted parasitics
+write_final_views $top_dir
+report_timing_summary $top_dir/reports/final.timing
+foreach corner {SS FF} {
+    report_checks -path_delay max -corner $corner -group_path_count 5 -format end >> $top_dir/reports/final.timing
+    report_checks -path_delay min -corner $corner -group_path_count 5 -format end >> $top_dir/reports/final.timing
+}
+report_area_summary $top_dir/reports/final.area
+file delete -force $top_dir/finish.odb
+file link -hard $top_dir/finish.odb $top_dir/final.odb
+
+# Picture of the routed top, without the power grid that would cover it
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $top_dir/routed.png
