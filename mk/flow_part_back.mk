@@ -26,7 +26,7 @@ $(eval $(call part_back_stage,route,global_route.odb,route.odb))
 $(eval $(call part_back_stage,finish,route.odb,final.odb))
 
 $(PART_DIR)/scan_chains.txt: $(PART_DIR)/stitch.odb
-$(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_DIR)/routed.png: $(PART_DIR)/final.odb
+$(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_DIR)/final.spef $(PART_DIR)/routed.png: $(PART_DIR)/final.odb
 
 part-route: $(PART_DIR)/route.odb
 
