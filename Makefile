@@ -32,18 +32,14 @@ check-own: $(BUILD)/kedge_part/detail_place.odb $(BUILD)/kedge_part/stitch.odb
 
 check-early: part-early check-top-early
 
-# The top is not placed in CI, so its early run reads the synthesized netlist. It is built
-# apart from the top's own build, against views of the placed partition.
-CI_TOP_DIR = $(BUILD)/ci/kedge_esp
+# The top is not placed in CI, so its early run reads the synthesized netlist, with the views
+# of the placed partition that synthesis reads.
+check-top-early: $(TOP_DIR)/synth.v $(PLACED_VIEW_FILES)
+	$(SIGNOFF) run signoff/kedge_esp.toml -D views=part_views --early $(TOP_DIR)/synth.v \
+	    --out $(TOP_DIR)/signoff_early_synth
 
-check-top-early: $(PART_DIR)/detail_place.odb
-	$(MAKE) --no-print-directory $(CI_TOP_DIR)/synth.v TOP_DIR=$(CI_TOP_DIR) \
-	    PART_VIEW_SOURCE=$(PART_DIR)/detail_place.odb PART_VIEW_SPEF=
-	$(SIGNOFF) run signoff/kedge_esp.toml -D top_build=$(CI_TOP_DIR) --early $(CI_TOP_DIR)/synth.v \
-	    --out $(CI_TOP_DIR)/signoff_early_synth
-
-check-vt: $(BUILD)/kedge_part/synth.v check-top-early
-	$(PYTHON) scripts/vt_mix.py $(BUILD)/kedge_part/synth.v $(CI_TOP_DIR)/synth.v
+check-vt: $(BUILD)/kedge_part/synth.v $(BUILD)/kedge_esp/synth.v
+	$(PYTHON) scripts/vt_mix.py $^
 
 check-floorplan: floorplan-check
 

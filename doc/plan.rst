@@ -306,8 +306,13 @@ sum                                                              580 ps
 limit                                                            590 ps
 ===============================================================  ========
 
-The top's tree starts at the south edge at x = 300 um, runs up the channel to the spine centre at y = 151 um, and spreads to the eight partition clock pins at the centres of the port edges.
-The farthest of these are on ``u_part0`` and ``u_part3``, about 228 um to the side of the centre and 175 um up, so about 400 um of wire from the clock pin.
+The top's tree starts at the south edge at x = 300 um and runs up the channel to a root buffer in the spine's lowest row.
+From there an H-tree of ``BUFx16f`` buffers along the spine's middle line reaches four taps, one under the centre of each partition column, through a first level at the middles of the west and east halves (152 um from the root) and then 76 um on.
+Every tap is the same two buffers and 228 um of wire from the root.
+A tap drives its column's two partition clock pins directly, 24 um away, because the partitions' own trees make their registers the latest in the block.
+It also drives two groups in its stretch of the spine, the clock gates and the ungated registers, each through a buffer of its own with a tree of its own below it.
+The clock tree stage then measures each group's mean register arrival at SS, taking a partition's registers at its pin's arrival plus the tree delay of its timing view, and puts delay buffers ahead of the earlier groups until all means agree.
+The farthest partition pins, on ``u_part0`` and ``u_part3``, are about 228 um to the side of the centre and 175 um up, so about 400 um of wire from the clock pin.
 Inside a partition every SRAM clock pin is at the top of its macro, so at the back edge.
 From the partition clock pin, at (70, 0) in the partition's own coordinates, the bank clock pins lie at 126.6 um depth and 16 to 49 um to the side, or 143 to 176 um of wire.
 

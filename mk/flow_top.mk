@@ -22,42 +22,51 @@ define top_stamp
 endef
 
 # Partition views
-# The top reads views of the routed partition, timed on its extracted parasitics. CI, which
-# does not route, builds them from the placed database with PART_VIEW_SPEF empty. Each corner's
-# Liberty is written in a session of its own.
-PART_VIEW_SOURCE ?= $(PART_DIR)/final.odb
-PART_VIEW_SPEF ?= $(PART_DIR)/final.spef
-PART_VIEWS := $(TOP_DIR)/part_views
+# The top is synthesized and placed against views of the placed partition, whose boundary
+# timing is known before the partition is routed. From its clock tree on, it is built against
+# views of the routed partition, timed on its extracted parasitics with its tree, and signed off
+# with them. Each corner's Liberty is written in a session of its own.
 VIEW_CORNERS := SS TT FF
-VIEW_ENV = PART_DB=$(PART_VIEW_SOURCE) PART_SPEF=$(PART_VIEW_SPEF) VIEW_DIR=$(PART_VIEWS) TECH_DIR=$(TECH_DIR)
 TOP_OPENROAD = $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
+PLACED_VIEWS := $(TOP_DIR)/part_views
+FINAL_VIEWS := $(TOP_DIR)/part_views_final
 
-$(PART_VIEWS)/abstract.stamp: $(PART_VIEW_SOURCE) flow/part_views/abstract.tcl flow/common/session.tcl \
-        $(TECH_DIR)/tech.tcl FORCE
-	$(top_stamp)
+# $(1) view folder, $(2) partition database, $(3) its SPEF or nothing
+define view_set
+$(1)/abstract.stamp: $(2) flow/part_views/abstract.tcl flow/common/session.tcl $(TECH_DIR)/tech.tcl FORCE
+	$$(top_stamp)
 
-$(PART_VIEWS)/kedge_part.lef: $(PART_VIEWS)/abstract.stamp
-	@mkdir -p $(PART_VIEWS)/logs
-	rm -f $@
-	$(VIEW_ENV) $(TOP_OPENROAD) -log $(PART_VIEWS)/logs/abstract.log flow/part_views/abstract.tcl > /dev/null
-	@test -f $@
+$(1)/kedge_part.lef: $(1)/abstract.stamp
+	@mkdir -p $(1)/logs
+	rm -f $$@
+	PART_DB=$(2) VIEW_DIR=$(1) TECH_DIR=$(TECH_DIR) $(TOP_OPENROAD) -log $(1)/logs/abstract.log \
+	    flow/part_views/abstract.tcl > /dev/null
+	@test -f $$@
+endef
 
+# $(1) view folder, $(2) partition database, $(3) its SPEF or nothing, $(4) corner
 define view_corner
-$(PART_VIEWS)/timing_$(1).stamp: $(PART_VIEW_SOURCE) $(PART_VIEW_SPEF) flow/part_views/timing_model.tcl flow/common/session.tcl \
+$(1)/timing_$(4).stamp: $(2) $(3) flow/part_views/timing_model.tcl flow/common/session.tcl \
         constraints/kedge_part.func.sdc $(TECH_DIR)/tech.tcl FORCE
 	$$(top_stamp)
 
-$(PART_VIEWS)/kedge_part_$(1).lib: $(PART_VIEWS)/timing_$(1).stamp
-	@mkdir -p $(PART_VIEWS)/logs
+$(1)/kedge_part_$(4).lib: $(1)/timing_$(4).stamp
+	@mkdir -p $(1)/logs
 	rm -f $$@
-	$(VIEW_ENV) VIEW_CORNER=$(1) $(TOP_OPENROAD) -log $(PART_VIEWS)/logs/timing_$(1).log \
-	    flow/part_views/timing_model.tcl > /dev/null
+	PART_DB=$(2) PART_SPEF=$(3) VIEW_DIR=$(1) VIEW_CORNER=$(4) TECH_DIR=$(TECH_DIR) \
+	    $(TOP_OPENROAD) -log $(1)/logs/timing_$(4).log flow/part_views/timing_model.tcl > /dev/null
 	@test -f $$@
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 
-PART_VIEW_FILES = $(PART_VIEWS)/kedge_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/kedge_part_$(corner).lib)
-top-views: $(PART_VIEW_FILES)
+$(eval $(call view_set,$(PLACED_VIEWS),$(PART_DIR)/detail_place.odb,))
+$(eval $(call view_set,$(FINAL_VIEWS),$(PART_DIR)/final.odb,$(PART_DIR)/final.spef))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(PLACED_VIEWS),$(PART_DIR)/detail_place.odb,,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(FINAL_VIEWS),$(PART_DIR)/final.odb,$(PART_DIR)/final.spef,$(corner))))
+
+view_files = $(1)/kedge_part.lef $(foreach corner,$(VIEW_CORNERS),$(1)/kedge_part_$(corner).lib)
+PLACED_VIEW_FILES = $(call view_files,$(PLACED_VIEWS))
+FINAL_VIEW_FILES = $(call view_files,$(FINAL_VIEWS))
+top-views: $(PLACED_VIEW_FILES) $(FINAL_VIEW_FILES)
 
 # Synthesis
 # The partition is a black box from its LEF and slow Liberty. Only the spine's own units are read.
@@ -69,13 +78,13 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/kedge_esp/config.mk PROJECT_DIR=$(CURDIR) \
     WORK_HOME=$(TOP_ORFS_DIR) NUM_CORES=$(TOP_THREADS) \
-    PART_LEF=$(abspath $(PART_VIEWS))/kedge_part.lef PART_LIB=$(abspath $(PART_VIEWS))/kedge_part_SS.lib \
+    PART_LEF=$(abspath $(PLACED_VIEWS))/kedge_part.lef PART_LIB=$(abspath $(PLACED_VIEWS))/kedge_part_SS.lib \
     YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad) \
     OPENSTA_EXE=$(shell command -v sta) DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_ORFS_RESULTS = $(TOP_ORFS_DIR)/results/asap7/kedge_esp/base
 
 $(TOP_DIR)/synth.stamp: $(TOP_RTL) flow/kedge_esp/config.mk constraints/kedge_esp.func.sdc $(TECH_DIR)/tech.mk \
-        $(PART_VIEWS)/kedge_part.lef $(PART_VIEWS)/kedge_part_SS.lib FORCE
+        $(PLACED_VIEWS)/kedge_part.lef $(PLACED_VIEWS)/kedge_part_SS.lib FORCE
 	$(top_stamp)
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
@@ -92,12 +101,12 @@ top-synth: $(TOP_DIR)/synth.v
 
 # Own stages
 # Each stage reads the database of the one before and writes its own. A stage is redone when
-# its script, the shared Tcl, the constraints, the set-up, the partition views or the database
+# its script, the shared Tcl, the constraints, the set-up, its partition views or the database
 # before it changes.
 TOP_COMMON = $(wildcard flow/common/*.tcl) flow/kedge_esp/session.tcl flow/kedge_esp/sizes.tcl \
-             constraints/kedge_esp.func.sdc $(TECH_DIR)/tech.tcl $(PART_VIEW_FILES)
-TOP_STAGES = floorplan partitions pins pdn taps scan global_place repair detail_place stitch cts global_route route finish
-TOP_ENV = TOP_DIR=$(TOP_DIR) TECH_DIR=$(TECH_DIR) PART_VIEWS=$(PART_VIEWS)
+             constraints/kedge_esp.func.sdc $(TECH_DIR)/tech.tcl
+TOP_PLACED_STAGES = floorplan partitions pins pdn taps scan global_place repair detail_place stitch
+TOP_FINAL_STAGES = cts global_route route finish
 
 top_before_floorplan = synth.v
 top_before_partitions = floorplan.odb
@@ -114,19 +123,22 @@ top_before_global_route = cts.odb
 top_before_route = global_route.odb
 top_before_finish = route.odb
 
+# $(1) stage, $(2) view folder
 define top_stage
-$(TOP_DIR)/$(1).stamp: $(TOP_DIR)/$(top_before_$(1)) flow/kedge_esp/$(1).tcl $(TOP_COMMON) FORCE
+$(TOP_DIR)/$(1).stamp: $(TOP_DIR)/$(top_before_$(1)) flow/kedge_esp/$(1).tcl $(TOP_COMMON) $(call view_files,$(2)) FORCE
 	$$(top_stamp)
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	rm -f $$@
-	$(TOP_ENV) QT_QPA_PLATFORM=offscreen /usr/bin/time -f "$(1): %e s" -o $(TOP_DIR)/logs/$(1).time \
+	TOP_DIR=$(TOP_DIR) TECH_DIR=$(TECH_DIR) PART_VIEWS=$(2) QT_QPA_PLATFORM=offscreen \
+	    /usr/bin/time -f "$(1): %e s" -o $(TOP_DIR)/logs/$(1).time \
 	    $(TOP_OPENROAD) -log $(TOP_DIR)/logs/$(1).log flow/kedge_esp/$(1).tcl > /dev/null
 	@test -f $$@ || { echo "$(1) wrote no database"; exit 1; }
 	@cat $(TOP_DIR)/logs/$(1).time
 endef
-$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
+$(foreach stage,$(TOP_PLACED_STAGES),$(eval $(call top_stage,$(stage),$(PLACED_VIEWS))))
+$(foreach stage,$(TOP_FINAL_STAGES),$(eval $(call top_stage,$(stage),$(FINAL_VIEWS))))
 
 top-floorplan: $(TOP_DIR)/taps.odb
 top-place: $(TOP_DIR)/detail_place.odb $(TOP_DIR)/placed.png
@@ -147,7 +159,7 @@ $(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.def $(PART_DIR)/final.gds $(TECH_DIR)/lef
 $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
 	rm -f $@
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	    --output $(TOP_LYT) --lef-files $$(cat $(TECH_DIR)/lefs) $(abspath $(PART_VIEWS))/kedge_part.lef \
+	    --output $(TOP_LYT) --lef-files $$(cat $(TECH_DIR)/lefs) $(abspath $(FINAL_VIEWS))/kedge_part.lef \
 	    --reference-dir $(TOP_DIR)
 	GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "gds: %e s" -o $(TOP_DIR)/logs/gds.time \
 	    klayout -zz -rd design_name=kedge_esp -rd in_def=$(TOP_DIR)/final.def \
@@ -173,12 +185,12 @@ top-redo:
 	$(MAKE) top-place
 
 # Flow check of the placed top: constraints, partitions and supplies
-$(TOP_DIR)/check.stamp: $(TOP_DIR)/detail_place.odb flow/kedge_esp/check.tcl $(TOP_COMMON) FORCE
+$(TOP_DIR)/check.stamp: $(TOP_DIR)/detail_place.odb flow/kedge_esp/check.tcl $(TOP_COMMON) $(PLACED_VIEW_FILES) FORCE
 	$(top_stamp)
 
 $(TOP_DIR)/check.pass: $(TOP_DIR)/check.stamp
 	rm -f $@
-	$(TOP_ENV) CHECK_DB=$(TOP_DIR)/detail_place.odb \
+	TOP_DIR=$(TOP_DIR) TECH_DIR=$(TECH_DIR) PART_VIEWS=$(PLACED_VIEWS) CHECK_DB=$(TOP_DIR)/detail_place.odb \
 	    $(TOP_OPENROAD) -log $(TOP_DIR)/logs/check.log flow/kedge_esp/check.tcl > /dev/null
 	touch $@
 
@@ -186,7 +198,7 @@ top-check: $(TOP_DIR)/check.pass
 
 # Picture of the placed top; the global route stage draws its own congestion map.
 $(TOP_DIR)/placed.png: $(TOP_DIR)/detail_place.odb flow/kedge_esp/image.tcl
-	$(TOP_ENV) QT_QPA_PLATFORM=offscreen \
+	TOP_DIR=$(TOP_DIR) TECH_DIR=$(TECH_DIR) PART_VIEWS=$(PLACED_VIEWS) QT_QPA_PLATFORM=offscreen \
 	    $(TOP_OPENROAD) -log $(TOP_DIR)/logs/image.log flow/kedge_esp/image.tcl > /dev/null
 	@test -f $@
 

@@ -1,9 +1,9 @@
 include = ["signoff/kedge_esp.limits.toml", "signoff/kedge_esp.pads.toml"]
 design = "designs/kedge_esp.json"
 
-# where the top is built; CI builds its early run elsewhere
+# the views of the routed partition; CI's early run takes those of the placed one
 [vars]
-top_build = "build/kedge_esp"
+views = "part_views_final"
 
 # the kit SRAM of every partition bank
 [[macro]]
@@ -11,10 +11,10 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "kedge_part"
-lef = "$top_build/part_views/kedge_part.lef"
+lef = "build/kedge_esp/$views/kedge_part.lef"
 gds = "build/kedge_part/final.gds"
 report = "build/kedge_part/signoff_full/report.json"
-lib = { slow = "$top_build/part_views/kedge_part_SS.lib", typical = "$top_build/part_views/kedge_part_TT.lib", fast = "$top_build/part_views/kedge_part_FF.lib" }
+lib = { slow = "build/kedge_esp/$views/kedge_part_SS.lib", typical = "build/kedge_esp/$views/kedge_part_TT.lib", fast = "build/kedge_esp/$views/kedge_part_FF.lib" }
 
 [[mode]]
 name = "func"
@@ -25,9 +25,9 @@ name = "scan"
 sdc = ["constraints/kedge_esp.scan.sdc"]
 
 [files]
-synth = "$top_build/synth.v"
-odb = "$top_build/final.odb"
-gds = "$top_build/final.gds"
+synth = "build/kedge_esp/synth.v"
+odb = "build/kedge_esp/final.odb"
+gds = "build/kedge_esp/final.gds"
 
 [[inserted]]
 stage = "layout"

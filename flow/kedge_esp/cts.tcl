@@ -17,46 +17,117 @@ set_wire_rc -clock -layer M5
 clone_clock_gates 16 18.0
 detailed_placement -max_displacement {1000 160}
 
-# Root
-# The core_clk pin stands at the die's south edge, in the channel below the spine's centre. One
-# buffer at the spine's centre takes the pin's wire, and the tree is built from its output, so
-# the spine's two halves and the two rows of partitions hang on it alike.
-set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set port_net [[$block findBTerm core_clk] getNet]
-set root [odb::dbInst_create $block $root_master core_clk_root]
-set root_net [odb::dbNet_create $block core_clk_root]
-$root_net setSigType CLOCK
-foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $root_net
+# Trunk
+# The core_clk pin stands at the die's south edge, in the channel below the spine's centre. Its
+# wire goes to a root buffer in the spine's lowest row, the nearest place to the pin, and an
+# H-tree of BUFx16f along the spine's middle line takes it to four taps, one under the centre of
+# each partition column: first to the middles of the west and east halves, 152 um away, then
+# 76 um on to the taps. Every tap is the same two buffers and 228 um of wire from the root.
+set centre_y [expr {round(($rows_bottom + $rows_top) / 2 * $dbu)}]
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set tap_x {}
+for {set column 0} {$column < 4} {incr column} {
+    lappend tap_x [expr {round(([column_x $column] + $part_width / 2) * $dbu)}]
 }
-[$root findITerm A] connect $port_net
-[$root findITerm Y] connect $root_net
-$root setLocation [expr {round($die_width / 2 * $dbu)}] [expr {round(($rows_bottom + $rows_top) / 2 * $dbu)}]
-$root setPlacementStatus PLACED
+lassign $tap_x x0 x1 x2 x3
+
+proc clock_buffer {name master input x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+set port_net [[$block findBTerm core_clk] getNet]
+set sinks [$port_net getITerms]
+foreach iterm $sinks { $iterm disconnect }
+set root_net [clock_buffer core_clk_root $trunk_master $port_net [expr {($x1 + $x2) / 2}] \
+    [expr {round($rows_bottom * $dbu)}]]
+set west_net [clock_buffer core_clk_west $trunk_master $root_net [expr {($x0 + $x1) / 2}] $centre_y]
+set east_net [clock_buffer core_clk_east $trunk_master $root_net [expr {($x2 + $x3) / 2}] $centre_y]
+set tap_nets {}
+foreach column {0 1 2 3} x $tap_x half [list $west_net $west_net $east_net $east_net] {
+    lappend tap_nets [clock_buffer core_clk_tap$column $trunk_master $half $x $centre_y]
+}
+
+# Groups
+# Each tap drives its column's two partition clock pins directly, since the partitions' own
+# trees make them the latest group. It drives the clock gates in its stretch of the spine, and
+# the ungated registers there, each group through a buffer of its own. A stretch runs to halfway
+# between taps. The tree builder gets one root for each group of gates or registers, so that it
+# never mixes gates and registers in one tree, and the groups are balanced below by delay
+# buffers ahead of their roots.
+set groups {}
+foreach column {0 1 2 3} tap $tap_nets x $tap_x {
+    dict set groups core_clk_parts$column [dict create net $tap column $column kind parts pins {}]
+    foreach kind {gates registers} {
+        set name core_clk_${kind}$column
+        set net [clock_buffer $name $trunk_master $tap $x $centre_y]
+        dict set groups $name [dict create net $net column $column kind $kind pins {}]
+    }
+}
+set bounds [list [expr {($x0 + $x1) / 2}] [expr {($x1 + $x2) / 2}] [expr {($x2 + $x3) / 2}]]
+# The timer's name of a pin drops the database's escapes.
+proc sta_pin_name {iterm} {
+    return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc stretch_of {x} {
+    global bounds
+    set column 0
+    foreach bound $bounds { if {$x >= $bound} { incr column } }
+    return $column
+}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    set column [stretch_of [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {$master eq "kedge_part"} {
+        set kind parts
+    } elseif {[string match ICG* $master]} {
+        set kind gates
+    } else {
+        set kind registers
+    }
+    set name core_clk_${kind}$column
+    $iterm connect [dict get $groups $name net]
+    # The registers whose arrival the group is judged by
+    if {$kind eq "gates"} {
+        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$load isInputSignal]} { dict with groups $name { lappend pins [sta_pin_name $load] } }
+        }
+    } else {
+        dict with groups $name { lappend pins [sta_pin_name $iterm] }
+    }
+}
+foreach name [dict keys $groups] {
+    if {![llength [dict get $groups $name pins]]} { error "clock group $name has no sink" }
+}
 detailed_placement -max_displacement {1000 160}
 
 # Trees
-# The tree builder reads each partition's clock tree delay from its Liberty view and balances
-# the partitions' pins against the top's own registers. It ends at the gates' clock pins and
-# puts nothing behind a gate. No dummy loads are added, since they would be cells that drive
-# nothing. ref_clk clocks three flops and gets a tree of its own.
-clock_tree_synthesis -clk_nets [list core_clk_root ref_clk] -root_buf BUFx16f_ASAP7_75t_L \
+# No dummy loads are added, since they would be cells that drive nothing. ref_clk clocks three
+# flops and gets a tree of its own.
+set roots [list ref_clk]
+dict for {name group} $groups {
+    if {[dict get $group kind] ne "parts"} { lappend roots $name }
+}
+clock_tree_synthesis -clk_nets $roots -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx12_ASAP7_75t_L} -sink_clustering_enable -dont_use_dummy_load \
-    -macro_clustering_size 8 -macro_clustering_max_diameter 25 \
     -sink_clustering_size 16 -sink_clustering_max_diameter 40
 detailed_placement -max_displacement {1000 160}
 
-# Constraints against the built tree
-# Port delays count from the mean clock arrival, which needs the propagated tree.
-set ::clock_tree_built 1
-read_constraints $top_sdc
-estimate_parasitics -placement
-report_timing_summary $top_dir/reports/cts_before_repair.timing
-
 # Balance
-# Each partition's registers are clocked at its pin's arrival plus the tree delay of its view,
-# and should be clocked with the top's own registers. The report gives both at SS.
+# A partition's registers are clocked at its pin's arrival plus the tree delay of its view. Each
+# group's mean register arrival at SS is brought up to the latest group's by delay buffers ahead
+# of the group's buffer, in two rounds: the first measures one buffer's delay.
 proc view_tree_delay {path} {
     set channel [open $path]
     set text [read $channel]
@@ -66,31 +137,111 @@ proc view_tree_delay {path} {
     }
     return $delay
 }
-proc report_balance {path} {
-    global part_views
-    set view_delay [view_tree_delay $part_views/kedge_part_SS.lib]
+set view_delay [view_tree_delay $part_views/kedge_part_SS.lib]
+
+# {group {mean min max}} at SS, from the clock port
+proc group_arrivals {} {
+    global groups view_delay
+    estimate_parasitics -placement
     set port_arrival [get_property [sta::get_port_pin [get_ports core_clk]] arrival_max_rise]
-    set arrivals {}
+    set arrival_of [dict create]
     foreach pin [all_registers -clock core_clk -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] eq "kedge_part"} continue
-        lappend arrivals [expr {[get_property $pin arrival_max_rise] - $port_arrival}]
+        dict set arrival_of [get_full_name $pin] [get_property $pin arrival_max_rise]
     }
-    set arrivals [lsort -real $arrivals]
-    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
-    set lines [list [format "top registers   %d, %.1f to %.1f ps, mean %.1f ps" [llength $arrivals] \
-        [lindex $arrivals 0] [lindex $arrivals end] $mean]]
-    lappend lines [format "partition view  tree delay %.1f ps" $view_delay]
-    foreach part [lsort [get_full_name [get_cells -filter "ref_name == kedge_part"]]] {
-        set arrival [expr {[get_property [get_pins $part/core_clk] arrival_max_rise] - $port_arrival}]
-        lappend lines [format "%-8s pin %6.1f ps, registers %6.1f ps, %+6.1f ps from the top's mean" $part \
-            $arrival [expr {$arrival + $view_delay}] [expr {$arrival + $view_delay - $mean}]]
+    foreach part [get_cells -filter "ref_name == kedge_part"] {
+        set pin [get_pins [get_full_name $part]/core_clk]
+        dict set arrival_of [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] + $view_delay}]
     }
-    set channel [open $path w]
-    puts $channel [join $lines \n]
-    close $channel
-    puts [join $lines \n]
+    set found {}
+    dict for {name group} $groups {
+        set arrivals {}
+        foreach pin [dict get $group pins] {
+            if {![dict exists $arrival_of $pin]} { error "no clock arrival at $pin" }
+            lappend arrivals [expr {[dict get $arrival_of $pin] - $port_arrival}]
+        }
+        set mean [expr {[::tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+        dict set found $name [list $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+    return $found
 }
-report_balance $top_dir/reports/cts_balance.txt
+
+set delay_count [dict create]
+proc add_group_delay {name count} {
+    global delay_master delay_count
+    set block [ord::get_db_block]
+    set driver [[$block findInst $name] findITerm A]
+    set box [[$block findInst $name] getBBox]
+    for {set index 0} {$index < $count} {incr index} {
+        set previous [$driver getNet]
+        $driver disconnect
+        dict incr delay_count $name
+        set net [clock_buffer ${name}_delay[dict get $delay_count $name] $delay_master $previous [$box xMin] [$box yMin]]
+        $driver connect $net
+    }
+}
+
+proc report_groups {channel title arrivals} {
+    puts $channel $title
+    dict for {name values} $arrivals {
+        lassign $values mean low high
+        puts $channel [format "  %-24s mean %6.1f ps, %6.1f to %6.1f ps" $name $mean $low $high]
+    }
+}
+
+set ::clock_tree_built 1
+read_constraints $top_sdc
+set channel [open $top_dir/reports/cts_balance.txt w]
+set step 25.0
+for {set round 1} {$round <= 3} {incr round} {
+    set arrivals [group_arrivals]
+    report_groups $channel "before round $round" $arrivals
+    set target [tcl::mathfunc::max {*}[lmap {name values} $arrivals { lindex $values 0 }]]
+    set added 0
+    dict for {name values} $arrivals {
+        set count [expr {int(floor(($target - [lindex $values 0]) / $step + 0.5))}]
+        if {$round == 1} { set count [expr {min($count, 1)}] }
+        if {$count > 0 && [dict get $groups $name kind] ne "parts"} {
+            add_group_delay $name $count
+            incr added $count
+        }
+    }
+    detailed_placement -max_displacement {1000 160}
+    if {$round == 1} {
+        # One buffer's delay, from the groups that took one
+        set moved {}
+        set after [group_arrivals]
+        dict for {name values} $arrivals {
+            set shift [expr {[lindex [dict get $after $name] 0] - [lindex $values 0]}]
+            if {$shift > 5.0} { lappend moved $shift }
+        }
+        if {[llength $moved]} { set step [expr {[::tcl::mathop::+ {*}$moved] / double([llength $moved])}] }
+        puts $channel [format "one delay buffer: %.1f ps" $step]
+    }
+    puts $channel "round $round: $added delay buffers"
+    if {$added == 0} break
+}
+set arrivals [group_arrivals]
+report_groups $channel "balanced" $arrivals
+set port_arrival [get_property [sta::get_port_pin [get_ports core_clk]] arrival_max_rise]
+puts $channel "trunk"
+foreach pin {core_clk_root/A core_clk_root/Y core_clk_west/Y core_clk_tap0/Y core_clk_tap1/Y
+             u_part0/core_clk u_part4/core_clk u_part1/core_clk} {
+    puts $channel [format "  %-20s %6.1f ps, slew %5.1f ps" $pin \
+        [expr {[get_property [get_pins $pin] arrival_max_rise] - $port_arrival}] [get_property [get_pins $pin] slew_max]]
+}
+close $channel
+set means [lmap {name values} $arrivals { lindex $values 0 }]
+set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+puts [format "clock balance: group means within %.1f ps" $spread]
+if {$spread > 40.0} {
+    write_db $top_dir/cts_failed.odb
+    error [format "clock groups' means spread over %.1f ps after balancing" $spread]
+}
+
+# Port delays count from the mean clock arrival, which the delay buffers moved.
+read_constraints $top_sdc
+estimate_parasitics -placement
+report_timing_summary $top_dir/reports/cts_before_repair.timing
 
 # Repair
 repair_after_tree 10
