@@ -47,13 +47,38 @@ module kedge_reset
   end
 
   // branches
+  // Synthesis would merge these equal registers into one, which then drives every reset load
+  // across the spine, so each is kept as a register of its own and placed by its branch.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     west_rst_n <= trunk_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
     centre_rst_n <= trunk_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
     tick_sync_rst_n <= trunk_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
     east_rst_n <= trunk_n;
-    slot_rst_n <= {PARTS{trunk_n}};
-    part_rst_n <= {PARTS{trunk_n}};
+  end
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_branch
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      slot_rst_n[p] <= trunk_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      part_rst_n[p] <= trunk_n;
+    end
   end
 
 endmodule
