@@ -44,7 +44,8 @@ check-vt: $(BUILD)/kedge_part/synth.v $(BUILD)/kedge_esp/synth.v
 check-floorplan: floorplan-check
 
 # Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own
-# checks across the hierarchy. It runs outside CI and takes several hours.
+# checks across the hierarchy. It runs outside CI and takes several hours. RECORD=--record
+# renews runs/signoff.csv from the two sign-off runs.
 signoff: part-back part-signoff top-signoff top-scan-shift flat-timing flat-clock views
 
 clean:

@@ -106,13 +106,15 @@ timing model       ``build/views/NAME/NAME_TT.lib``            TT, 0.7 V, 25 C
 timing model       ``build/views/NAME/NAME_FF.lib``            FF, 0.77 V, 0 C
 netlist            ``build/views/NAME/NAME.v``                 final netlist with scan
 parasitics         ``build/views/NAME/NAME.spef``              extracted from the final layout
-constraints        ``build/views/NAME/NAME_func.sdc``          functional mode
-constraints        ``build/views/NAME/NAME_scan.sdc``          scan shift mode
+constraints        ``build/views/NAME/NAME.func.sdc``          functional mode
+constraints        ``build/views/NAME/NAME.scan.sdc``          scan shift mode
 Vt mix             ``build/views/NAME/NAME_vt_mix.txt``        cell count per Vt flavour
 =================  ==========================================  ===============================================
 
 ASAP7 has one set of extraction rules, so there is one SPEF for each level.
 Each Liberty file is written in a session with its corner alone, from an SDC without the clock port's driving cell, so its arcs do not carry that cell's delay.
+The SDC files name the register that the port delays count from, picked at the final layout's mean clock arrival, so they read in any timer, and they are rebuilt with the layout.
+``MANIFEST`` in each folder holds the sha256 of every file.
 
 Vt rule
 -------

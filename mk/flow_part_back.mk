@@ -73,4 +73,4 @@ part-back: part-gds part-clock part-scan-shift
 
 # Whole sign-off run of the partition
 part-signoff: part-gds
-	$(SIGNOFF) run signoff/kedge_part.toml --out $(PART_DIR)/signoff_full
+	$(SIGNOFF) run signoff/kedge_part.toml --out $(PART_DIR)/signoff_full $(RECORD)

@@ -208,4 +208,4 @@ top-early: $(TOP_DIR)/detail_place.odb
 
 # Whole sign-off run of the top, after the partition's
 top-signoff: part-signoff top-gds
-	$(SIGNOFF) run signoff/kedge_esp.toml --out $(TOP_DIR)/signoff_full
+	$(SIGNOFF) run signoff/kedge_esp.toml --out $(TOP_DIR)/signoff_full $(RECORD)

@@ -243,8 +243,18 @@ read_constraints $top_sdc
 estimate_parasitics -placement
 report_timing_summary $top_dir/reports/cts_before_repair.timing
 
+write_db $top_dir/cts_tree.odb
+
 # Repair
-repair_after_tree 10
+# Setup is repaired in the functional mode. Only the hold repair leaves scan_en free, so that the
+# shift paths from each QN to the next SI get their hold buffers too: with scan_en free, the setup
+# repair spent its time on paths that no mode times.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 5 -repair_tns 100
 
 detailed_placement -max_displacement {1000 160}
 optimize_mirroring

@@ -17,7 +17,21 @@ estimate_parasitics -global_routing
 report_timing_summary $top_dir/reports/global_route_before_repair.timing
 
 # Repair on the routed estimate
-repair_on_global_route $top_dir 10
+# As at the tree, only the hold repair leaves scan_en free.
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement -max_displacement {1000 160}
+global_route -end_incremental -congestion_report_file $top_dir/reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement -max_displacement {1000 160}
+global_route -end_incremental -congestion_report_file $top_dir/reports/congestion_repair_timing.rpt
+check_placement -verbose
 
 estimate_parasitics -global_routing
 report_timing_summary $top_dir/reports/global_route.timing

@@ -40,13 +40,53 @@ It also uses OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosy
 | command | what it does |
 |---|---|
 | `make check` | the test command that CI runs: locked limits, design and bench of both levels, mutants at the top, the model and own-check tests, the partition flow through placement and scan stitching with its checks, early sign-off of both levels, the floorplan and scan settings check, and the Vt mix of both netlists |
+| `make signoff` | both levels from a clean checkout to GDS, the whole `signoff` run of each, and the project's own checks across the hierarchy (outside CI, several hours) |
 | `make part-place`, `make top-place` | the partition's and the top's flow through detailed placement |
 | `make part-gds`, `make part-signoff` | the partition's back end to GDS, and its whole sign-off run |
+| `make top-gds`, `make top-signoff` | the top's back end to GDS against the routed partition's views, and its whole sign-off run |
+| `make views` | the hand-off views of both levels in `build/views/` (see below) |
+| `make flat-timing`, `make flat-clock` | timing, clock insertion and skew across both levels' final netlists and SPEF |
+| `make part-scan-shift`, `make top-scan-shift` | scan shift simulation through every chain of the final netlists |
 | `make model` | the two Murphi models (outside CI) |
-| `make latency`, `make xcheck`, `make floorplan-check`, `make part-clock`, `make part-scan-shift` | the project's own checks |
+| `make latency`, `make xcheck`, `make floorplan-check`, `make part-clock` | the project's other own checks |
 
 CI runs `.ci/run`, which installs pytest and calls `make check`.
 Build output goes to `build/`, which is best made a link to a folder under /var/cache.
+
+## Hand-off views
+
+Chip integration takes the block as `kedge_esp`, and the partition's views come with it because the top's netlist instantiates `kedge_part` eight times.
+`make views` writes both sets, one folder a level under `build/views/`, from the level's final files (`build/NAME/final.odb`, `final.v`, `final.spef` and `final.gds`).
+`make views-kedge_part` and `make views-kedge_esp` build one level, and the top's set needs the partition's.
+
+| file | view | made by |
+|---|---|---|
+| `NAME.gds` | full layout | copy of `final.gds` |
+| `NAME.lef` | abstract: outline, pins, every layer in use blocked | `flow/views/lef.tcl` (`write_abstract_lef -bloat_occupied_layers`) |
+| `NAME_SS.lib`, `NAME_TT.lib`, `NAME_FF.lib` | timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C) | `flow/views/liberty.tcl` (`write_timing_model`), one session a corner |
+| `NAME.v` | netlist with scan, without taps and fill | copy of `final.v` |
+| `NAME.spef` | parasitics of the final layout (the kit has one set of extraction rules) | copy of `final.spef` |
+| `NAME.func.sdc`, `NAME.scan.sdc` | constraints of the functional and scan shift modes | `flow/views/sdc.tcl` |
+| `NAME_vt_mix.txt` | cell count of each Vt flavour in the netlist; any SLVT cell fails it | `scripts/vt_mix.py` |
+| `MANIFEST` | sha256 of each file above, for `sha256sum -c` | `sha256sum` |
+
+The timing models are written from the final database with its SPEF and with the clock tree counted as built, so their arcs carry the extracted delays and the real insertion delay.
+Each corner gets a session of its own, because with several corners loaded every model gets the slow corner's clock to output.
+The functional SDC is read without its `set_driving_cell` commands, which `write_timing_model` would otherwise count into every arc (about 25 ps on the clock port).
+The supply ports are written as `pg_pin` groups, so a timer does not take them for unconnected inputs.
+The top's views read the partition's hand-off Liberty.
+
+Our SDCs take the reference register of their port delays from the sign-off command's helper while they are read.
+The hand-off copies name the register that the helper picks on the final layout, with all three corners loaded, and set the clocks propagated, so they read in any timer without the helper.
+
+Every view is written under a temporary name and kept only when its check passes.
+Each Liberty file must hold exactly the netlist's ports with their directions, the LEF must hold every port as a pin with a shape and have the die size of the database, and each SDC must read on the netlist without a warning.
+A SPEF that leaves any driver without parasitics stops the timing views.
+`tests/test_views.py` shows these checks failing on the bad inputs in `tests/cases/views/`.
+
+A view is redone only when the content of one of its inputs changes.
+Note that `make views` first brings the final files up to date, which can start the flow.
+To try the generators on a copy of a level's final files, point the level at it, for example `make views-kedge_part VIEW_SOURCE_kedge_part=/path/to/copy BUILD=/path/to/scratch`.
 
 ## Layout of the repository
 
