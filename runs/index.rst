@@ -20,6 +20,7 @@ top placement         e95cb26   detailed placement     -158.3    -47,515     +19
 top placement         f09bc7a   detailed placement     -5.3      -30.6       +19.5     --        --      48,912 cells, 84.3%
 top global route      f09bc7a   global route           -197.2    -113,439    +20.3     0         --      no repair after route
 partition sign-off    5cf894d   GDS, whole signoff     +4.0      0           +0.24     0         0       34,303 cells, 57.1%
+partition sign-off 2  bd1297f   GDS, whole signoff     +5.1      0           -4.3      0         0       39,155 cells, 59.0%
 ====================  ========  =====================  ========  ==========  ========  ========  ======  ============================
 
 Records:
@@ -27,5 +28,6 @@ Records:
 * trial_synthesis.rst, the cell counts and the choice of D = 12.
 * top_placement.rst, the first placed top and the key-hash path that missed the cycle.
 * part_first_signoff.rst, the partition through GDS and its first whole sign-off run.
+* part_second_signoff.rst, the partition on the committed flow, with its scan-input hold miss.
 
 The partition's clock tree reads 293 ps of insertion at SS against its 340 ps share, and 65 ps of skew (scripts/clock_tree.tcl on the tree with estimated parasitics).
