@@ -86,7 +86,7 @@ Bench runs are named by their plusargs, and ``make model`` runs the two Murphi m
      - medium
      - The read address runs unregistered from the grant register to the SRAM address pins (about 550 ps at SS with LVT, an estimate).
        A read overrides a registered write, and the slot FIFO hides the read start on back-to-back frames.
-     - ``+test=latency`` gives 7 cycles and ``make latency`` 6 edges to ``txN_tvalid``; the partition's placed timing shows +274 ps on the SRAM address. The workload figure is 1.83.
+     - ``+test=latency`` gives 7 cycles and ``make latency`` 6 edges to ``txN_tvalid``; the workload figure is 1.83. On the partition's extracted final layout the path from the grant register to the SRAM address pins has +107.2 ps of setup slack at SS (``runs/part_second_signoff.rst``).
    * - DR-12
      - A partition tree from its clock pin to the back-edge SRAM clock pins, with two buffer levels and a clock gate, comes to about 300 to 357 ps derated against a 250 ps share.
      - medium
@@ -101,7 +101,7 @@ Bench runs are named by their plusargs, and ``make model`` runs the two Murphi m
      - Four banks with 18 um channels need 138.9 um of the 140 um partition, while the block ring needs about 1.7 um a side.
      - low
      - Bank channels of 16 um, so the bank row is about 131 um.
-     - The floorplan check in CI passes on the stitched partition (bank row, channels of 16 um, keep-outs).
+     - The floorplan check in CI passes on the stitched partition (bank row, channels of 16 um, keep-outs), and the partition routed with no violation at 59.0% utilization (``runs/part_second_signoff.rst``).
    * - DR-15
      - With one flat round-robin pointer over all destinations, let destination 0 of a partition always hold a sealed page and a credit.
        Each pass grants it, the partition is then busy while the pointer sweeps past its other destinations, and destination 5 of that partition is never granted.

@@ -6,6 +6,9 @@ This document gives what is seen at the ports of ``kedge_esp`` and of its partit
 The testbench and the reference model are written from it.
 All times are in cycles of ``core_clk`` unless a clock is named, and "edge t" is the rising edge of ``core_clk`` at which a transfer is sampled.
 
+The RTL is frozen at the state that the first full pass of both levels through layout and sign-off was built from (``runs/index.rst``).
+From here on, a change to the RTL needs a reason from a report, a review or a failing test, and the run record of the change names it.
+
 Sizes
 -----
 
