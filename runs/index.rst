@@ -21,6 +21,8 @@ top placement         f09bc7a   detailed placement     -5.3      -30.6       +19
 top global route      f09bc7a   global route           -197.2    -113,439    +20.3     0         --      no repair after route
 partition sign-off    5cf894d   GDS, whole signoff     +4.0      0           +0.24     0         0       34,303 cells, 57.1%
 partition sign-off 2  bd1297f   GDS, whole signoff     +5.1      0           -4.3      0         0       39,155 cells, 59.0%
+top placement         714d3bb   detailed placement     -4.9      -31.4       +19.7     --        --      48,970 cells after stitch
+top clock tree        5b8706a   clock tree, repaired   +13.5     0           +8.1      --        --      56,135 cells
 ====================  ========  =====================  ========  ==========  ========  ========  ======  ============================
 
 Records:
@@ -29,5 +31,6 @@ Records:
 * top_placement.rst, the first placed top and the key-hash path that missed the cycle.
 * part_first_signoff.rst, the partition through GDS and its first whole sign-off run.
 * part_second_signoff.rst, the partition on the committed flow, with its scan-input hold miss.
+* top_first_route.rst, the reset fix, the top's hand-built clock tree and its repair.
 
 The partition's clock tree reads 293 ps of insertion at SS against its 340 ps share, and 65 ps of skew (scripts/clock_tree.tcl on the tree with estimated parasitics).
