@@ -91,12 +91,12 @@ Bench runs are named by their plusargs, and ``make model`` runs the two Murphi m
      - A partition tree from its clock pin to the back-edge SRAM clock pins, with two buffer levels and a clock gate, comes to about 300 to 357 ps derated against a 250 ps share.
      - medium
      - 240 ps for the top and 340 ps inside a partition, with ``ICGx4`` or larger as leaf drivers and no buffer behind a gate.
-     - The partition's clock tree reads 293 ps at SS against its 340 ps share (scripts/clock_tree.tcl). The flat top has not been measured yet.
+     - On the partition's extracted final layout the insertion is 198.3 to 264.8 ps at SS, within its 340 ps share (``make part-clock``). The top's tree, estimated at placement, reaches the partition pins at about 339 ps, over the 240 ps share, and its registers are balanced to the partitions' at 553 to 573 ps; the flat figure on the routed top is still open (``runs/top_first_route.rst``).
    * - DR-13
      - Kit figures give about 0.2% of static drop inside a block and 2.3% to 2.7% at a top fed at one point per bump, against shares of 1% and 2%.
      - low
      - 0.5% inside a partition and 2.5% at the top, with the top fed at pad areas.
-     - Open: the ``ir`` check has not run yet.
+     - Partition: 0.194% (1.36 mV) with 4 mW added for each SRAM (``runs/part_second_signoff.rst``). Top: open, its ``ir`` check has not run yet; the bump pads are planned and written as its feed points (``signoff/kedge_esp.pads.toml``).
    * - DR-14
      - Four banks with 18 um channels need 138.9 um of the 140 um partition, while the block ring needs about 1.7 um a side.
      - low

@@ -8,7 +8,7 @@ It is built in ASAP7 from RVT and LVT cells only, at 800 MHz, as one top level (
 
 The design is **not signed off**.
 Both levels are synthesized at full size with 12 destinations per partition and placed on their designed floorplans at 1.25 ns.
-The partition has been routed to GDS and through one whole `signoff` run, which failed on three checks listed in `signoff/pending`; the top is placed and not yet routed.
+The partition has been routed to GDS on the committed flow and through a whole `signoff` run, which passed every check but one scan-mode hold path of -4.3 ps, listed in `signoff/pending`. The top has its clock tree; its routing, GDS and sign-off are not finished (see Known weaknesses).
 The RTL is frozen: a change now needs a reason from a report, a review or a failing test, and the run record of the change names it. The last change before the freeze kept the reset tree's branch registers apart in synthesis (`runs/top_first_route.rst`).
 The figures below come from the runs recorded in `runs/` (the run table is `runs/index.rst`), on the commits named there.
 
@@ -18,15 +18,15 @@ The figures below come from the runs recorded in `runs/` (the run table is `runs
 | ingress throughput, uniform workload | at least 1.8 beats per cycle | 1.83 | bench `+test=workload` |
 | row beat to SRAM write | at most 8 cycles | 7 | `make latency` |
 | credit beat to first transport beat | at most 7 cycles | 7 (bench, first edge that samples tvalid high) | bench `+test=latency` |
-| core_clk 800 MHz at SS, partition | setup and hold met, 5% OCV | setup +4.0 ps, hold +0.24 ps after routing | partition sign-off |
-| core_clk 800 MHz at SS, top | WNS within 5% at placement | WNS -5.3 ps placed (ideal clocks, partition views from placement) | top placement |
-| clock insertion, partition share | 340 ps of the 590 ps | 230 ps at SS, skew 59 ps | partition sign-off |
-| clock insertion and skew, both levels | 590 ps, 100 ps | not measured yet (no top tree) | |
-| static IR drop | 0.5% partition, 2.5% top | 0.237% partition; top not run | partition sign-off |
+| core_clk 800 MHz at SS, partition | setup and hold met, 5% OCV | setup +5.1 ps; hold +12.2 ps func, -4.3 ps on one scan-input path in scan mode at FF | partition sign-off 2 |
+| core_clk 800 MHz at SS, top | setup and hold met, 5% OCV | +13.5 ps setup, +8.1 ps hold after the clock tree (estimated parasitics, routed partition's views); not yet routed | top clock tree |
+| clock insertion, partition share | 340 ps of the 590 ps | mean 229 ps, 198 to 265 ps at SS, skew 60 ps | partition sign-off 2, `make part-clock` |
+| clock insertion and skew, both levels | 590 ps, 100 ps | not measured on a routed top; estimated at the top's tree: partition pins at 339 ps, group means 553 to 573 ps at SS | top clock tree |
+| static IR drop | 0.5% partition, 2.5% top | 0.194% partition (4 mW per SRAM added); top not run | partition sign-off 2 |
 | DRC, LVS | clean | partition clean; top not run | partition sign-off |
 | partition utilization at start | 53% | 53.2% | partition placement |
-| cells | about 208,000 placed | partition 34,303 placed and routed, top own logic 48,912 placed: about 323,000 | runs |
-| mutants, coverage | 85% and 70%, 90% | 86.7% and 90% (first draw 93.3% and 90%), 100% lines and branches | partition sign-off, CI |
+| cells | about 208,000 placed | partition 39,155 routed, top own logic 56,135 after its tree: about 369,000 | runs |
+| mutants, coverage | 85% and 70%, 90% | 86.7% and 90%, 100% lines and branches (both in CI) | partition sign-off 2, CI |
 
 The top's synthesized netlist holds 46,984 cells, under the 48,000 that the sign-off size check allows (1.5 times the planned 32,000) but three times the hand-off sheet's estimate of 16,000, mostly in the eight slot FIFOs and the credit counters (`runs/trial_synthesis.rst`).
 
@@ -104,7 +104,8 @@ To try the generators on a copy of a level's final files, point the level at it,
 
 ## Known weaknesses
 
-- `make signoff`, which is to rebuild both levels to GDS and run every check, does not exist yet; the partition's stages and `make part-signoff` exist, the top's route, GDS and sign-off do not.
-- Flat timing across both levels, the top's clock tree, and the flat insertion-delay check are not done.
+- The top has not been taken through detailed routing, GDS and its whole sign-off run, so `make signoff`, the flat timing and clock checks (`make flat-timing`, `make flat-clock`), the top's scan shift on final netlists, the top's IR drop and the hand-off views of the top have not run end to end. Their scripts and targets exist and are tested on small cases.
+- The partition's hold repair reads the functional SDC, where scan ports are false paths, so the scan-input paths miss hold by up to 4.3 ps in scan mode (`signoff/pending`).
+- The top's tree reaches the partition pins at about 339 ps (estimate), against the plan's 240 ps share, because the clock pin's wire crosses 150 um of channel with no row for a buffer.
 - Four mutant survivors cannot be caught at the ports (a descriptor's clock gate kept shut during reset, the reset value of a table byte count, the open flag's reset, an SRAM write pin stuck at 1); the timeout counter's saturation at 65,535 ticks is not tested, because reaching it takes over 524,000 cycles.
 - The fakeram's Liberty view is typical only, so every SRAM timing and power figure is an estimate.
