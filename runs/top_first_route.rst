@@ -55,3 +55,14 @@ tree, repaired        +13.5 ps      0             +8.1 ps   56,135
 The worst path before repair ran from a slot's FIFO read pointer through the trailer select and the transport bus to another slot's frame queue.
 Hold repair put in 5,928 hold buffers, most of them on input ports: with about 560 ps of insertion, the 5% early and late derates alone part the reference register's launch from a port register's capture by about 60 ps.
 The stage took 1,739 s.
+
+Global route
+------------
+
+The global route of the repaired tree (``flow/kedge_esp/global_route.tcl``, eight threads) had not finished after two hours, when the session's time ran out, and was stopped.
+Its log last showed the router's third extra iteration to remove overflow, about 35 minutes in, and the process then ran on one core for the rest of the time.
+The previous global route of the top, on the placed database without a tree or repair and with congestion allowed, ended with zero overflow after 26 extra iterations in 23 minutes (``top_placement.rst``).
+This one carries 7,165 more cells (the clock tree, its delay buffers and 5,928 hold buffers, most of them at the ingress and transport ports at the spine's two ends), and its congestion map was not written, so the cause is not known.
+The next step is to run the route with congestion allowed to get the map, and to check where the hold buffers stand.
+
+Nothing after global route has run on the top: no detailed route, fill, GDS, whole sign-off run, flat timing or clock check, scan shift on final netlists, IR drop or hand-off views of the top.

@@ -8,7 +8,7 @@ It is built in ASAP7 from RVT and LVT cells only, at 800 MHz, as one top level (
 
 The design is **not signed off**.
 Both levels are synthesized at full size with 12 destinations per partition and placed on their designed floorplans at 1.25 ns.
-The partition has been routed to GDS on the committed flow and through a whole `signoff` run, which passed every check but one scan-mode hold path of -4.3 ps, listed in `signoff/pending`. The top has its clock tree; its routing, GDS and sign-off are not finished (see Known weaknesses).
+The partition has been routed to GDS on the committed flow and through a whole `signoff` run, which passed every check but one scan-mode hold path of -4.3 ps, listed in `signoff/pending`. The top has its clock tree; its global route had not finished after two hours, and its detailed route, GDS and sign-off have not run (see Known weaknesses).
 The RTL is frozen: a change now needs a reason from a report, a review or a failing test, and the run record of the change names it. The last change before the freeze kept the reset tree's branch registers apart in synthesis (`runs/top_first_route.rst`).
 The figures below come from the runs recorded in `runs/` (the run table is `runs/index.rst`), on the commits named there.
 
