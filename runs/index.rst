@@ -23,6 +23,7 @@ partition sign-off    5cf894d   GDS, whole signoff     +4.0      0           +0.
 partition sign-off 2  bd1297f   GDS, whole signoff     +5.1      0           -4.3      0         0       39,155 cells, 59.0%
 top placement         714d3bb   detailed placement     -4.9      -31.4       +19.7     --        --      48,970 cells after stitch
 top clock tree        5b8706a   clock tree, repaired   +13.5     0           +8.1      --        --      56,135 cells
+top global route 2    5b8706a   not finished in 2 h    --        --          --        --        --      stopped, see top_first_route.rst
 ====================  ========  =====================  ========  ==========  ========  ========  ======  ============================
 
 Records:
