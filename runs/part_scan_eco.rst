@@ -32,6 +32,15 @@ the same                                            4        ``detailed_route`` 
 The whole global route gives every net new guides, and the detailed router then routes the whole partition again, which took 100 minutes in the flow's own route stage.
 The partition's views would change with any ECO, and the top's stages from its clock tree on would have to be redone, so the trial was stopped in favour of the top's first complete pass.
 
+A probe of the incremental route
+--------------------------------
+
+A later probe repeated the incremental case with one buffer, in one session on 3 threads with SS and FF and the scan constraints: read ``build/kedge_part/route.odb`` (39,828 of its 39,830 nets hold guides in the database), ``global_route -start_incremental`` (3 s), one ``BUFx2`` ahead of ``u_pages.next_page[0]$_DFFE_PP_/SI``, the other cells locked around ``detailed_placement``, the wires of the split net and the new net destroyed, ``global_route -end_incremental`` (under 1 s).
+The split net then held 6 guides and the new net 5, so the incremental route does give new nets guides when the database carries them.
+``detailed_route`` kept the other wires: its pin access took 11 minutes and its first iteration 22 minutes (peak 14.5 GB), and ended with 33 violations (M1 and M2 spacing, one short) against the 468,223 of the whole reroute.
+The probe was stopped during the second iteration, after 51 minutes, to keep memory for the top's detailed route; it wrote no database.
+An ECO of this kind costs the partition about an hour at 3 threads, and does not stop the redo of the top's stages from its clock tree.
+
 Next step
 ---------
 
