@@ -8,7 +8,7 @@ TOP_DIR := $(BUILD)/kedge_esp
 TOP_THREADS := 8
 OPENROAD ?= openroad
 
-.PHONY: top-views top-synth top-floorplan top-place top-route top-gds top-check top-early top-redo top-signoff
+.PHONY: top-views top-synth top-floorplan top-place top-route top-gds top-finish-failed-route top-check top-early top-redo top-signoff
 .PHONY: FORCE
 FORCE:
 
@@ -172,6 +172,18 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
 	@cat $(TOP_DIR)/logs/gds.time
 
 top-gds: $(TOP_DIR)/final.gds
+
+# First pass only: when the detailed route stops with violations, the finish stage and the GDS
+# from the router's failed database, so that a sign-off run reads the layout with the faults that
+# the router left. The finish stage's stamp is not written, so the normal targets still redo the
+# route, and nothing here counts as a finished route.
+top-finish-failed-route: $(TOP_DIR)/route_failed.odb
+	rm -f $(TOP_DIR)/finish.odb $(TOP_DIR)/final.odb $(TOP_DIR)/finish.stamp
+	TOP_DIR=$(TOP_DIR) TECH_DIR=$(TECH_DIR) PART_VIEWS=$(FINAL_VIEWS) QT_QPA_PLATFORM=offscreen \
+	    TOP_ROUTE_DB=$(TOP_DIR)/route_failed.odb /usr/bin/time -f "finish: %e s" -o $(TOP_DIR)/logs/finish.time \
+	    $(TOP_OPENROAD) -log $(TOP_DIR)/logs/finish.log flow/kedge_esp/finish.tcl > /dev/null
+	@test -f $(TOP_DIR)/finish.odb || { echo "finish wrote no database"; exit 1; }
+	$(MAKE) -o $(TOP_DIR)/finish.odb -o $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 
 # Overflow of the global route, taken from the router's final congestion table
 $(TOP_DIR)/reports/global_route.overflow: $(TOP_DIR)/global_route.odb

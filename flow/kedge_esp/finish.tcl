@@ -5,7 +5,15 @@ set_thread_count 8
 source $flow_dir/common/report.tcl
 source $flow_dir/common/finish.tcl
 set ::clock_tree_built 1
-open_top_stage $top_dir/route.odb {SS FF}
+# The finish normally reads the detailed route's database. make top-finish-failed-route points
+# TOP_ROUTE_DB at the router's failed database instead, for a first pass whose sign-off must show
+# the faults that the router left.
+set route_db $top_dir/route.odb
+if {[info exists env(TOP_ROUTE_DB)]} {
+    set route_db $env(TOP_ROUTE_DB)
+    puts "finish: reading $route_db, not the route stage's database"
+}
+open_top_stage $route_db {SS FF}
 
 check_antenna_rules $top_dir/reports/antenna.rpt
 fill_rows
