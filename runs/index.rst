@@ -29,6 +29,7 @@ top global route 3    8027ca6   global route, repaired -31.2     -1,566.1    +9.
 partition scan ECO    --        not finished           --        --          --        --        --      trial script, part_scan_eco.rst
 partition sign-off 3  f357490   whole signoff, again   +5.1      0           -4.3      0         0       OPEN: the listed slack row only
 top detailed route    f357490   not finished           --        --          --        0         39      at iteration 15, see top_second_route.rst
+partition sign-off 4  673da62   GDS, whole signoff     +9.8      0           +4.3      0         0       PASS, see part_scan_hold.rst
 ====================  ========  =====================  ========  ==========  ========  ========  ======  ============================
 
 Records:
@@ -40,5 +41,6 @@ Records:
 * top_first_route.rst, the reset fix, the top's hand-built clock tree and its repair.
 * top_second_route.rst, the cause of the top's overflow at the spine's centre, its fix and the repaired global route.
 * part_scan_eco.rst, a trial ECO for the partition's scan-input hold that did not finish.
+* part_scan_hold.rst, the scan-input hold repair at the partition's global route and the partition's first SIGNOFF PASS.
 
 The partition's clock tree reads 293 ps of insertion at SS against its 340 ps share, and 65 ps of skew (scripts/clock_tree.tcl on the tree with estimated parasitics).

@@ -1,15 +1,15 @@
 name,figure,value
 kedge_part,bench_credit_to_tx_cycles,7
 kedge_part,bench_ingress_beats_per_cycle,1.83
-kedge_part,cell_area_um2,5697.43
+kedge_part,cell_area_um2,5698.08
 kedge_part,core_area_um2,19348.2
 kedge_part,die_area_um2,20202
 kedge_part,excepted_endpoints,8
 kedge_part,exceptions,4
-kedge_part,hold_slack_ns,-0.004258
+kedge_part,hold_slack_ns,0.004325
 kedge_part,period_ns,1.25
-kedge_part,power_mw,30.0956
-kedge_part,setup_slack_ns,0.005056
+kedge_part,power_mw,30.0961
+kedge_part,setup_slack_ns,0.009845
 kedge_part,synth_cells,28360
 kedge_part,timed_endpoints,30180
-kedge_part,wire_length_um,230518
+kedge_part,wire_length_um,230573
