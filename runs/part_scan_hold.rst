@@ -40,7 +40,7 @@ hold WNS, own final report                  +10.9 ps                    +11.3 ps
 Sign-off
 --------
 
-``signoff run signoff/kedge_part.toml --out build/kedge_part/signoff_full --record -j 4`` on the new layout, 3,300 s or so with the partition's clock and scan checks and the top's detailed route running beside it.
+``signoff run signoff/kedge_part.toml --out build/kedge_part/signoff_full --record -j 4`` on the new layout; its longest check, mutants, took 3,262 s, with the partition's clock and scan checks and the top's detailed route running beside it.
 A first run of the same command failed only because the pending row for the scan-input hold had nothing left under it ("nothing fails under the pending row kedge_part:slack: remove the row"); the row was removed and the run repeated.
 
 .. code-block:: text
