@@ -28,8 +28,9 @@ top clock tree 2      8027ca6   clock tree, repaired   +13.5     0           +8.
 top global route 3    8027ca6   global route, repaired -31.2     -1,566.1    +9.3      0         --      57,266 cells
 partition scan ECO    --        not finished           --        --          --        --        --      trial script, part_scan_eco.rst
 partition sign-off 3  f357490   whole signoff, again   +5.1      0           -4.3      0         0       OPEN: the listed slack row only
-top detailed route    f357490   not finished           --        --          --        0         39      at iteration 15, see top_second_route.rst
+top detailed route    f357490   not finished           --        --          --        0         39      at iteration 18, see top_second_route.rst
 partition sign-off 4  673da62   GDS, whole signoff     +9.8      0           +4.3      0         0       PASS, see part_scan_hold.rst
+top detailed route 2  432dd77   not finished           --        --          --        0         1       at iteration 50, still running
 ====================  ========  =====================  ========  ==========  ========  ========  ======  ============================
 
 Records:

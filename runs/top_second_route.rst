@@ -85,6 +85,35 @@ Detailed route
 --------------
 
 The detailed route of the committed global route (``flow/kedge_esp/route.tcl``, eight threads) started at 12:17 with pin access, took about 35 minutes for its first iteration (35,169 violations) and about 7 minutes for each later one, at 11 to 15 GB.
-Violations fell 35,169, ..., 809, 527, 340 by the seventh iteration, then 266, 201, 80, 59, 58, 49, 75 and 39 by the fifteenth, at 15:33, where the log (written in blocks) last showed them.
+Violations fell 35,169, ..., 809, 527, 340 by the seventh iteration, then 266, 201, 80, 59, 58, 51, 51, 50, 49, 75 and 39 by the eighteenth (an earlier reading of the same log counted fifteen), at 15:33, where the log (written in blocks) last showed them.
 The route had not finished when the session's time for landing ran out, so there is no routed database, GDS or sign-off run of the top, and the remaining violations were not read.
 They no longer fall steadily, so the next run should read the router's report at a few iterations (``-drc_report_iter_step``) to see where they lie, most likely at the spine's centre or at the partitions' pins.
+
+Detailed route, repeated
+------------------------
+
+The route stage was started again on the same global route (``make build/kedge_esp/route.odb`` at 432dd77, whose route inputs equal those of the first attempt; eight threads) at 15:50, after the session that ran the first attempt had ended.
+It repeated the first attempt exactly, 35,169 violations after the first iteration and the same counts after each later one up to the eighteenth (39), where the first attempt's log had ended, so the router's result is fixed at this thread count.
+From the seventeenth iteration on it went as below (iteration, kind, violations after it, elapsed time, peak memory so far); the log is written in blocks, and these are its last lines when this was written at 21:10.
+
+=========  ==============  ==========  ============  ===========
+iteration  kind            violations  elapsed       peak memory
+=========  ==============  ==========  ============  ===========
+17         optimization    75          8:32          14.9 GB
+18 to 24   guides tiles    39 to 35    0:38 to 2:54  14.9 GB
+25         optimization    34          6:36          14.9 GB
+28         stubborn tiles  10          26:21         27.3 GB
+32         stubborn tiles  3           23:19         27.3 GB
+33         optimization    2           1:12          27.3 GB
+42         guides tiles    1           0:03          27.3 GB
+46         stubborn tiles  1           7:23          27.3 GB
+50         guides tiles    1           0:00          27.3 GB
+=========  ==============  ==========  ============  ===========
+
+The one violation left is a metal spacing fault on M3; its place was not read.
+The "stubborn tiles" iterations take 7 to 26 minutes and nearly double the memory, which matters when other runs share the machine.
+The route had not ended when the session's time for landing came, about five hours after it started.
+If it ends with the fault, ``make top-finish-failed-route`` takes the finish stage and the GDS from the router's failed database, so that the top's first sign-off run shows what the router left; this was set to start by itself when the route ends, and its results are not in this record.
+
+Whatever this route gives, the top must be redone from its clock tree: the partition was rerouted with a hold repair on its scan inputs and now passes sign-off (``part_scan_hold.rst``), and its views changed.
+For the redo: pin the route's thread count as now, read the router's report every few iterations (``-drc_report_iter_step``) to find where the last faults lie, and keep about 30 GB free for the stubborn-tile iterations.

@@ -8,7 +8,7 @@ It is built in ASAP7 from RVT and LVT cells only, at 800 MHz, as one top level (
 
 The design is **not signed off**.
 Both levels are synthesized at full size with 12 destinations per partition and placed on their designed floorplans at 1.25 ns.
-The partition has been routed to GDS on the committed flow and through a whole `signoff` run, which ends SIGNOFF PASS (`runs/part_scan_hold.rst`). The top was built from the partition's previous layout, which missed one scan-mode hold path by 4.3 ps, so its stages from the clock tree on must be redone against the new one. The top has its clock tree and a global route with zero overflow (setup -31.2 ps after repair, on the global route's parasitics); its detailed route was running when this was written, and its GDS and sign-off have not run (see Known weaknesses).
+The partition has been routed to GDS on the committed flow and through a whole `signoff` run, which ends SIGNOFF PASS (`runs/part_scan_hold.rst`). The top was built from the partition's previous layout, which missed one scan-mode hold path by 4.3 ps, so its stages from the clock tree on must be redone against the new one. The top has its clock tree and a global route with zero overflow (setup -31.2 ps after repair, on the global route's parasitics); its detailed route stood at one spacing fault after 50 iterations when this was written, and its GDS and sign-off have not run (see Known weaknesses).
 The RTL is frozen: a change now needs a reason from a report, a review or a failing test, and the run record of the change names it. The last change before the freeze kept the reset tree's branch registers apart in synthesis (`runs/top_first_route.rst`).
 The figures below come from the runs recorded in `runs/` (the run table is `runs/index.rst`), on the commits named there.
 
@@ -44,6 +44,7 @@ It also uses OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosy
 | `make part-place`, `make top-place` | the partition's and the top's flow through detailed placement |
 | `make part-gds`, `make part-signoff` | the partition's back end to GDS, and its whole sign-off run |
 | `make top-gds`, `make top-signoff` | the top's back end to GDS against the routed partition's views, and its whole sign-off run |
+| `make top-finish-failed-route` | first pass only: the top's finish stage and GDS from the detailed router's failed database (`route_failed.odb`), so that a sign-off run shows the faults the router left; nothing from it counts as a finished route |
 | `make views` | the hand-off views of both levels in `build/views/` (see below) |
 | `make flat-timing`, `make flat-clock` | timing, clock insertion and skew across both levels' final netlists and SPEF |
 | `make part-scan-shift`, `make top-scan-shift` | scan shift simulation through every chain of the final netlists |
@@ -106,7 +107,7 @@ To try the generators on a copy of a level's final files, point the level at it,
 
 - The spine's centre carries 1,708 crossing nets, over twice the plan's estimate; the global route clears it only with 0.15 of the tracks in reserve and no double spacing on the tree's root nets (`runs/top_second_route.rst`).
 - The top's setup after repair at global route is -31.2 ps: the hold buffers and the incremental route undo the setup repair. A trial with a second setup pass after the hold repair reached -17.3 ps and is not yet in the flow.
-- The top has not been taken through detailed routing, GDS and its whole sign-off run, so `make signoff`, the flat timing and clock checks (`make flat-timing`, `make flat-clock`), the top's scan shift on final netlists, the top's IR drop and the hand-off views of the top have not run end to end. Their scripts and targets exist and are tested on small cases.
+- The top has not been taken through a clean detailed route (one M3 spacing fault was left after 50 iterations, and its stubborn-tile iterations take up to 26 minutes and 27 GB), GDS and its whole sign-off run, so `make signoff`, the flat timing and clock checks (`make flat-timing`, `make flat-clock`), the top's scan shift on final netlists, the top's IR drop and the hand-off views of the top have not run end to end. Their scripts and targets exist and are tested on small cases.
 - The partition's worst hold path is a scan input at +4.3 ps (scan, FF). Timing across the hierarchy reads hold inside a block a few picoseconds worse than the block alone, and the flat run on the new partition has not been made.
 - The top's committed results were built from the partition's previous layout; its stages from the clock tree on have not been redone against the partition that passed sign-off.
 - The top's tree reaches the partition pins at about 339 ps (estimate), against the plan's 240 ps share, because the clock pin's wire crosses 150 um of channel with no row for a buffer.
