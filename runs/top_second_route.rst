@@ -94,7 +94,7 @@ Detailed route, repeated
 
 The route stage was started again on the same global route (``make build/kedge_esp/route.odb`` at 432dd77, whose route inputs equal those of the first attempt; eight threads) at 15:50, after the session that ran the first attempt had ended.
 It repeated the first attempt exactly, 35,169 violations after the first iteration and the same counts after each later one up to the eighteenth (39), where the first attempt's log had ended, so the router's result is fixed at this thread count.
-From the seventeenth iteration on it went as below (iteration, kind, violations after it, elapsed time, peak memory so far); the log is written in blocks, and these are its last lines when this was written at 21:10.
+From the seventeenth iteration on it went as below (iteration, kind, violations after it, elapsed time, peak memory so far); the log is written in blocks, and these are its last lines when this was written at 21:05.
 
 =========  ==============  ==========  ============  ===========
 iteration  kind            violations  elapsed       peak memory
