@@ -50,10 +50,39 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50
+
+# Scan port hold
+# The functional SDC holds the paths from the scan inputs and to the scan outputs false, so the
+# repair above gives them no hold buffer. The partition's first sign-off read -4.3 ps of hold at
+# FF in scan mode on such a path inside the partition (runs/part_second_signoff.rst); at the top
+# the chain ends run from the ports straight to the partitions' scan pins. Their hold check is
+# opened here, with scan_en free and setup still false, for one more hold repair at the same
+# margin. The scan SDC gives these ports the same minimum delays as the functional one.
+set scan_from [get_ports {scan_in* scan_ref_in}]
+set scan_to [get_ports {scan_out* scan_ref_out}]
+unset_path_exceptions -from $scan_from
+unset_path_exceptions -to $scan_to
+set_false_path -setup -from $scan_from
+set_false_path -setup -to $scan_to
+report_checks -path_delay min -from $scan_from -format end -group_path_count 12 -endpoint_path_count 1
+report_checks -path_delay min -to $scan_to -format end -group_path_count 12 -endpoint_path_count 1
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 set_case_analysis 0 [get_ports scan_en]
+set_false_path -from $scan_from
+set_false_path -to $scan_to
 global_route -start_incremental
 detailed_placement -max_displacement {1000 160}
 global_route -end_incremental -congestion_report_file $top_dir/reports/congestion_repair_timing.rpt
+
+# Second setup pass
+# Setup was met by the first pass's own figure and lost again after the hold buffers and the
+# incremental route (-31.2 ps). A trial of one more pass here, run outside the flow from the
+# same tree database, ended the stage at -17.3 ps (runs/top_second_route.rst).
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+global_route -start_incremental
+detailed_placement -max_displacement {1000 160}
+global_route -end_incremental -congestion_report_file $top_dir/reports/congestion_repair_setup.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
