@@ -19,6 +19,27 @@ check_antenna_rules $top_dir/reports/antenna.rpt
 fill_rows
 check_rows_filled
 
+# Instances named like a net
+# The clock tree stage names each of its hand-built trunk and group buffers after the net that it
+# drives (flow/kedge_esp/cts.tcl), 39 in all. A Verilog module keeps nets and instances in one
+# name space, so the final netlist would not read: Yosys stops with "Cannot add cell
+# `\core_clk_east' because a signal with the same name was already created", and Icarus with
+# "'core_clk_west' has already been declared in this scope". Each such instance gets the suffix
+# _buf here, ahead of the final views.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] eq "NULL"} continue
+    set new ${name}_buf
+    if {[$block findInst $new] ne "NULL" || [$block findNet $new] ne "NULL"} {
+        error "instance $name cannot be renamed: $new is taken"
+    }
+    $inst rename $new
+    incr renamed
+}
+puts "finish: $renamed instances renamed that had a net's name"
+
 # Final views and timing on extracted parasitics
 write_final_views $top_dir
 report_timing_summary $top_dir/reports/final.timing
