@@ -80,7 +80,7 @@ Bench runs are named by their plusargs, and ``make model`` runs the two Murphi m
      - medium-high
      - The spine is 48 um tall, sized from the cut count, and the die is about 600 x 302 um in the plan and 599.8 x 336.7 um once sized from the trial synthesis.
      - The first global route of the placed top ends with zero overflow on M2 to M7 after 26 extra router iterations, with M4 at 41.6% and M6 at 24.9% of their tracks; the congestion map (runs/kedge_esp_congestion.png) is densest at the spine's centre (runs/top_placement.rst).
-       After the top's clock tree and repair, 1,708 nets cross the spine's centre (x = 300 um) on M2, M4 and M6, more than twice the estimate, and the global route kept 255 gcells of overflow there with 0.25 of the tracks in reserve; with 0.15 in reserve and no double spacing on the tree's root nets it ends with zero overflow, and the spine's centre is the most used part of the map (runs/top_second_route.rst, runs/kedge_esp_congestion_route2.png). The spine is at its limit: any growth of the buses or the arbiter needs a taller spine.
+       After the top's clock tree and repair, 1,708 nets cross the spine's centre (x = 300 um) on M2, M4 and M6, more than twice the estimate, and the global route kept 255 gcells of overflow there with 0.25 of the tracks in reserve; with 0.15 in reserve and no double spacing on the tree's root nets it ends with zero overflow, and the spine's centre is the most used part of the map (runs/top_second_route.rst, runs/kedge_esp_congestion_route2.png). Against the partition that passed sign-off, with a second setup pass, the global route again ends with zero overflow (M4 at 39.5%), and the detailed router needs 26 minutes for each of its first two iterations on 14 threads, with 36,342 violations after the first (runs/top_third_route.rst). The spine is at its limit: any growth of the buses or the arbiter needs a taller spine.
    * - DR-11
      - The header leaves at edge 4, so bank 0 must capture the read address at edge 4.
        Through the write side's bank register it arrives at edge 6, which adds an idle beat to every frame and drops the transport ceiling to 1.80.

@@ -6,32 +6,36 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup and 8 ps hold uncertain
 Stages before the clock tree use ideal clocks.
 Figures that rest on the fakeram's typical-only Liberty view are estimates.
 
-====================  ========  =====================  ========  ==========  ========  ========  ======  ============================
-run                   commit    stage reached          WNS, ps   TNS, ps     hold, ps  overflow  DRC     area or cells
-====================  ========  =====================  ========  ==========  ========  ========  ======  ============================
-trial synthesis D=16  fe51288   partition synthesis    --        --          --        --        --      32,544 cells, 10,000 um²
-trial synthesis D=12  fe51288   partition synthesis    --        --          --        --        --      28,966 cells, 9,579 um²
-top synthesis D=12    fe51288   top synthesis          --        --          --        --        --      57,040 cells (own logic)
-partition placement   5cf894d   detailed placement     +19.5     0           +19.1     --        --      27,414 cells, 53.2%
-partition clock tree  5cf894d   clock tree, repaired   +7.6      0           +7.8      --        --      34,165 cells, 57.0%
-partition route       5cf894d   global route           +6.1      0           +10.0     0         --      34,303 cells, 57.1%
-top placement         cc07206   detailed placement     -508.7    -303,825    +20.1     --        --      see top_placement.rst
-top placement         e95cb26   detailed placement     -158.3    -47,515     +19.8     --        --      47,056 cells after scan
-top placement         f09bc7a   detailed placement     -5.3      -30.6       +19.5     --        --      48,912 cells, 84.3%
-top global route      f09bc7a   global route           -197.2    -113,439    +20.3     0         --      no repair after route
-partition sign-off    5cf894d   GDS, whole signoff     +4.0      0           +0.24     0         0       34,303 cells, 57.1%
-partition sign-off 2  bd1297f   GDS, whole signoff     +5.1      0           -4.3      0         0       39,155 cells, 59.0%
-top placement         714d3bb   detailed placement     -4.9      -31.4       +19.7     --        --      48,970 cells after stitch
-top clock tree        5b8706a   clock tree, repaired   +13.5     0           +8.1      --        --      56,135 cells
-top global route 2    5b8706a   not finished in 2 h    --        --          --        --        --      stopped, see top_first_route.rst
-top clock tree 2      8027ca6   clock tree, repaired   +13.5     0           +8.1      --        --      56,135 cells, 8 threads
-top global route 3    8027ca6   global route, repaired -31.2     -1,566.1    +9.3      0         --      57,266 cells
-partition scan ECO    --        not finished           --        --          --        --        --      trial script, part_scan_eco.rst
-partition sign-off 3  f357490   whole signoff, again   +5.1      0           -4.3      0         0       OPEN: the listed slack row only
-top detailed route    f357490   not finished           --        --          --        0         39      at iteration 18, see top_second_route.rst
-partition sign-off 4  673da62   GDS, whole signoff     +9.8      0           +4.3      0         0       PASS, see part_scan_hold.rst
-top detailed route 2  432dd77   not finished           --        --          --        0         1       at iteration 50, still running
-====================  ========  =====================  ========  ==========  ========  ========  ======  ============================
+====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
+run                   commit    stage reached           WNS, ps   TNS, ps     hold, ps  overflow  DRC     area or cells
+====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
+trial synthesis D=16  fe51288   partition synthesis     --        --          --        --        --      32,544 cells, 10,000 um²
+trial synthesis D=12  fe51288   partition synthesis     --        --          --        --        --      28,966 cells, 9,579 um²
+top synthesis D=12    fe51288   top synthesis           --        --          --        --        --      57,040 cells (own logic)
+partition placement   5cf894d   detailed placement      +19.5     0           +19.1     --        --      27,414 cells, 53.2%
+partition clock tree  5cf894d   clock tree, repaired    +7.6      0           +7.8      --        --      34,165 cells, 57.0%
+partition route       5cf894d   global route            +6.1      0           +10.0     0         --      34,303 cells, 57.1%
+top placement         cc07206   detailed placement      -508.7    -303,825    +20.1     --        --      see top_placement.rst
+top placement         e95cb26   detailed placement      -158.3    -47,515     +19.8     --        --      47,056 cells after scan
+top placement         f09bc7a   detailed placement      -5.3      -30.6       +19.5     --        --      48,912 cells, 84.3%
+top global route      f09bc7a   global route            -197.2    -113,439    +20.3     0         --      no repair after route
+partition sign-off    5cf894d   GDS, whole signoff      +4.0      0           +0.24     0         0       34,303 cells, 57.1%
+partition sign-off 2  bd1297f   GDS, whole signoff      +5.1      0           -4.3      0         0       39,155 cells, 59.0%
+top placement         714d3bb   detailed placement      -4.9      -31.4       +19.7     --        --      48,970 cells after stitch
+top clock tree        5b8706a   clock tree, repaired    +13.5     0           +8.1      --        --      56,135 cells
+top global route 2    5b8706a   not finished in 2 h     --        --          --        --        --      stopped, see top_first_route.rst
+top clock tree 2      8027ca6   clock tree, repaired    +13.5     0           +8.1      --        --      56,135 cells, 8 threads
+top global route 3    8027ca6   global route, repaired  -31.2     -1,566.1    +9.3      0         --      57,266 cells
+partition scan ECO    --        not finished            --        --          --        --        --      trial script, part_scan_eco.rst
+partition sign-off 3  f357490   whole signoff, again    +5.1      0           -4.3      0         0       OPEN: the listed slack row only
+top detailed route    f357490   not finished            --        --          --        0         39      at iteration 18, see top_second_route.rst
+partition sign-off 4  673da62   GDS, whole signoff      +9.8      0           +4.3      0         0       PASS, see part_scan_hold.rst
+top detailed route 2  432dd77   not finished            --        --          --        0         1       at iteration 50, stopped
+top clock tree 3      8e4e504   clock tree, repaired    +13.5     0           +8.1      --        --      56,135 cells, new views
+top global route 4    ea57f4c   global route, repaired  -7.6      -37.9       +8.9      0         --      57,256 cells, 84.8%
+top detailed route 3  ea57f4c   stopped at iteration    --        --          --        0         61      12 iterations, 14 threads
+top finish 1          68b6e6a   GDS, extracted (own)    -61.3     -5,999.7    -16.7     0         61      see top_third_route.rst
+====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:
 
@@ -43,5 +47,6 @@ Records:
 * top_second_route.rst, the cause of the top's overflow at the spine's centre, its fix and the repaired global route.
 * part_scan_eco.rst, a trial ECO for the partition's scan-input hold that did not finish.
 * part_scan_hold.rst, the scan-input hold repair at the partition's global route and the partition's first SIGNOFF PASS.
+* top_third_route.rst, the top redone from its clock tree against that partition, its route stopped at 61 faults, its GDS and its first whole sign-off run.
 
 The partition's clock tree reads 293 ps of insertion at SS against its 340 ps share, and 65 ps of skew (scripts/clock_tree.tcl on the tree with estimated parasitics).

@@ -1,0 +1,126 @@
+Third route of the top, against the partition that passed sign-off
+===================================================================
+
+The partition was rerouted with a hold repair on its scan inputs and passed sign-off (``part_scan_hold.rst``), so the top's views of it changed and the top was redone from its clock tree (``make build/kedge_esp/route.odb`` at ea57f4c).
+
+Partition views and clock tree
+------------------------------
+
+``make`` wrote the routed partition's LEF and its three Liberty views again (one corner in each session, from the functional SDC with its ``set_driving_cell`` commands skipped), then redid the top's clock tree stage on eight threads (1,388 s).
+The clock-to-output of ``scan_out[3]`` in the new views, at the smallest load and slew, is 352.6 ps at SS and 204.9 ps at FF, so the fast view does not carry the slow corner's delays.
+The tree stage ended as before: setup +13.5 ps, hold +8.1 ps after 5,927 hold buffers (``reports/cts.timing``).
+
+Global route
+------------
+
+Two changes went into ``flow/kedge_esp/global_route.tcl``:
+
+* Scan port hold. The functional SDC holds the paths from ``scan_in*`` and ``scan_ref_in`` and to ``scan_out*`` and ``scan_ref_out`` false, so the hold repair never saw them; that is how the partition missed hold by 4.3 ps on a scan input.
+  After the first hold repair, these exceptions are lifted, set again for setup only, and one more ``repair_timing -hold`` runs at the same 10 ps margin.
+* Second setup pass. One more ``repair_timing -setup -setup_margin 5 -repair_tns 100`` after the hold buffers, with its own incremental route and legalisation, as tried outside the flow in ``top_second_route.rst``.
+
+The stage took 5,323 s on eight threads (2,546 s before), most of it in the first hold repair.
+The router's own lines:
+
+.. code-block:: text
+
+   setup WNS -179.3 ps, TNS -71951.9 ps, hold WNS -23.5 ps, 421 slew and 0 capacitance violations
+   [INFO RSZ-0038] Inserted 243 buffers in 154 nets.
+   [INFO RSZ-0094] Found 1379 endpoints with setup violations.
+       final |      36 |     715 |      108 |     20 |    99 |    +0.0% |    5.568 |   -35257.2 |        0.0 |      0 | u_tx0/tx_tdata\[72\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 728 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 783 hold buffers.
+   [INFO RSZ-0033] No hold violations found.                (scan ports)
+   [INFO RSZ-0094] Found 12 endpoints with setup violations. (second setup pass)
+       final |       0 |      17 |        3 |      1 |     5 |    +0.0% |    5.431 |   -35257.2 |        0.0 |      0 | u_slot4/owner\[0\]$_SDFFE_PN0P_/D
+   setup WNS -7.6 ps, TNS -37.9 ps, hold WNS 8.9 ps, 74 slew and 0 capacitance violations
+
+The scan ports needed no buffer: the worst hold slack from a scan input was 46.8 ps (``u_slot6/g_entry[3].data[118]/SI``), and to a scan output 145.0 ps (``scan_out[7]``) and 131.5 ps (``scan_ref_out``).
+The final congestion table is unchanged in kind, with zero overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1304287        431756           33.10%             0 /  0 /  0
+   M4             1256925        496138           39.47%             0 /  0 /  0
+   M6              869509        185309           21.31%             0 /  0 /  0
+   Total          6900466       1464485           21.22%             0 /  0 /  0
+
+The worst setup endpoints after the stage are the slots' arbitration registers (``u_slot4/owner[0]`` -7.6 ps, ``u_slot0/owner[0]`` -7.3 ps, ``u_slot0/queued[1]`` -5.8 ps).
+57,256 cells, 11,949 flops (11,943 scan), 84.8% of the spine's rows.
+The congestion map is ``kedge_esp_congestion_route3.png``; the spine's centre is again the most used part.
+
+Against the second route: setup -31.2 to -7.6 ps, TNS -1,566.1 to -37.9 ps, hold +9.3 to +8.9 ps.
+
+Detailed route
+--------------
+
+``flow/kedge_esp/route.tcl`` now runs on 14 threads and stops the router after its iteration 12, writing its faults every four iterations (``reports/route_drc.rpt-4.rpt``, ``-8``, ``-12``).
+At the start it read setup -6.4 ps and hold +8.9 ps on the global route's estimate.
+The router (pin access 4 min 52 s, then the iterations below; 9,159 s for the stage):
+
+=========  ============  ==========  =======
+iteration  kind          violations  elapsed
+=========  ============  ==========  =======
+0          optimization  36,342      25:36
+1          optimization  9,865       26:03
+2          optimization  7,789       15:24
+3          optimization  2,613       13:05
+4          optimization  1,259       8:20
+5          optimization  781         6:20
+6          optimization  517         6:00
+7          optimization  393         4:37
+8          optimization  295         12:34
+9          optimization  220         6:46
+10         optimization  118         7:58
+11         optimization  89          6:03
+12         guides tiles  61          6:26
+=========  ============  ==========  =======
+
+Fourteen threads made the first iteration 1.3 times faster than eight (25:36 against 33:22), not 1.75 times; its cpu time rose from 4 h 8 min to 5 h 3 min.
+The route left 61 violations and stopped the stage with ``route_failed.odb``:
+
+.. code-block:: text
+
+   Viol/Layer          M2     M3     V3     M4
+   CutSpcTbl            0      0      1      0
+   EOL                  3      1      0      0
+   Metal Spacing        2     15      0      0
+   Short                9      8      0      6
+   eolKeepOut           9      4      0      3
+
+59 of them lie between x = 275 and 325 um (y = 147 to 189 um), in the arbiter at the spine's centre, and 2 near x = 25 to 50 um.
+``make top-finish-failed-route`` took the failed database on through antenna check, fill, the final views and the GDS (finish 234 s, GDS 41 s).
+
+Finish
+------
+
+The first finish wrote a netlist that no tool could read: Yosys in the sign-off run stopped with "Cannot add cell `\core_clk_east' because a signal with the same name was already created", and Icarus in the scan shift with "'core_clk_west' has already been declared in this scope".
+The clock tree stage names each of its 39 hand-built trunk, group and delay buffers after the net that it drives, and a Verilog module keeps instances and nets in one name space.
+``flow/kedge_esp/finish.tcl`` now renames each instance that has a net's name with the suffix ``_buf`` before the final views are written ("finish: 39 instances renamed that had a net's name"), and the finish and the GDS were run again.
+
+The two finish runs read different timing on the same routed database: setup -42.3 ps and hold -0.7 ps before the renaming, -61.3 ps and -16.7 ps after it.
+A separate session on the renamed final database and its SPEF gave -61.3 ps and -16.7 ps again, with the trunk buffers' delays in the clock paths (``core_clk_west_buf`` 75.8 ps early, 85.5 ps late).
+The cause of the first run's better figure was not traced; the shared names of instances and nets are the likely one, since the SPEF names both.
+The sign-off run below extracts the layout itself and is the figure that counts.
+
+Worst paths of the finish stage's own report (renamed database):
+
+.. code-block:: text
+
+   setup WNS -61.3 ps, TNS -5999.7 ps, hold WNS -16.7 ps, 184 slew and 0 capacitance violations
+   u_slot4/owner[0]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L) 1615.21 1676.48  -61.27 (VIOLATED)   SS
+   u_slot4/queued[0]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1620.96 1680.88  -59.92 (VIOLATED)   SS
+   u_slot1/in_cfg$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_L)  321.88  305.18  -16.70 (VIOLATED)    FF
+   u_slot1/in_dest[1]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  321.92  307.74  -14.19 (VIOLATED)   FF
+
+The hold miss is a scan shift path from the last flop of slot 0's part of a chain to the first of slot 1's: launched from the group of tap 0 at 255.1 ps and captured in the group of tap 1 at 325.1 ps at FF.
+The tree stage balanced the groups on estimated parasitics; on the extracted layout they stand about 70 ps apart on this path.
+Setup at global route was -7.6 ps, so the detailed route cost about 54 ps at the slots' arbitration registers.
+
+Crossings and unread inputs
+---------------------------
+
+The first sign-off run on the renamed netlist failed ``crossings`` in the functional mode (three crossings with no entry: the two reset synchronizers and the tick's toggle synchronizer) and ``structure`` on 30 unread inputs (``row0_tuser[15:9]``, ``row1_tuser[15:9]``, ``cr_tdata[31:16]``, which the interface ignores).
+``signoff/kedge_esp.toml`` now lists them, with their reasons from the interface's sections on rows, credits, resets and ticks.
+A run of those two checks alone (``--only crossings,structure``) then passed them; ``structure`` failed only on its stale pending row, which was removed.

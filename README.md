@@ -4,11 +4,11 @@ Kedge-ESP is the exchange sender packer of a 200G query-offload SmartNIC.
 It takes rows from two AXI4-Stream ports of the query engine, hashes each row's 64-bit key to one of 96 destinations, packs the rows into 512-byte pages, and sends each sealed page to transport as a frame with a header and a CRC-32C trailer once its destination holds a credit.
 It is built in ASAP7 from RVT and LVT cells only, at 800 MHz, as one top level (`kedge_esp`) holding eight copies of one hardened partition (`kedge_part`, four 256x128 SRAM banks each, 32 in all).
 
-![placed top: eight partitions around the spine](runs/kedge_esp_placed.png)
+![routed top, first pass: eight partitions around the spine, with the route stopped at 61 faults](runs/kedge_esp_routed.png)
 
 The design is **not signed off**.
 Both levels are synthesized at full size with 12 destinations per partition and placed on their designed floorplans at 1.25 ns.
-The partition has been routed to GDS on the committed flow and through a whole `signoff` run, which ends SIGNOFF PASS (`runs/part_scan_hold.rst`). The top was built from the partition's previous layout, which missed one scan-mode hold path by 4.3 ps, so its stages from the clock tree on must be redone against the new one. The top has its clock tree and a global route with zero overflow (setup -31.2 ps after repair, on the global route's parasitics); its detailed route stood at one spacing fault after 50 iterations when this was written, and its GDS and sign-off have not run (see Known weaknesses).
+The partition has been routed to GDS on the committed flow and through a whole `signoff` run, which ends SIGNOFF PASS (`runs/part_scan_hold.rst`). The top was redone from its clock tree against that partition: its global route ends with zero overflow at -7.6 ps setup, its detailed route was stopped after 12 iterations with 61 faults at the spine's centre, and the finish stage took that database on to a GDS, whose own extraction reads -61.3 ps setup at SS and -16.7 ps hold at FF (`runs/top_third_route.rst`). The top's first whole sign-off run is on that dirty layout; its misses are listed in `signoff/pending` (see Known weaknesses).
 The RTL is frozen: a change now needs a reason from a report, a review or a failing test, and the run record of the change names it. The last change before the freeze kept the reset tree's branch registers apart in synthesis (`runs/top_first_route.rst`).
 The figures below come from the runs recorded in `runs/` (the run table is `runs/index.rst`), on the commits named there.
 
@@ -19,11 +19,11 @@ The figures below come from the runs recorded in `runs/` (the run table is `runs
 | row beat to SRAM write | at most 8 cycles | 7 | `make latency` |
 | credit beat to first transport beat | at most 7 cycles | 7 (bench, first edge that samples tvalid high) | bench `+test=latency` |
 | core_clk 800 MHz at SS, partition | setup and hold met, 5% OCV | setup +9.8 ps; hold +13.0 ps func, +4.3 ps scan, at FF | partition sign-off 4 |
-| core_clk 800 MHz at SS, top | setup and hold met, 5% OCV | -31.2 ps setup (five arbiter and transport endpoints), +9.3 ps hold after repair at global route (global route's parasitics, routed partition's views); not yet extracted | top global route 3 |
+| core_clk 800 MHz at SS, top | setup and hold met, 5% OCV | -61.3 ps setup at SS (slot arbitration registers), -16.7 ps hold at FF (a scan path between two slots' clock groups), on the finish stage's extraction of a route stopped with 61 faults; -7.6 ps and +8.9 ps at global route | top finish 1, top global route 4 |
 | clock insertion, partition share | 340 ps of the 590 ps | mean 229 ps, 198 to 265 ps at SS, skew 60 ps | partition sign-off 2, `make part-clock` |
 | clock insertion and skew, both levels | 590 ps, 100 ps | not measured on a routed top; estimated at the top's tree: partition pins at 339 ps, group means 553 to 573 ps at SS | top clock tree |
 | static IR drop | 0.5% partition, 2.5% top | 0.195% partition (4 mW per SRAM added); top not run | partition sign-off 4 |
-| DRC, LVS | clean | partition clean; top not run | partition sign-off |
+| DRC, LVS | clean | partition clean; top: the router left 61 faults (23 shorts, 17 spacing) | partition sign-off 4, top detailed route 3 |
 | partition utilization at start | 53% | 53.2% | partition placement |
 | cells | about 208,000 placed | partition 39,155 routed, top own logic 56,135 after its tree: about 369,000 | runs |
 | mutants, coverage | 85% and 70%, 90% | 86.7% and 90%, 100% lines and branches (both in CI) | partition sign-off 2, CI |
@@ -106,10 +106,11 @@ To try the generators on a copy of a level's final files, point the level at it,
 ## Known weaknesses
 
 - The spine's centre carries 1,708 crossing nets, over twice the plan's estimate; the global route clears it only with 0.15 of the tracks in reserve and no double spacing on the tree's root nets (`runs/top_second_route.rst`).
-- The top's setup after repair at global route is -31.2 ps: the hold buffers and the incremental route undo the setup repair. A trial with a second setup pass after the hold repair reached -17.3 ps and is not yet in the flow.
-- The top has not been taken through a clean detailed route (one M3 spacing fault was left after 50 iterations, and its stubborn-tile iterations take up to 26 minutes and 27 GB), GDS and its whole sign-off run, so `make signoff`, the flat timing and clock checks (`make flat-timing`, `make flat-clock`), the top's scan shift on final netlists, the top's IR drop and the hand-off views of the top have not run end to end. Their scripts and targets exist and are tested on small cases.
+- The top's detailed route does not converge in a working session: the first two iterations take 26 minutes each on 14 threads, and earlier routes on eight threads took five hours to reach one fault. The committed route stops after 12 iterations (61 faults, 59 of them in the arbiter at the spine's centre), so `make` stops at the route and `make top-finish-failed-route` carries the failed database to the GDS (`runs/top_third_route.rst`).
+- The top's final setup (-61.3 ps) and hold (-16.7 ps) on its own extraction miss, and no ECO has been run. The hold miss comes from about 70 ps between two tap groups of the top's hand-built tree on extracted parasitics, which the tree stage balanced on estimates.
+- The finish stage read -42.3 ps setup and -0.7 ps hold on the same database before the clock tree's buffers were renamed, and -61.3 ps and -16.7 ps after; the cause of the difference was not traced.
+- The flat timing and clock checks (`make flat-timing`, `make flat-clock`), the top's scan shift on final netlists, the top's IR drop and the hand-off views of the top had not run end to end on the routed top when this was written. Their scripts and targets exist and are tested on small cases.
 - The partition's worst hold path is a scan input at +4.3 ps (scan, FF). Timing across the hierarchy reads hold inside a block a few picoseconds worse than the block alone, and the flat run on the new partition has not been made.
-- The top's committed results were built from the partition's previous layout; its stages from the clock tree on have not been redone against the partition that passed sign-off.
 - The top's tree reaches the partition pins at about 339 ps (estimate), against the plan's 240 ps share, because the clock pin's wire crosses 150 um of channel with no row for a buffer.
 - Four mutant survivors cannot be caught at the ports (a descriptor's clock gate kept shut during reset, the reset value of a table byte count, the open flag's reset, an SRAM write pin stuck at 1); the timeout counter's saturation at 65,535 ticks is not tested, because reaching it takes over 524,000 cycles.
 - The fakeram's Liberty view is typical only, so every SRAM timing and power figure is an estimate.
