@@ -32,8 +32,8 @@ gds = "build/kedge_esp/final.gds"
 [[inserted]]
 stage = "layout"
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-reason = "scan replacement and stitching are stages of the layout flow, after synthesis"
+ports = ["scan_in*", "scan_out*", "scan_ref_in", "scan_ref_out"]
+reason = "scan replacement and stitching are stages of the layout flow, after synthesis; the ref_clk chain has ports of its own"
 
 # The chain ends keep the scan mode's budget in the functional mode too, where scan_en is held
 # at 0 and their paths are false; the limits give them a budget in the scan mode only.
