@@ -124,3 +124,65 @@ Crossings and unread inputs
 The first sign-off run on the renamed netlist failed ``crossings`` in the functional mode (three crossings with no entry: the two reset synchronizers and the tick's toggle synchronizer) and ``structure`` on 30 unread inputs (``row0_tuser[15:9]``, ``row1_tuser[15:9]``, ``cr_tdata[31:16]``, which the interface ignores).
 ``signoff/kedge_esp.toml`` now lists them, with their reasons from the interface's sections on rows, credits, resets and ticks.
 A run of those two checks alone (``--only crossings,structure``) then passed them; ``structure`` failed only on its stale pending row, which was removed.
+
+Sign-off
+--------
+
+The first whole sign-off run of the top (``signoff run signoff/kedge_esp.toml --out build/kedge_esp/signoff_full --record -j 13``, on the GDS of the failed route, at 68b6e6a) started at 04:09.
+A run started seven minutes earlier was stopped by hand to take in the new crossing entries and pending rows.
+Results as they came in, when this was written (04:35; ``drc``, ``lvs``, ``routing``, ``ir``, ``rtl`` and the timing groups' last checks still running):
+
+===========  ======  ==========================================================================
+check        result  what it said
+===========  ======  ==========================================================================
+lock         PASS    2 of 2
+size         PASS    2 of 2; cells inside kedge_part are not counted
+design       PASS    14 of 14
+structure    PASS    7 of 7; 30 unread inputs listed
+crossings    PASS    5 of 5; the scan mode only shifts and was not searched
+bench        PASS    16 of 16
+equiv        FAIL    5 of 6: scan_ref_out differs from the synthesized netlist
+placement    PASS    4 of 4
+coverage     PASS    3 of 3
+grid         PASS    7 of 7
+parasitics   PASS    3 of 3
+electrical   OPEN    7 of 13: 185 slew violations, the worst 1.047 ns against 0.32 ns (u_slot3/_4898_/B)
+slack        OPEN    37 of 42: setup -61.3 ps (func, SS), hold -16.5 ps (func and scan, FF)
+corners      PASS    11 of 11
+macros       FAIL    6 of 7: lef/kedge_part, 10 differences in the obstructions
+gatesim      PASS    24 of 24
+power        PASS    4 of 4
+mutants      PASS    2 of 2
+===========  ======  ==========================================================================
+
+The worst slacks of sign-off's own timer, from ``timing/MODE/CORNER/sta.tsv``:
+
+.. code-block:: text
+
+   func SS: worst max -0.061269  worst min 0.014289
+   func FF: worst max  0.310939  worst min -0.016479
+   scan SS: worst max  1.035498  worst min 0.014289
+   scan FF: worst max  1.145928  worst min -0.016479
+
+These equal the finish stage's figures after the renaming (-61.3 ps and -16.7 ps), so the first finish's -42.3 ps and -0.7 ps were wrong; the shared names of instances and nets in its SPEF are the likely cause.
+
+``equiv`` failed because ``[[inserted]]`` named the scan ports ``scan_in*`` and ``scan_out*`` but not the ``ref_clk`` chain's ``scan_ref_in`` and ``scan_ref_out``; with them listed (9337104) a run of ``equiv`` alone passed 6 of 6.
+
+``macros`` compares the partition's master in the top's database with the LEF given for it.
+The top read the placed partition's abstract at its floorplan (``flow/kedge_esp/floorplan.tcl``), and no later stage replaces that master, so the top's database, and the router, saw blockages on M1 to M6 up to y = 142.583 um of the partition, where the routed partition's abstract blocks up to 143.159 um.
+The top's stages from the clock tree on must replace the master with the routed partition's abstract; that needs the top redone from its tree, so it is listed in ``signoff/pending``.
+
+Flat timing
+-----------
+
+``make flat-timing`` (``scripts/flat_timing.tcl``, both levels' final netlists from the sign-off runs and their SPEF, the partition's for each of its 8 copies; 370,600 leaf cells, 331 s and 4.7 GB a session) in the functional mode at SS:
+
+.. code-block:: text
+
+   annotation 0 drivers with loads lack parasitics
+   registers  65613 clock pins, 0 without their active clock edge
+   setup      WNS    -61.6 ps, TNS    -6313.4 ps, 397 violating endpoints
+   hold       WNS     13.4 ps, TNS        0.0 ps, 0 violating endpoints
+   FLAT TIMING FAIL
+
+The target stops at the first session that fails, so the other three were started one at a time (``make flat-timing FLAT_MODES=MODE FLAT_CORNERS=CORNER``).

@@ -19,7 +19,7 @@ The figures below come from the runs recorded in `runs/` (the run table is `runs
 | row beat to SRAM write | at most 8 cycles | 7 | `make latency` |
 | credit beat to first transport beat | at most 7 cycles | 7 (bench, first edge that samples tvalid high) | bench `+test=latency` |
 | core_clk 800 MHz at SS, partition | setup and hold met, 5% OCV | setup +9.8 ps; hold +13.0 ps func, +4.3 ps scan, at FF | partition sign-off 4 |
-| core_clk 800 MHz at SS, top | setup and hold met, 5% OCV | -61.3 ps setup at SS (slot arbitration registers), -16.7 ps hold at FF (a scan path between two slots' clock groups), on the finish stage's extraction of a route stopped with 61 faults; -7.6 ps and +8.9 ps at global route | top finish 1, top global route 4 |
+| core_clk 800 MHz at SS, top | setup and hold met, 5% OCV | setup -61.3 ps at SS (slot arbitration registers), hold -16.5 ps at FF (a scan path between two slots' clock groups), on a route stopped with 61 faults; flat across both levels: -61.6 ps, 397 endpoints (func, SS); -7.6 ps and +8.9 ps at global route | top sign-off 1, flat timing, top global route 4 |
 | clock insertion, partition share | 340 ps of the 590 ps | mean 229 ps, 198 to 265 ps at SS, skew 60 ps | partition sign-off 2, `make part-clock` |
 | clock insertion and skew, both levels | 590 ps, 100 ps | not measured on a routed top; estimated at the top's tree: partition pins at 339 ps, group means 553 to 573 ps at SS | top clock tree |
 | static IR drop | 0.5% partition, 2.5% top | 0.195% partition (4 mW per SRAM added); top not run | partition sign-off 4 |
@@ -107,9 +107,11 @@ To try the generators on a copy of a level's final files, point the level at it,
 
 - The spine's centre carries 1,708 crossing nets, over twice the plan's estimate; the global route clears it only with 0.15 of the tracks in reserve and no double spacing on the tree's root nets (`runs/top_second_route.rst`).
 - The top's detailed route does not converge in a working session: the first two iterations take 26 minutes each on 14 threads, and earlier routes on eight threads took five hours to reach one fault. The committed route stops after 12 iterations (61 faults, 59 of them in the arbiter at the spine's centre), so `make` stops at the route and `make top-finish-failed-route` carries the failed database to the GDS (`runs/top_third_route.rst`).
-- The top's final setup (-61.3 ps) and hold (-16.7 ps) on its own extraction miss, and no ECO has been run. The hold miss comes from about 70 ps between two tap groups of the top's hand-built tree on extracted parasitics, which the tree stage balanced on estimates.
-- The finish stage read -42.3 ps setup and -0.7 ps hold on the same database before the clock tree's buffers were renamed, and -61.3 ps and -16.7 ps after; the cause of the difference was not traced.
-- The flat timing and clock checks (`make flat-timing`, `make flat-clock`), the top's scan shift on final netlists, the top's IR drop and the hand-off views of the top had not run end to end on the routed top when this was written. Their scripts and targets exist and are tested on small cases.
+- The top's final setup (-61.3 ps at SS) and hold (-16.5 ps at FF) miss in sign-off, and no ECO has been run; the flat run reads -61.6 ps setup over 397 endpoints at SS. The hold miss comes from about 70 ps between two tap groups of the top's hand-built tree on extracted parasitics, which the tree stage balanced on estimates.
+- The top's database holds the placed partition's abstract, read at its floorplan; no later stage replaces it with the routed partition's, whose blockages reach 0.58 um further, so the top was routed against the older outline and sign-off's `macros` check fails (`runs/top_third_route.rst`).
+- Sign-off of the top reads 185 slew violations after the route (worst 1.047 ns against 0.32 ns), with no repair after the detailed route.
+- `make flat-timing` and `make flat-clock` stop at the first mode and corner that fails; the others are run one at a time with `FLAT_MODES` and `FLAT_CORNERS`.
+- The top's IR drop, its scan shift on the final netlists and its hand-off views had not finished on the routed top when this was written.
 - The partition's worst hold path is a scan input at +4.3 ps (scan, FF). Timing across the hierarchy reads hold inside a block a few picoseconds worse than the block alone, and the flat run on the new partition has not been made.
 - The top's tree reaches the partition pins at about 339 ps (estimate), against the plan's 240 ps share, because the clock pin's wire crosses 150 um of channel with no row for a buffer.
 - Four mutant survivors cannot be caught at the ports (a descriptor's clock gate kept shut during reset, the reset value of a table byte count, the open flag's reset, an SRAM write pin stuck at 1); the timeout counter's saturation at 65,535 ticks is not tested, because reaching it takes over 524,000 cycles.
