@@ -92,12 +92,12 @@ Bench runs are named by their plusargs, and ``make model`` runs the two Murphi m
      - A partition tree from its clock pin to the back-edge SRAM clock pins, with two buffer levels and a clock gate, comes to about 300 to 357 ps derated against a 250 ps share.
      - medium
      - 240 ps for the top and 340 ps inside a partition, with ``ICGx4`` or larger as leaf drivers and no buffer behind a gate.
-     - On the partition's extracted final layout the insertion is 198.3 to 264.8 ps at SS, within its 340 ps share (``make part-clock``). The top's tree, estimated at placement, reaches the partition pins at about 339 ps, over the 240 ps share, and its registers are balanced to the partitions' at 553 to 573 ps; the flat figure on the routed top is still open (``runs/top_first_route.rst``).
+     - On the partition's extracted final layout the insertion is 198.3 to 264.8 ps at SS, within its 340 ps share (``make part-clock``). The top's tree, estimated at placement, reaches the partition pins at about 339 ps, over the 240 ps share, and its registers are balanced to the partitions' at 553 to 573 ps (``runs/top_first_route.rst``). On the first routed top, ``make flat-clock`` in the functional mode at SS reads the top's tree up to 285.2 ps at the partition clock pins (264.1 to 285.2 ps), over its 240 ps share, and the partitions' trees 169.2 to 239.6 ps after them, within their 340 ps; insertion is 435.8 to 542.8 ps, within 590 ps, but skew is 107.0 ps, over the 100 ps limit, between a partition's register and the arbiter's (``runs/top_third_route.rst``).
    * - DR-13
      - Kit figures give about 0.2% of static drop inside a block and 2.3% to 2.7% at a top fed at one point per bump, against shares of 1% and 2%.
      - low
      - 0.5% inside a partition and 2.5% at the top, with the top fed at pad areas.
-     - Partition: 0.194% (1.36 mV) with 4 mW added for each SRAM (``runs/part_second_signoff.rst``). Top: open, its ``ir`` check has not run yet; the bump pads are planned and written as its feed points (``signoff/kedge_esp.pads.toml``).
+     - Partition: 0.194% (1.36 mV) with 4 mW added for each SRAM (``runs/part_second_signoff.rst``). Top, first whole sign-off run on the routed top: 0.80% on VDD (5.61 mV) and 0.87% on VSS (6.08 mV), fed at the 495 VDD and 510 VSS points of the planned bump pads (``signoff/kedge_esp.pads.toml``), within 2.5% (``runs/top_third_route.rst``).
    * - DR-14
      - Four banks with 18 um channels need 138.9 um of the 140 um partition, while the block ring needs about 1.7 um a side.
      - low
@@ -123,7 +123,7 @@ Bench runs are named by their plusargs, and ``make model`` runs the two Murphi m
      - At the top each hardened ``kedge_part`` is loaded with its own run's power, by the sign-off command's default for a hardened block, and its 16 mW of SRAM is inside that figure.
        The top's IR run must show the partitions' power.
        This is to be confirmed in the first top IR run.
-     - Open: the top's ``ir`` check has not run yet. The sign-off command loads a hardened block with its own run's power by default.
+     - The top's first ``ir`` run loads each ``kedge_part`` with 30.1 mW, its own sign-off run's power (the check's script, ``ir/VDD.tcl``, sets ``u_part0`` to 0.0301 W), and reads 0.80% on VDD and 0.87% on VSS (``runs/top_third_route.rst``).
    * - DR-18
      - Nothing limits accumulated credits.
        Two credit beats of 200 pages for one destination take an 8-bit counter to 144, and 256 credits are lost, so the destination stops while transport believes it holds credits.

@@ -130,7 +130,7 @@ Sign-off
 
 The first whole sign-off run of the top (``signoff run signoff/kedge_esp.toml --out build/kedge_esp/signoff_full --record -j 13``, on the GDS of the failed route, at 68b6e6a) started at 04:09.
 A run started seven minutes earlier was stopped by hand to take in the new crossing entries and pending rows.
-Results as they came in, when this was written (04:35; ``drc``, ``lvs``, ``routing``, ``ir``, ``rtl`` and the timing groups' last checks still running):
+Results as they came in, when this was written (04:45; ``drc``, ``routing`` and the project-level checks still running):
 
 ===========  ======  ==========================================================================
 check        result  what it said
@@ -153,6 +153,13 @@ macros       FAIL    6 of 7: lef/kedge_part, 10 differences in the obstructions
 gatesim      PASS    24 of 24
 power        PASS    4 of 4
 mutants      PASS    2 of 2
+ir           PASS    0.80% on VDD (5.61 mV), 0.87% on VSS (6.08 mV); failed only on its stale pending row
+exceptions   PASS    3 of 3
+clocks       OPEN    11 of 13: clock slew 64.5 ps against 60 ps at TT, u_slot3/read_pointer[1]/CLK
+constrained  PASS    19 of 19
+sdc          PASS    23 of 23
+rtl          FAIL    4 of 6: scan_ref_out differs; 24 registers' next states undecided
+lvs          OPEN    6 of 7: 14 shorts (two of them to VDD and VSS) from the route's faults
 ===========  ======  ==========================================================================
 
 The worst slacks of sign-off's own timer, from ``timing/MODE/CORNER/sta.tsv``:
@@ -186,3 +193,30 @@ Flat timing
    FLAT TIMING FAIL
 
 The target stops at the first session that fails, so the other three were started one at a time (``make flat-timing FLAT_MODES=MODE FLAT_CORNERS=CORNER``).
+
+Flat clock
+----------
+
+``make flat-clock`` (``scripts/flat_clock.tcl``, same inputs as the flat timing, 365 s and 4.8 GB) in the functional mode at SS:
+
+.. code-block:: text
+
+   core_clk from core_clk, 65610 sinks (32 banks)
+   insertion max     542.8 ps  u_arbiter/part_mask[4]$_SDFFE_PN1P_/CLK
+   insertion min     435.8 ps  u_part0/u_read.g_desc[20].entry[53]$_DFF_P_/CLK
+   skew              107.0 ps
+   banks             478.9 to 521.7 ps
+   top registers     463.0 to 542.8 ps, 11946 sinks
+   u_part0           264.1 ps to its clock pin, then 171.7 to 239.4 ps, 6708 sinks
+   u_part6           285.2 ps to its clock pin, then 171.6 to 239.3 ps, 6708 sinks
+   split            top tree up to 285.2 ps, partition trees up to 239.6 ps (planned 240 and 340 ps)
+   clock-tree pins  86997, slew max 206.2 ps at core_clk_east_buf/A
+   FAIL core_clk skew 107.0 ps from u_part0/u_read.g_desc[20].entry[53]$_DFF_P_/CLK to u_arbiter/part_mask[4]$_SDFFE_PN1P_/CLK is over 100.0 ps
+   FLAT CLOCK FAIL
+
+Insertion is within 590 ps, but skew misses by 7 ps: the arbiter's registers at the spine's centre come last (542.8 ps), and the partitions nearest the root, u_part0 and u_part4, come first.
+The top's tree takes 264 to 285 ps to the partition pins, against its 240 ps share; the partitions' own trees take at most 240 ps of their 340 ps.
+The top's scan shift (``make top-scan-shift``, Icarus, 1,930 s) passed a pattern through all 41 chains of the final netlists with 0 errors: the 32 partition chains of 1,676 flops, the 8 top chains of 1,492 to 1,493 flops and the ``ref_clk`` chain of 1 flop.
+
+The ``ir`` check loads each partition with its own sign-off run's power (``ir/VDD.tcl`` sets ``u_part0`` to 0.0301 W) and feeds the grid at the 495 VDD and 510 VSS points of the planned bump pads.
+The ``rtl`` check failed on ``scan_ref_out`` for the same reason as ``equiv``, and left 24 registers of ``u_ingress0`` and others undecided; a run of ``rtl`` alone with the ports listed was started.

@@ -21,8 +21,8 @@ The figures below come from the runs recorded in `runs/` (the run table is `runs
 | core_clk 800 MHz at SS, partition | setup and hold met, 5% OCV | setup +9.8 ps; hold +13.0 ps func, +4.3 ps scan, at FF | partition sign-off 4 |
 | core_clk 800 MHz at SS, top | setup and hold met, 5% OCV | setup -61.3 ps at SS (slot arbitration registers), hold -16.5 ps at FF (a scan path between two slots' clock groups), on a route stopped with 61 faults; flat across both levels: -61.6 ps, 397 endpoints (func, SS); -7.6 ps and +8.9 ps at global route | top sign-off 1, flat timing, top global route 4 |
 | clock insertion, partition share | 340 ps of the 590 ps | mean 229 ps, 198 to 265 ps at SS, skew 60 ps | partition sign-off 2, `make part-clock` |
-| clock insertion and skew, both levels | 590 ps, 100 ps | not measured on a routed top; estimated at the top's tree: partition pins at 339 ps, group means 553 to 573 ps at SS | top clock tree |
-| static IR drop | 0.5% partition, 2.5% top | 0.195% partition (4 mW per SRAM added); top not run | partition sign-off 4 |
+| clock insertion and skew, both levels | 590 ps, 100 ps | 435.8 to 542.8 ps, skew 107.0 ps (func, SS; fails skew); top tree 264.1 to 285.2 ps to the partition pins | flat clock, top sign-off 1 |
+| static IR drop | 0.5% partition, 2.5% top | 0.195% partition (4 mW per SRAM added); top 0.80% VDD, 0.87% VSS with each partition loaded with its own run's 30.1 mW | partition sign-off 4, top sign-off 1 |
 | DRC, LVS | clean | partition clean; top: the router left 61 faults (23 shorts, 17 spacing) | partition sign-off 4, top detailed route 3 |
 | partition utilization at start | 53% | 53.2% | partition placement |
 | cells | about 208,000 placed | partition 39,155 routed, top own logic 56,135 after its tree: about 369,000 | runs |
@@ -111,7 +111,7 @@ To try the generators on a copy of a level's final files, point the level at it,
 - The top's database holds the placed partition's abstract, read at its floorplan; no later stage replaces it with the routed partition's, whose blockages reach 0.58 um further, so the top was routed against the older outline and sign-off's `macros` check fails (`runs/top_third_route.rst`).
 - Sign-off of the top reads 185 slew violations after the route (worst 1.047 ns against 0.32 ns), with no repair after the detailed route.
 - `make flat-timing` and `make flat-clock` stop at the first mode and corner that fails; the others are run one at a time with `FLAT_MODES` and `FLAT_CORNERS`.
-- The top's IR drop, its scan shift on the final netlists and its hand-off views had not finished on the routed top when this was written.
+- The top's hand-off views had not finished on the routed top when this was written.
 - The partition's worst hold path is a scan input at +4.3 ps (scan, FF). Timing across the hierarchy reads hold inside a block a few picoseconds worse than the block alone, and the flat run on the new partition has not been made.
 - The top's tree reaches the partition pins at about 339 ps (estimate), against the plan's 240 ps share, because the clock pin's wire crosses 150 um of channel with no row for a buffer.
 - Four mutant survivors cannot be caught at the ports (a descriptor's clock gate kept shut during reset, the reset value of a table byte count, the open flag's reset, an SRAM write pin stuck at 1); the timeout counter's saturation at 65,535 ticks is not tested, because reaching it takes over 524,000 cycles.
