@@ -220,3 +220,18 @@ The top's scan shift (``make top-scan-shift``, Icarus, 1,930 s) passed a pattern
 
 The ``ir`` check loads each partition with its own sign-off run's power (``ir/VDD.tcl`` sets ``u_part0`` to 0.0301 W) and feeds the grid at the 495 VDD and 510 VSS points of the planned bump pads.
 The ``rtl`` check failed on ``scan_ref_out`` for the same reason as ``equiv``, and left 24 registers of ``u_ingress0`` and others undecided; a run of ``rtl`` alone with the ports listed was started.
+
+The other flat sessions, one at a time: timing in the functional mode at FF fails hold (setup +313.2 ps; hold -16.1 ps, TNS -57.7 ps on 6 endpoints), timing in the scan mode at SS passes, and the clock check in the functional mode at FF passes; the scan mode's remaining sessions had not ended when this was written.
+
+Hand-off views
+--------------
+
+``make views-kedge_part`` rebuilt the partition's set from its new layout.
+``make views-kedge_esp`` (with ``-o`` on the top's final files, so that make does not redo the failed route) wrote the top's LEF and then stopped at its first Liberty view:
+
+.. code-block:: text
+
+   Error: liberty.tcl, 12 build/kedge_esp/final.spef leaves 62 drivers without parasitics and 0 in part
+
+``report_parasitic_annotation -report_unannotated`` on the same files names them: the 30 unread input bits (``cr_tdata[31:16]``, ``row0_tuser[15:9]``, ``row1_tuser[15:9]``) and 32 ``TIELOx1`` cells in ``u_ingress1`` (``_2443__23`` to ``_2474__54``), each on a net with no load, which the extractor leaves out.
+The views' check counts every driver; it should count only drivers with loads, as ``scripts/flat_timing.tcl`` does (0 there). The top's views are therefore not built in this pass.
