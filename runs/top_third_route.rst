@@ -219,7 +219,9 @@ The top's tree takes 264 to 285 ps to the partition pins, against its 240 ps sha
 The top's scan shift (``make top-scan-shift``, Icarus, 1,930 s) passed a pattern through all 41 chains of the final netlists with 0 errors: the 32 partition chains of 1,676 flops, the 8 top chains of 1,492 to 1,493 flops and the ``ref_clk`` chain of 1 flop.
 
 The ``ir`` check loads each partition with its own sign-off run's power (``ir/VDD.tcl`` sets ``u_part0`` to 0.0301 W) and feeds the grid at the 495 VDD and 510 VSS points of the planned bump pads.
-The ``rtl`` check failed on ``scan_ref_out`` for the same reason as ``equiv``, and left 24 registers of ``u_ingress0`` and others undecided; a run of ``rtl`` alone with the ports listed was started.
+The ``rtl`` check failed on ``scan_ref_out`` for the same reason as ``equiv``, and left 24 registers of ``u_ingress0`` and others undecided. A run of ``rtl`` alone with the ports listed (9337104) passed 7 of 7, with the note that 24 of 37,421 compare points (``u_ingress0.stage_dest[0]`` and others) rest on 20,000 random cycles rather than a proof.
+
+The ``drc`` check cuts the top into 408 windows; 78 had been checked by 04:58, about 2.4 a minute on 12 KLayout processes, so it needs until about 07:15 and cannot end in this working session. This sign-off run is therefore not complete, and the top has no whole sign-off run yet.
 
 The other flat sessions, one at a time: timing in the functional mode at FF fails hold (setup +313.2 ps; hold -16.1 ps, TNS -57.7 ps on 6 endpoints), timing in the scan mode at SS passes, and the clock check in the functional mode at FF passes; the scan mode's remaining sessions had not ended when this was written.
 

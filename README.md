@@ -8,7 +8,7 @@ It is built in ASAP7 from RVT and LVT cells only, at 800 MHz, as one top level (
 
 The design is **not signed off**.
 Both levels are synthesized at full size with 12 destinations per partition and placed on their designed floorplans at 1.25 ns.
-The partition has been routed to GDS on the committed flow and through a whole `signoff` run, which ends SIGNOFF PASS (`runs/part_scan_hold.rst`). The top was redone from its clock tree against that partition: its global route ends with zero overflow at -7.6 ps setup, its detailed route was stopped after 12 iterations with 61 faults at the spine's centre, and the finish stage took that database on to a GDS, whose own extraction reads -61.3 ps setup at SS and -16.7 ps hold at FF (`runs/top_third_route.rst`). The top's first whole sign-off run is on that dirty layout; its misses are listed in `signoff/pending` (see Known weaknesses).
+The partition has been routed to GDS on the committed flow and through a whole `signoff` run, which ends SIGNOFF PASS (`runs/part_scan_hold.rst`). The top was redone from its clock tree against that partition: its global route ends with zero overflow at -7.6 ps setup, its detailed route was stopped after 12 iterations with 61 faults at the spine's centre, and the finish stage took that database on to a GDS, whose own extraction reads -61.3 ps setup at SS and -16.7 ps hold at FF (`runs/top_third_route.rst`). The top's first sign-off run on that dirty layout passed most checks and failed slack, electrical, clocks, lvs and macros; its drc check (408 windows) had not ended when this was written, so the top has no whole sign-off run yet. Its misses are listed in `signoff/pending` (see Known weaknesses).
 The RTL is frozen: a change now needs a reason from a report, a review or a failing test, and the run record of the change names it. The last change before the freeze kept the reset tree's branch registers apart in synthesis (`runs/top_first_route.rst`).
 The figures below come from the runs recorded in `runs/` (the run table is `runs/index.rst`), on the commits named there.
 
