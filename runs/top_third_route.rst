@@ -223,7 +223,19 @@ The ``rtl`` check failed on ``scan_ref_out`` for the same reason as ``equiv``, a
 
 The ``drc`` check cuts the top into 408 windows; 78 had been checked by 04:58, about 2.4 a minute on 12 KLayout processes, so it needs until about 07:15 and cannot end in this working session. This sign-off run is therefore not complete, and the top has no whole sign-off run yet.
 
-The other flat sessions, one at a time: timing in the functional mode at FF fails hold (setup +313.2 ps; hold -16.1 ps, TNS -57.7 ps on 6 endpoints), timing in the scan mode at SS passes, and the clock check in the functional mode at FF passes; the scan mode's remaining sessions had not ended when this was written.
+All eight flat sessions, each run on its own (``build/flat/MODE_CORNER``):
+
+======  ======  ==========================================  =====================================  ======
+mode    corner  timing                                      clock                                  result
+======  ======  ==========================================  =====================================  ======
+func    SS      setup -61.6 ps (397), hold +13.4 ps         435.8 to 542.8 ps, skew 107.0 ps       both fail
+func    FF      setup +313.2 ps, hold -16.1 ps (6)          295.0 to 364.6 ps, skew 69.7 ps        timing fails
+scan    SS      setup +1,035.5 ps, hold +13.4 ps            435.8 to 542.8 ps, skew 107.0 ps       clock fails
+scan    FF      setup +1,145.9 ps, hold -16.1 ps (6)        295.0 to 364.6 ps, skew 69.7 ps        timing fails
+======  ======  ==========================================  =====================================  ======
+
+The figure in brackets is the number of failing endpoints. Flat hold at FF (-16.1 ps) is 0.4 ps better than sign-off's on the top alone (-16.5 ps), and flat setup at SS 0.3 ps worse.
+At FF the top's tree takes up to 203.4 ps to the partition pins and the partitions' trees up to 151.4 ps.
 
 Hand-off views
 --------------

@@ -110,7 +110,7 @@ To try the generators on a copy of a level's final files, point the level at it,
 - The top's final setup (-61.3 ps at SS) and hold (-16.5 ps at FF) miss in sign-off, and no ECO has been run; the flat run reads -61.6 ps setup over 397 endpoints at SS. The hold miss comes from about 70 ps between two tap groups of the top's hand-built tree on extracted parasitics, which the tree stage balanced on estimates.
 - The top's database holds the placed partition's abstract, read at its floorplan; no later stage replaces it with the routed partition's, whose blockages reach 0.58 um further, so the top was routed against the older outline and sign-off's `macros` check fails (`runs/top_third_route.rst`).
 - Sign-off of the top reads 185 slew violations after the route (worst 1.047 ns against 0.32 ns), with no repair after the detailed route.
-- `make flat-timing` and `make flat-clock` stop at the first mode and corner that fails; the others are run one at a time with `FLAT_MODES` and `FLAT_CORNERS`. Flat timing fails setup at SS (-61.6 ps, func) and hold at FF (-16.1 ps on 6 endpoints, func), and passes the scan mode at SS; flat clock fails skew at SS (107.0 ps) and passes at FF (func).
+- `make flat-timing` and `make flat-clock` stop at the first mode and corner that fails; the others are run one at a time with `FLAT_MODES` and `FLAT_CORNERS`. Flat timing fails setup at SS in the functional mode (-61.6 ps) and hold at FF in both modes (-16.1 ps on 6 endpoints); flat clock fails skew at SS in both modes (107.0 ps) and passes at FF (69.7 ps).
 - The top's hand-off views are not built: the views' parasitic check (`flow/views/session.tcl`) stops on 62 drivers without parasitics in the top's `final.spef`, which are the 30 unread input ports and 32 tie cells in `u_ingress1` that drive no load. The check should count only drivers with loads, as the flat timing script does (`runs/top_third_route.rst`).
 - The partition's worst hold path is a scan input at +4.3 ps (scan, FF). Timing across the hierarchy reads hold inside a block a few picoseconds worse than the block alone, and the flat run on the new partition has not been made.
 - The top's tree reaches the partition pins at about 339 ps (estimate), against the plan's 240 ps share, because the clock pin's wire crosses 150 um of channel with no row for a buffer.
