@@ -177,49 +177,13 @@ if {$scan_held} {
 
 # Annotation
 # Drivers without a load (open outputs of the banks and flops) carry no net and are left out.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set counted 0
-set section ""
-set unannotated {}
-set partial {}
-foreach line [split $annotation \n] {
-    if {[regexp {^Found \d+ unannotated drivers} $line]} {
-        set section whole
-        incr counted
-    } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
-        set section partial
-        incr counted
-    } elseif {$section eq "whole" && [regexp {^ (\S+)$} $line -> name]} {
-        set pin [get_pins -quiet $name]
-        if {$pin eq "" && [get_ports -quiet $name] ne ""} { set pin [sta::get_port_pin [get_ports $name]] }
-        if {$pin eq ""} {
-            lappend unannotated "$name (no parasitics, not found again by name)"
-            continue
-        }
-        set loads 0
-        foreach vertex [$pin vertices] {
-            set edges [$vertex out_edge_iterator]
-            while {[$edges has_next]} {
-                if {[[$edges next] role] eq "wire"} { incr loads }
-            }
-            $edges finish
-        }
-        if {$loads} { lappend unannotated "$name (no parasitics, $loads loads)" }
-    } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
-        set driver $name
-        dict set partial $driver {}
-    } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> name]} {
-        dict lappend partial $driver $name
-    } elseif {[string trim $line] ne ""} {
-        lappend failures "report_parasitic_annotation gave an unread line: $line"
-    }
+source $project_dir/scripts/annotation.tcl
+set annotation [unannotated_drivers_with_loads]
+foreach line [dict get $annotation unread] {
+    lappend failures "report_parasitic_annotation gave an unread line: $line"
 }
-dict for {driver loads} $partial {
-    lappend unannotated "$driver (no parasitics to [join $loads {, }])"
-}
-if {$counted != 2} { lappend failures "report_parasitic_annotation gave no counts" }
+set unannotated [dict get $annotation drivers]
+if {[dict get $annotation counted] != 2} { lappend failures "report_parasitic_annotation gave no counts" }
 lappend lines [format "annotation %d drivers with loads lack parasitics" [llength $unannotated]]
 if {[llength $unannotated]} {
     lappend failures "[llength $unannotated] nets with loads are not annotated, first [join [lrange $unannotated 0 4] {, }]"

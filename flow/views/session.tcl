@@ -22,9 +22,11 @@ proc read_block_libraries {corners} {
 }
 
 # Final layout with extracted parasitics
-# The kit has one set of extraction rules, so the same SPEF serves every corner. A driver
-# without parasitics would be timed on nothing, which happens when the SPEF is of another run,
-# so it stops the view.
+# The kit has one set of extraction rules, so the same SPEF serves every corner. A driver with
+# loads but without parasitics would be timed on nothing, which happens when the SPEF is of another
+# run, so it stops the view. A driver without a load (an unread input port, a tie cell whose loads
+# were removed) has no net in the SPEF, is timed through nothing, and is only counted.
+source [file dirname [info script]]/../../scripts/annotation.tcl
 proc open_final {source_dir corners} {
     read_libraries $corners
     read_block_libraries $corners
@@ -34,15 +36,15 @@ proc open_final {source_dir corners} {
     } else {
         read_spef $source_dir/final.spef
     }
-    with_output_to_variable annotation { report_parasitic_annotation }
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
-        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-        error "no parasitic annotation report: $annotation"
+    set annotation [unannotated_drivers_with_loads]
+    if {[dict get $annotation counted] != 2 || [llength [dict get $annotation unread]]} {
+        error "no parasitic annotation report: [join [dict get $annotation unread] \n]"
     }
-    if {$missing || $partial} {
-        error "$source_dir/final.spef leaves $missing drivers without parasitics and $partial in part"
+    set drivers [dict get $annotation drivers]
+    if {[llength $drivers]} {
+        error "$source_dir/final.spef leaves [llength $drivers] drivers with loads without parasitics, first [join [lrange $drivers 0 4] {, }]"
     }
-    puts "parasitics: every driver annotated from $source_dir/final.spef"
+    puts "parasitics: every driver with a load annotated from $source_dir/final.spef ([dict get $annotation unloaded] drivers without a load)"
 }
 
 # A view is written under a temporary name and takes its own only once its check passes.
