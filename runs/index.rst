@@ -35,7 +35,7 @@ top clock tree 3      8e4e504   clock tree, repaired    +13.5     0           +8
 top global route 4    ea57f4c   global route, repaired  -7.6      -37.9       +8.9      0         --      57,256 cells, 84.8%
 top detailed route 3  ea57f4c   stopped at iteration    --        --          --        0         61      12 iterations, 14 threads
 top finish 1          68b6e6a   GDS, extracted (own)    -61.3     -5,999.7    -16.7     0         61      see top_third_route.rst
-top sign-off 1        68b6e6a   whole signoff, partial  -61.3     --          -16.5     0         61      drc unfinished; see top_third_route.rst
+top sign-off 1        68b6e6a   GDS, whole signoff      -61.3     --          -16.5     0         48,174  FAIL: V6 spacing, route faults
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:

@@ -130,7 +130,7 @@ Sign-off
 
 The first whole sign-off run of the top (``signoff run signoff/kedge_esp.toml --out build/kedge_esp/signoff_full --record -j 13``, on the GDS of the failed route, at 68b6e6a) started at 04:09.
 A run started seven minutes earlier was stopped by hand to take in the new crossing entries and pending rows.
-Results as they came in, when this was written (04:45; ``drc``, ``routing`` and the project-level checks still running):
+Results as they came in (by 04:45):
 
 ===========  ======  ==========================================================================
 check        result  what it said
@@ -221,7 +221,28 @@ The top's scan shift (``make top-scan-shift``, Icarus, 1,930 s) passed a pattern
 The ``ir`` check loads each partition with its own sign-off run's power (``ir/VDD.tcl`` sets ``u_part0`` to 0.0301 W) and feeds the grid at the 495 VDD and 510 VSS points of the planned bump pads.
 The ``rtl`` check failed on ``scan_ref_out`` for the same reason as ``equiv``, and left 24 registers of ``u_ingress0`` and others undecided. A run of ``rtl`` alone with the ports listed (9337104) passed 7 of 7, with the note that 24 of 37,421 compare points (``u_ingress0.stage_dest[0]`` and others) rest on 20,000 random cycles rather than a proof.
 
-The ``drc`` check cuts the top into 408 windows; 78 had been checked by 04:58, about 2.4 a minute on 12 KLayout processes, so it needs until about 07:15 and cannot end in this working session. This sign-off run is therefore not complete, and the top has no whole sign-off run yet.
+The ``drc`` check ran the deck on 408 of the die's 2,040 windows. It went faster once the other runs on the machine had ended (78 windows by 04:58, 179 by 05:13, all 408 by 05:40), and the run ended at about 05:40 (``drc`` 5,276 s):
+
+.. code-block:: text
+
+   OPEN  routing      4 of 16 items passed, 3159 s
+   OPEN  drc          3 of 4 items passed, 5276 s
+           fail rule/V6.S.1-2-3: 48174 of 'Min. spacing between V6 : 45nm' at (299.00, 163.35) in kedge_esp, ...;
+                stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+           note: the deck ran on 408 of the die's 2040 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=255.44 period_ns=1.25 setup_slack_ns=-0.061269 hold_slack_ns=-0.016479 timed_endpoints=52794 ...
+   SIGNOFF FAIL kedge_esp (not signed off): 19 passed; failed: equiv, rtl, macros, ir; open: routing, drc, lvs, slack,
+                clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+This is the top's first whole sign-off run. Of its four failures, ``equiv`` and ``rtl`` came from the missing ``[[inserted]]`` ports and pass alone since, ``ir`` failed only on its stale pending row (the drop itself passed), and ``macros`` is the stale abstract above.
+``routing`` (4 of 16) lists the router's faults by rule, at the places that ``route_drc.rpt`` gives (for example ``rules/Lef58CutSpacingTable/V3`` at 320.319, 177.204 um).
+The ``drc`` miss is new: the top's grid joins its M2 rails to its M7 straps with one ``add_pdn_connect -layers {M2 M7}`` and no cut pitch, so pdngen's V6 arrays stand closer than the deck's 45 nm.
+The M7 to M8 and M8 to M9 connections and the partitions' macro grid already carry a cut pitch; this one needs it too, which redoes the top from its grid.
+The power figure, 255.4 mW, counts each partition with its own run's 30.1 mW.
 
 All eight flat sessions, each run on its own (``build/flat/MODE_CORNER``):
 
@@ -249,3 +270,6 @@ Hand-off views
 
 ``report_parasitic_annotation -report_unannotated`` on the same files names them: the 30 unread input bits (``cr_tdata[31:16]``, ``row0_tuser[15:9]``, ``row1_tuser[15:9]``) and 32 ``TIELOx1`` cells in ``u_ingress1`` (``_2443__23`` to ``_2474__54``), each on a net with no load, which the extractor leaves out.
 The views' check counts every driver; it should count only drivers with loads, as ``scripts/flat_timing.tcl`` does (0 there). The top's views are therefore not built in this pass.
+
+The views were built again once the views' session counted only drivers with loads (441ae07; ``scripts/annotation.tcl``, shared with the flat timing script): ``make views`` rebuilt the partition's set and wrote the top's, with the same 62 load-less drivers counted and not judged ("parasitics: every driver with a load annotated from build/kedge_esp/final.spef (62 drivers without a load)").
+The top's Liberty views took 108 to 115 s a corner, its functional SDC 262 s; its netlist has 32,426 RVT, 24,830 LVT and 0 SLVT cells ("VT MIX PASS").

@@ -8,7 +8,7 @@ It is built in ASAP7 from RVT and LVT cells only, at 800 MHz, as one top level (
 
 The design is **not signed off**.
 Both levels are synthesized at full size with 12 destinations per partition and placed on their designed floorplans at 1.25 ns.
-The partition has been routed to GDS on the committed flow and through a whole `signoff` run, which ends SIGNOFF PASS (`runs/part_scan_hold.rst`). The top was redone from its clock tree against that partition: its global route ends with zero overflow at -7.6 ps setup, its detailed route was stopped after 12 iterations with 61 faults at the spine's centre, and the finish stage took that database on to a GDS, whose own extraction reads -61.3 ps setup at SS and -16.7 ps hold at FF (`runs/top_third_route.rst`). The top's first sign-off run on that dirty layout passed most checks and failed slack, electrical, clocks, lvs and macros; its drc check (408 windows) had not ended when this was written, so the top has no whole sign-off run yet. Its misses are listed in `signoff/pending` (see Known weaknesses).
+The partition has been routed to GDS on the committed flow and through a whole `signoff` run, which ends SIGNOFF PASS (`runs/part_scan_hold.rst`). The top was redone from its clock tree against that partition: its global route ends with zero overflow at -7.6 ps setup, its detailed route was stopped after 12 iterations with 61 faults at the spine's centre, and the finish stage took that database on to a GDS, whose own extraction reads -61.3 ps setup at SS and -16.7 ps hold at FF (`runs/top_third_route.rst`). The top's first whole sign-off run, on that dirty layout, ends SIGNOFF FAIL with 19 checks passed: setup and hold, slew, one clock pin's slew, the router's faults (routing, lvs), 48,174 V6 spacing markers from the top's power grid (drc) and the partition's stale abstract (macros) miss; its IR drop and power pass. The misses are listed in `signoff/pending` (see Known weaknesses).
 The RTL is frozen: a change now needs a reason from a report, a review or a failing test, and the run record of the change names it. The last change before the freeze kept the reset tree's branch registers apart in synthesis (`runs/top_first_route.rst`).
 The figures below come from the runs recorded in `runs/` (the run table is `runs/index.rst`), on the commits named there.
 
@@ -23,7 +23,7 @@ The figures below come from the runs recorded in `runs/` (the run table is `runs
 | clock insertion, partition share | 340 ps of the 590 ps | mean 229 ps, 198 to 265 ps at SS, skew 60 ps | partition sign-off 2, `make part-clock` |
 | clock insertion and skew, both levels | 590 ps, 100 ps | 435.8 to 542.8 ps, skew 107.0 ps (func, SS; fails skew); top tree 264.1 to 285.2 ps to the partition pins | flat clock, top sign-off 1 |
 | static IR drop | 0.5% partition, 2.5% top | 0.195% partition (4 mW per SRAM added); top 0.80% VDD, 0.87% VSS with each partition loaded with its own run's 30.1 mW | partition sign-off 4, top sign-off 1 |
-| DRC, LVS | clean | partition clean; top: the router left 61 faults (23 shorts, 17 spacing) | partition sign-off 4, top detailed route 3 |
+| DRC, LVS | clean | partition clean; top: 48,174 V6 spacing markers in 408 of 2,040 windows (grid vias), 14 shorts in LVS and the router's 61 faults | partition sign-off 4, top sign-off 1 |
 | partition utilization at start | 53% | 53.2% | partition placement |
 | cells | about 208,000 placed | partition 39,155 routed, top own logic 56,135 after its tree: about 369,000 | runs |
 | mutants, coverage | 85% and 70%, 90% | 86.7% and 90%, 100% lines and branches (both in CI) | partition sign-off 2, CI |
@@ -111,7 +111,8 @@ To try the generators on a copy of a level's final files, point the level at it,
 - The top's database holds the placed partition's abstract, read at its floorplan; no later stage replaces it with the routed partition's, whose blockages reach 0.58 um further, so the top was routed against the older outline and sign-off's `macros` check fails (`runs/top_third_route.rst`).
 - Sign-off of the top reads 185 slew violations after the route (worst 1.047 ns against 0.32 ns), with no repair after the detailed route.
 - `make flat-timing` and `make flat-clock` stop at the first mode and corner that fails; the others are run one at a time with `FLAT_MODES` and `FLAT_CORNERS`. Flat timing fails setup at SS in the functional mode (-61.6 ps) and hold at FF in both modes (-16.1 ps on 6 endpoints); flat clock fails skew at SS in both modes (107.0 ps) and passes at FF (69.7 ps).
-- The top's hand-off views are not built: the views' parasitic check (`flow/views/session.tcl`) stops on 62 drivers without parasitics in the top's `final.spef`, which are the 30 unread input ports and 32 tie cells in `u_ingress1` that drive no load. The check should count only drivers with loads, as the flat timing script does (`runs/top_third_route.rst`).
+- The top's power grid joins its M2 rails to its M7 straps with one `add_pdn_connect` and no cut pitch, so its V6 via arrays break the deck's 45 nm spacing (48,174 markers in the sampled windows); the fix in `flow/kedge_esp/pdn.tcl` redoes the top from its grid.
+- The top's hand-off views are built from the failed route's layout, so they carry its faults and its timing misses.
 - The partition's worst hold path is a scan input at +4.3 ps (scan, FF). Timing across the hierarchy reads hold inside a block a few picoseconds worse than the block alone, and the flat run on the new partition has not been made.
 - The top's tree reaches the partition pins at about 339 ps (estimate), against the plan's 240 ps share, because the clock pin's wire crosses 150 um of channel with no row for a buffer.
 - Four mutant survivors cannot be caught at the ports (a descriptor's clock gate kept shut during reset, the reset value of a table byte count, the open flag's reset, an SRAM write pin stuck at 1); the timeout counter's saturation at 65,535 ticks is not tested, because reaching it takes over 524,000 cycles.
