@@ -22,10 +22,13 @@ define top_stamp
 endef
 
 # Partition views
-# The top is synthesized and placed against views of the placed partition, whose boundary
-# timing is known before the partition is routed. From its clock tree on, it is built against
-# views of the routed partition, timed on its extracted parasitics with its tree, and signed off
-# with them. Each corner's Liberty is written in a session of its own.
+# The top is synthesized against views of the placed partition, whose boundary timing is known
+# before the partition is routed. From its floorplan on, it is built against views of the routed
+# partition, timed on its extracted parasitics with its tree, and signed off with them. The
+# floorplan reads the partition's abstract into the top's database, and no later stage replaces
+# it: the first routed top kept the placed partition's, whose blockages end 0.58 um short of the
+# routed one's, and sign-off's macros check failed on it (runs/top_third_route.rst). Each
+# corner's Liberty is written in a session of its own.
 VIEW_CORNERS := SS TT FF
 TOP_OPENROAD = $(OPENROAD) -exit -no_init -threads $(TOP_THREADS)
 PLACED_VIEWS := $(TOP_DIR)/part_views
@@ -137,7 +140,7 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
 	@test -f $$@ || { echo "$(1) wrote no database"; exit 1; }
 	@cat $(TOP_DIR)/logs/$(1).time
 endef
-$(foreach stage,$(TOP_PLACED_STAGES),$(eval $(call top_stage,$(stage),$(PLACED_VIEWS))))
+$(foreach stage,$(TOP_PLACED_STAGES),$(eval $(call top_stage,$(stage),$(FINAL_VIEWS))))
 $(foreach stage,$(TOP_FINAL_STAGES),$(eval $(call top_stage,$(stage),$(FINAL_VIEWS))))
 $(TOP_DIR)/global_route.stamp: flow/kedge_esp/congestion_image.tcl
 
@@ -198,12 +201,12 @@ top-redo:
 	$(MAKE) top-place
 
 # Flow check of the placed top: constraints, partitions and supplies
-$(TOP_DIR)/check.stamp: $(TOP_DIR)/detail_place.odb flow/kedge_esp/check.tcl $(TOP_COMMON) $(PLACED_VIEW_FILES) FORCE
+$(TOP_DIR)/check.stamp: $(TOP_DIR)/detail_place.odb flow/kedge_esp/check.tcl $(TOP_COMMON) $(FINAL_VIEW_FILES) FORCE
 	$(top_stamp)
 
 $(TOP_DIR)/check.pass: $(TOP_DIR)/check.stamp
 	rm -f $@
-	TOP_DIR=$(TOP_DIR) TECH_DIR=$(TECH_DIR) PART_VIEWS=$(PLACED_VIEWS) CHECK_DB=$(TOP_DIR)/detail_place.odb \
+	TOP_DIR=$(TOP_DIR) TECH_DIR=$(TECH_DIR) PART_VIEWS=$(FINAL_VIEWS) CHECK_DB=$(TOP_DIR)/detail_place.odb \
 	    $(TOP_OPENROAD) -log $(TOP_DIR)/logs/check.log flow/kedge_esp/check.tcl > /dev/null
 	touch $@
 
@@ -211,7 +214,7 @@ top-check: $(TOP_DIR)/check.pass
 
 # Picture of the placed top; the global route stage draws its own congestion map.
 $(TOP_DIR)/placed.png: $(TOP_DIR)/detail_place.odb flow/kedge_esp/image.tcl
-	TOP_DIR=$(TOP_DIR) TECH_DIR=$(TECH_DIR) PART_VIEWS=$(PLACED_VIEWS) QT_QPA_PLATFORM=offscreen \
+	TOP_DIR=$(TOP_DIR) TECH_DIR=$(TECH_DIR) PART_VIEWS=$(FINAL_VIEWS) QT_QPA_PLATFORM=offscreen \
 	    $(TOP_OPENROAD) -log $(TOP_DIR)/logs/image.log flow/kedge_esp/image.tcl > /dev/null
 	@test -f $@
 

@@ -273,3 +273,10 @@ The views' check counts every driver; it should count only drivers with loads, a
 
 The views were built again once the views' session counted only drivers with loads (441ae07; ``scripts/annotation.tcl``, shared with the flat timing script): ``make views`` rebuilt the partition's set and wrote the top's, with the same 62 load-less drivers counted and not judged ("parasitics: every driver with a load annotated from build/kedge_esp/final.spef (62 drivers without a load)").
 The top's Liberty views took 108 to 115 s a corner, its functional SDC 262 s; its netlist has 32,426 RVT, 24,830 LVT and 0 SLVT cells ("VT MIX PASS").
+
+Next pass
+---------
+
+Two causes above are mended in the flow and need the top rebuilt from its floorplan: the top's placed stages now read the routed partition's views (``mk/flow_top.mk``), so its database carries the routed partition's abstract, and the grid's M2-to-M7 connection has a cut pitch of 0.08 um (``flow/kedge_esp/pdn.tcl``).
+The rebuild was started at 05:45 (``make build/kedge_esp/cts.odb``) and had not ended when this was written; it has no results here.
+Still open, with no change made: the detailed route's convergence at the spine's centre (61 faults after 12 iterations), setup at SS (-61.3 ps after the route, -7.6 ps at global route), the hold of the scan paths between tap groups at FF (-16.5 ps), the flat skew at SS (107.0 ps), 185 slew violations and one clock pin's slew after the route. They want an ECO stage on the routed database (hold and slew repair, then an incremental detailed route), and at the spine's centre more tracks than the current floorplan gives.

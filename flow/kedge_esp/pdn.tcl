@@ -18,7 +18,9 @@ add_pdn_stripe -grid die -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 add_pdn_stripe -grid die -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid die -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid die -layers {M1 M2}
-add_pdn_connect -grid die -layers {M2 M7}
+# The default arrays of the stack break the deck's V6 spacing of 45 nm: the first routed top's
+# sign-off found 48,174 markers of V6.S.1-2-3 in them (runs/top_third_route.rst).
+add_pdn_connect -grid die -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid die -layers {M7 M8} -cut_pitch {0.08 0.08}
 # The default V8 arrays break the deck's spacing.
 add_pdn_connect -grid die -layers {M8 M9} -cut_pitch {0.114 0.114}

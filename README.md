@@ -41,7 +41,7 @@ It also uses OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosy
 |---|---|
 | `make check` | the test command that CI runs: locked limits, design and bench of both levels, mutants at the top, the model and own-check tests, the partition flow through placement and scan stitching with its checks, early sign-off of both levels, the floorplan and scan settings check, and the Vt mix of both netlists |
 | `make signoff` | both levels from a clean checkout to GDS, the whole `signoff` run of each, and the project's own checks across the hierarchy (outside CI, several hours) |
-| `make part-place`, `make top-place` | the partition's and the top's flow through detailed placement |
+| `make part-place`, `make top-place` | the partition's and the top's flow through detailed placement (the top's reads the routed partition's views, so it routes the partition first) |
 | `make part-gds`, `make part-signoff` | the partition's back end to GDS, and its whole sign-off run |
 | `make top-gds`, `make top-signoff` | the top's back end to GDS against the routed partition's views, and its whole sign-off run |
 | `make top-finish-failed-route` | first pass only: the top's finish stage and GDS from the detailed router's failed database (`route_failed.odb`), so that a sign-off run shows the faults the router left; nothing from it counts as a finished route |
@@ -108,10 +108,10 @@ To try the generators on a copy of a level's final files, point the level at it,
 - The spine's centre carries 1,708 crossing nets, over twice the plan's estimate; the global route clears it only with 0.15 of the tracks in reserve and no double spacing on the tree's root nets (`runs/top_second_route.rst`).
 - The top's detailed route does not converge in a working session: the first two iterations take 26 minutes each on 14 threads, and earlier routes on eight threads took five hours to reach one fault. The committed route stops after 12 iterations (61 faults, 59 of them in the arbiter at the spine's centre), so `make` stops at the route and `make top-finish-failed-route` carries the failed database to the GDS (`runs/top_third_route.rst`).
 - The top's final setup (-61.3 ps at SS) and hold (-16.5 ps at FF) miss in sign-off, and no ECO has been run; the flat run reads -61.6 ps setup over 397 endpoints at SS. The hold miss comes from about 70 ps between two tap groups of the top's hand-built tree on extracted parasitics, which the tree stage balanced on estimates.
-- The top's database holds the placed partition's abstract, read at its floorplan; no later stage replaces it with the routed partition's, whose blockages reach 0.58 um further, so the top was routed against the older outline and sign-off's `macros` check fails (`runs/top_third_route.rst`).
+- The first routed top's database held the placed partition's abstract, read at its floorplan; the routed partition's blocks 0.58 um more, and sign-off's `macros` check failed on it. The top's stages from the floorplan on now read the routed partition's views; the top has not yet been rebuilt with them (`runs/top_third_route.rst`).
 - Sign-off of the top reads 185 slew violations after the route (worst 1.047 ns against 0.32 ns), with no repair after the detailed route.
 - `make flat-timing` and `make flat-clock` stop at the first mode and corner that fails; the others are run one at a time with `FLAT_MODES` and `FLAT_CORNERS`. Flat timing fails setup at SS in the functional mode (-61.6 ps) and hold at FF in both modes (-16.1 ps on 6 endpoints); flat clock fails skew at SS in both modes (107.0 ps) and passes at FF (69.7 ps).
-- The top's power grid joins its M2 rails to its M7 straps with one `add_pdn_connect` and no cut pitch, so its V6 via arrays break the deck's 45 nm spacing (48,174 markers in the sampled windows); the fix in `flow/kedge_esp/pdn.tcl` redoes the top from its grid.
+- The first routed top's power grid joined its M2 rails to its M7 straps with no cut pitch, so its V6 via arrays broke the deck's 45 nm spacing (48,174 markers in the sampled windows). `flow/kedge_esp/pdn.tcl` now gives that connection a cut pitch of 0.08 um; the top has not yet been rebuilt with it.
 - The top's hand-off views are built from the failed route's layout, so they carry its faults and its timing misses.
 - The partition's worst hold path is a scan input at +4.3 ps (scan, FF). Timing across the hierarchy reads hold inside a block a few picoseconds worse than the block alone, and the flat run on the new partition has not been made.
 - The top's tree reaches the partition pins at about 339 ps (estimate), against the plan's 240 ps share, because the clock pin's wire crosses 150 um of channel with no row for a buffer.
