@@ -14,7 +14,7 @@ The figures below come from the runs recorded in `runs/` (the run table is `runs
 
 | target | specification | measured | run |
 |---|---|---|---|
-| SLVT instances | 0 in every netlist and GDS | 0 in both synthesized netlists; the GDS is not yet checked by the script | `make check-vt`, trial synthesis |
+| SLVT instances | 0 in every netlist and GDS | 0 in both synthesized netlists and both levels' final netlists (top: 32,426 RVT, 24,830 LVT); the GDS is not checked by the script | `make check-vt`, `make views` |
 | ingress throughput, uniform workload | at least 1.8 beats per cycle | 1.83 | bench `+test=workload` |
 | row beat to SRAM write | at most 8 cycles | 7 | `make latency` |
 | credit beat to first transport beat | at most 7 cycles | 7 (bench, first edge that samples tvalid high) | bench `+test=latency` |
@@ -25,7 +25,7 @@ The figures below come from the runs recorded in `runs/` (the run table is `runs
 | static IR drop | 0.5% partition, 2.5% top | 0.195% partition (4 mW per SRAM added); top 0.80% VDD, 0.87% VSS with each partition loaded with its own run's 30.1 mW | partition sign-off 4, top sign-off 1 |
 | DRC, LVS | clean | partition clean; top: 48,174 V6 spacing markers in 408 of 2,040 windows (grid vias), 14 shorts in LVS and the router's 61 faults | partition sign-off 4, top sign-off 1 |
 | partition utilization at start | 53% | 53.2% | partition placement |
-| cells | about 208,000 placed | partition 39,155 routed, top own logic 56,135 after its tree: about 369,000 | runs |
+| cells | about 208,000 placed | 370,600 leaf cells in the flat final netlists of both levels (partition 39,164 at global route, top own logic 57,256 at global route) | flat timing, partition sign-off 4, top global route 4 |
 | mutants, coverage | 85% and 70%, 90% | 86.7% and 90%, 100% lines and branches (both in CI) | partition sign-off 2, CI |
 
 The top's synthesized netlist holds 46,984 cells, under the 48,000 that the sign-off size check allows (1.5 times the planned 32,000) but three times the hand-off sheet's estimate of 16,000, mostly in the eight slot FIFOs and the credit counters (`runs/trial_synthesis.rst`).
