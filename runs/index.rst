@@ -37,6 +37,7 @@ top detailed route 3  ea57f4c   stopped at iteration    --        --          --
 top finish 1          68b6e6a   GDS, extracted (own)    -61.3     -5,999.7    -16.7     0         61      see top_third_route.rst
 top sign-off 1        68b6e6a   GDS, whole signoff      -61.3     --          -16.5     0         48,174  FAIL: V6 spacing, route faults
 top placement 3       ec560e5   detailed placement      -3.4      -22.3       +19.7     --        --      routed partition's views, new grid
+top clock tree 4      ec560e5   clock tree, repaired    +13.6     0           +7.9      --        --      56,240 cells
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:

@@ -278,6 +278,6 @@ Next pass
 ---------
 
 Two causes above are mended in the flow and need the top rebuilt from its floorplan: the top's placed stages now read the routed partition's views (``mk/flow_top.mk``), so its database carries the routed partition's abstract, and the grid's M2-to-M7 connection has a cut pitch of 0.08 um (``flow/kedge_esp/pdn.tcl``).
-The rebuild was started at 05:45 (``make build/kedge_esp/cts.odb``) and had not ended when this was written; it has no timing or routing results here.
-Its stages up to the stitched placement ran (global placement 539 s) and ended at setup -3.4 ps, TNS -22.3 ps and hold +19.7 ps on estimated parasitics with ideal clocks (``reports/detail_place.timing``), against -4.9 ps before; its clock tree stage was running. Its grid stage took 10 s. A session outside the flow measured the smallest spacing between V6 cuts of the supply nets in the window x = 280 to 320 um, y = 150 to 190 um at the spine's centre: 34.0 nm in the first routed top's final database (4,144 cuts), 48.0 nm in the new grid (3,626 cuts), against the deck's 45 nm. The deck itself has not been run on the new grid.
+The rebuild was started at 05:45 (``make build/kedge_esp/cts.odb``), up to the clock tree.
+Its stages up to the stitched placement ran (global placement 539 s) and ended at setup -3.4 ps, TNS -22.3 ps and hold +19.7 ps on estimated parasitics with ideal clocks (``reports/detail_place.timing``), against -4.9 ps before. Its clock tree stage (1,310 s) ended at setup +13.6 ps and hold +7.9 ps after 5,986 hold buffers, 56,240 cells, as the earlier tree stages did; the global route and the stages after it were not started. Its grid stage took 10 s. A session outside the flow measured the smallest spacing between V6 cuts of the supply nets in the window x = 280 to 320 um, y = 150 to 190 um at the spine's centre: 34.0 nm in the first routed top's final database (4,144 cuts), 48.0 nm in the new grid (3,626 cuts), against the deck's 45 nm. The deck itself has not been run on the new grid.
 Still open, with no change made: the detailed route's convergence at the spine's centre (61 faults after 12 iterations), setup at SS (-61.3 ps after the route, -7.6 ps at global route), the hold of the scan paths between tap groups at FF (-16.5 ps), the flat skew at SS (107.0 ps), 185 slew violations and one clock pin's slew after the route. They want an ECO stage on the routed database (hold and slew repair, then an incremental detailed route), and at the spine's centre more tracks than the current floorplan gives.
