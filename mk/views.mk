@@ -94,9 +94,10 @@ $(eval $(call handoff_lef,$(1)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(1),$(corner))))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(1),$(mode))))
 
-# Vt mix of the final netlist; the check fails on any SLVT instance.
-$(HANDOFF_DIR)/$(1)/$(1)_vt_mix.txt: $(HANDOFF_DIR)/$(1)/$(1).v scripts/vt_mix.py
-	$(PYTHON) scripts/vt_mix.py $$< > $$@.tmp || { cat $$@.tmp; exit 1; }
+# Vt mix of the final netlist and of each level in the GDS; any SLVT cell fails it.
+$(HANDOFF_DIR)/$(1)/$(1)_vt_mix.txt: $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).gds scripts/vt_mix.py
+	$(PYTHON) scripts/vt_mix.py --top $(1) $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).gds > $$@.tmp \
+	    || { cat $$@.tmp; exit 1; }
 	mv $$@.tmp $$@
 
 handoff_files_$(1) := $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
