@@ -144,6 +144,7 @@ endef
 $(foreach stage,$(TOP_PLACED_STAGES),$(eval $(call top_stage,$(stage),$(FINAL_VIEWS))))
 $(foreach stage,$(TOP_FINAL_STAGES),$(eval $(call top_stage,$(stage),$(FINAL_VIEWS))))
 $(TOP_DIR)/global_route.stamp: flow/kedge_esp/congestion_image.tcl
+$(TOP_DIR)/cts.stamp $(TOP_DIR)/global_route.stamp: flow/kedge_esp/clock_groups.tcl
 $(TOP_DIR)/route.stamp $(TOP_DIR)/eco.stamp $(TOP_DIR)/finish.stamp: flow/kedge_esp/names.tcl
 # The route stage writes the extracted parasitics of its database for the ECO stage.
 $(TOP_DIR)/route.spef: $(TOP_DIR)/route.odb

@@ -4,6 +4,7 @@ source [file dirname [info script]]/session.tcl
 set_thread_count 8
 source $flow_dir/common/report.tcl
 source $flow_dir/common/tree.tcl
+source $flow_dir/kedge_esp/clock_groups.tcl
 open_top_stage $top_dir/stitch.odb {SS FF}
 source $flow_dir/kedge_esp/sizes.tcl
 set_dont_use $flow_dont_use
@@ -25,8 +26,11 @@ detailed_placement -max_displacement {1000 160}
 # The core_clk pin stands at the die's south edge, in the channel below the spine's centre. Its
 # wire goes to a root buffer in the spine's lowest row, the nearest place to the pin, and an
 # H-tree of BUFx16f along the spine's middle line takes it to four taps, one under the centre of
-# each partition column: first to the middles of the west and east halves, 152 um away, then
-# 76 um on to the taps. Every tap is the same two buffers and 228 um of wire from the root.
+# each partition column: through a repeater 76 um out to the middles of the west and east
+# halves, 152 um away, then 76 um on to the taps. Every tap is the same three buffers and
+# 228 um of wire from the root. Without the repeaters the root net's two 152 um legs took
+# 181 ps at SS on the fifth pass's global route, on M2 to M6, and their layers differed between
+# the halves (runs/top_fifth_route.rst).
 set centre_y [expr {round(($rows_bottom + $rows_top) / 2 * $dbu)}]
 set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -36,25 +40,18 @@ for {set column 0} {$column < 4} {incr column} {
 }
 lassign $tap_x x0 x1 x2 x3
 
-proc clock_buffer {name master input x y} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $net
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return $net
-}
-
 set port_net [[$block findBTerm core_clk] getNet]
 set sinks [$port_net getITerms]
 foreach iterm $sinks { $iterm disconnect }
 set root_net [clock_buffer core_clk_root $trunk_master $port_net [expr {($x1 + $x2) / 2}] \
     [expr {round($rows_bottom * $dbu)}]]
-set west_net [clock_buffer core_clk_west $trunk_master $root_net [expr {($x0 + $x1) / 2}] $centre_y]
-set east_net [clock_buffer core_clk_east $trunk_master $root_net [expr {($x2 + $x3) / 2}] $centre_y]
+set root_x [expr {($x1 + $x2) / 2}]
+set west_x [expr {($x0 + $x1) / 2}]
+set east_x [expr {($x2 + $x3) / 2}]
+set west_repeated [clock_buffer core_clk_west_repeater $trunk_master $root_net [expr {($root_x + $west_x) / 2}] $centre_y]
+set east_repeated [clock_buffer core_clk_east_repeater $trunk_master $root_net [expr {($root_x + $east_x) / 2}] $centre_y]
+set west_net [clock_buffer core_clk_west $trunk_master $west_repeated $west_x $centre_y]
+set east_net [clock_buffer core_clk_east $trunk_master $east_repeated $east_x $centre_y]
 set tap_nets {}
 foreach column {0 1 2 3} x $tap_x half [list $west_net $west_net $east_net $east_net] {
     lappend tap_nets [clock_buffer core_clk_tap$column $trunk_master $half $x $centre_y]
@@ -77,11 +74,6 @@ foreach column {0 1 2 3} tap $tap_nets x $tap_x {
     }
 }
 set bounds [list [expr {($x0 + $x1) / 2}] [expr {($x1 + $x2) / 2}] [expr {($x2 + $x3) / 2}]]
-# The timer's name of a pin drops the database's escapes.
-proc sta_pin_name {iterm} {
-    return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
 proc stretch_of {x} {
     global bounds
     set column 0
@@ -126,116 +118,25 @@ dict for {name group} $groups {
 clock_tree_synthesis -clk_nets $roots -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx12_ASAP7_75t_L} -sink_clustering_enable -dont_use_dummy_load \
     -sink_clustering_size 16 -sink_clustering_max_diameter 40
+set channel [open $top_dir/reports/cts_far_sinks.txt w]
+mend_far_sinks [lrange $roots 1 end] 30.0 $channel
+close $channel
 detailed_placement -max_displacement {1000 160}
 
 # Balance
-# A partition's registers are clocked at its pin's arrival plus the tree delay of its view. Each
-# group's mean register arrival at SS is brought up to the latest group's by delay buffers ahead
-# of the group's buffer, in two rounds: the first measures one buffer's delay.
-proc view_tree_delay {path} {
-    set channel [open $path]
-    set text [read $channel]
-    close $channel
-    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> delay]} {
-        error "no max_clock_tree_path in $path"
-    }
-    return $delay
-}
+# Each group's mean register arrival at SS is brought to the partitions' by delay buffers ahead
+# of its buffer or of its tap. The global route stage balances the groups again on its own
+# estimate.
 set view_delay [view_tree_delay $part_views/kedge_part_SS.lib]
-
-# {group {mean min max}} at SS, from the clock port
-proc group_arrivals {} {
-    global groups view_delay
-    estimate_parasitics -placement
-    set port_arrival [get_property [sta::get_port_pin [get_ports core_clk]] arrival_max_rise]
-    set arrival_of [dict create]
-    foreach pin [all_registers -clock core_clk -clock_pins] {
-        dict set arrival_of [get_full_name $pin] [get_property $pin arrival_max_rise]
-    }
-    foreach part [get_cells -filter "ref_name == kedge_part"] {
-        set pin [get_pins [get_full_name $part]/core_clk]
-        dict set arrival_of [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] + $view_delay}]
-    }
-    set found {}
-    dict for {name group} $groups {
-        set arrivals {}
-        foreach pin [dict get $group pins] {
-            if {![dict exists $arrival_of $pin]} { error "no clock arrival at $pin" }
-            lappend arrivals [expr {[dict get $arrival_of $pin] - $port_arrival}]
-        }
-        set mean [expr {[::tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-        dict set found $name [list $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-    }
-    return $found
-}
-
-set delay_count [dict create]
-proc add_group_delay {name count} {
-    global delay_master delay_count
-    set block [ord::get_db_block]
-    set driver [[$block findInst $name] findITerm A]
-    set box [[$block findInst $name] getBBox]
-    for {set index 0} {$index < $count} {incr index} {
-        set previous [$driver getNet]
-        $driver disconnect
-        dict incr delay_count $name
-        set net [clock_buffer ${name}_delay[dict get $delay_count $name] $delay_master $previous [$box xMin] [$box yMin]]
-        $driver connect $net
-    }
-}
-
-proc report_groups {channel title arrivals} {
-    puts $channel $title
-    dict for {name values} $arrivals {
-        lassign $values mean low high
-        puts $channel [format "  %-24s mean %6.1f ps, %6.1f to %6.1f ps" $name $mean $low $high]
-    }
-}
 
 set ::clock_tree_built 1
 read_constraints $top_sdc
 set channel [open $top_dir/reports/cts_balance.txt w]
-set step 25.0
-for {set round 1} {$round <= 3} {incr round} {
-    set arrivals [group_arrivals]
-    report_groups $channel "before round $round" $arrivals
-    set target [tcl::mathfunc::max {*}[lmap {name values} $arrivals { lindex $values 0 }]]
-    set added 0
-    dict for {name values} $arrivals {
-        set count [expr {int(floor(($target - [lindex $values 0]) / $step + 0.5))}]
-        if {$round == 1} { set count [expr {min($count, 1)}] }
-        if {$count > 0 && [dict get $groups $name kind] ne "parts"} {
-            add_group_delay $name $count
-            incr added $count
-        }
-    }
-    detailed_placement -max_displacement {1000 160}
-    if {$round == 1} {
-        # One buffer's delay, from the groups that took one
-        set moved {}
-        set after [group_arrivals]
-        dict for {name values} $arrivals {
-            set shift [expr {[lindex [dict get $after $name] 0] - [lindex $values 0]}]
-            if {$shift > 5.0} { lappend moved $shift }
-        }
-        if {[llength $moved]} { set step [expr {[::tcl::mathop::+ {*}$moved] / double([llength $moved])}] }
-        puts $channel [format "one delay buffer: %.1f ps" $step]
-    }
-    puts $channel "round $round: $added delay buffers"
-    if {$added == 0} break
-}
-set arrivals [group_arrivals]
-report_groups $channel "balanced" $arrivals
-set port_arrival [get_property [sta::get_port_pin [get_ports core_clk]] arrival_max_rise]
-puts $channel "trunk"
-foreach pin {core_clk_root/A core_clk_root/Y core_clk_west/Y core_clk_tap0/Y core_clk_tap1/Y
-             u_part0/core_clk u_part4/core_clk u_part1/core_clk} {
-    puts $channel [format "  %-20s %6.1f ps, slew %5.1f ps" $pin \
-        [expr {[get_property [get_pins $pin] arrival_max_rise] - $port_arrival}] [get_property [get_pins $pin] slew_max]]
-}
+set arrivals [balance_groups $groups $view_delay [$delay_master getName] $channel {estimate_parasitics -placement} {} \
+    {detailed_placement -max_displacement {1000 160}}]
+report_trunk $channel
 close $channel
-set means [lmap {name values} $arrivals { lindex $values 0 }]
-set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+set spread [group_spread $arrivals]
 puts [format "clock balance: group means within %.1f ps" $spread]
 if {$spread > 40.0} {
     write_db $top_dir/cts_failed.odb

@@ -4,6 +4,7 @@ source [file dirname [info script]]/session.tcl
 set_thread_count 8
 source $flow_dir/common/report.tcl
 source $flow_dir/common/route.tcl
+source $flow_dir/kedge_esp/clock_groups.tcl
 set ::clock_tree_built 1
 open_top_stage $top_dir/cts.odb {SS FF}
 set_dont_use $flow_dont_use
@@ -38,6 +39,27 @@ puts "double-spacing rule taken off $ndr_nets clock nets"
 route_global $top_dir
 estimate_parasitics -global_routing
 report_timing_summary $top_dir/reports/global_route_before_repair.timing
+
+# Clock balance on the routed estimate
+# The router takes the trunk's nets through M2 to M4 on one side of the centre and M6 on the
+# other, though the clock layers are M5 to M7 (a root on the spine's middle line turned the
+# asymmetry round): at the fifth pass's global route the east taps came 49 ps after the west
+# ones at SS, and hold repair then spent 9,559 buffers (runs/top_fifth_route.rst). The groups
+# are balanced again on this estimate, the early columns by delay buffers ahead of their taps,
+# before any repair.
+set view_delay [view_tree_delay $part_views/kedge_part_SS.lib]
+set channel [open $top_dir/reports/global_route_balance.txt w]
+report_trunk $channel
+set arrivals [balance_groups [tree_groups] $view_delay BUFx12_ASAP7_75t_L $channel \
+    {estimate_parasitics -global_routing} {global_route -start_incremental} \
+    {detailed_placement -max_displacement {1000 160}; global_route -end_incremental}]
+report_trunk $channel
+close $channel
+puts [format "clock balance at global route: group means within %.1f ps" [group_spread $arrivals]]
+# Port delays count from the mean clock arrival.
+read_constraints $top_sdc
+estimate_parasitics -global_routing
+report_timing_summary $top_dir/reports/global_route_balanced.timing
 
 # Repair on the routed estimate
 # As at the tree, repair_design and the hold repair leave scan_en free; repair_design skips a net

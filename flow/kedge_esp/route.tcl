@@ -9,11 +9,11 @@ source $flow_dir/kedge_esp/names.tcl
 set ::clock_tree_built 1
 open_top_stage $top_dir/global_route.odb {SS FF}
 
-# Detailed routing starts within 40 ps of closure at global route. The first whole pass of the
-# top reached the route at -31.2 ps on five arbiter and transport endpoints, after the hold
-# repair's 821 buffers and the incremental route that followed it (runs/top_second_route.rst);
-# the miss is carried to sign-off and listed, rather than holding the pass back.
-check_route_start 40
+# Detailed routing starts within 20 ps of closure at global route. It takes about three hours
+# here, and the extracted route has lost setup against the global route's estimate in every
+# pass (-17.9 ps at global route and -81.2 ps extracted in the fourth, runs/top_fourth_route.rst),
+# so a pass that reaches it further off is mended at global route first.
+check_route_start 20
 
 # Detailed route, with a limit on its iterations
 # The two earlier routes of the top on eight threads took five hours to reach one fault and did
