@@ -77,3 +77,14 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_ingress_beats_per_cycle"
 min = 1.8
+
+# outline at RTL freeze: eight partitions of 140 x 144.3 um at 53% starting
+# utilization, channels of 12 um at most and a 48 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 202000
+
+# recorded against the hand-off sheet's rectangle of about 2:1
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"

@@ -32,3 +32,8 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "macro_area_um2"
 min = 5500
+
+# outline at RTL freeze: 140 x 144.3 um at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20250
