@@ -2,105 +2,269 @@ Kedge-ESP integration notes
 ===========================
 
 Kedge-ESP sits between the query engine on its west side and transport on its east side.
-It is handed over as one hardened block, ``kedge_esp``, of 599.8 x 336.7 um, which contains eight hardened copies of ``kedge_part``.
-These notes give what the chip team needs to place, clock, reset and connect the block.
-The port behaviour is specified in the Kedge-ESP interface, and the sizes and budgets are derived in the Kedge-ESP plan.
+It is handed over as one hardened block, ``kedge_esp``, of 599.8 x 336.7 um, which holds eight hardened copies of ``kedge_part`` in two rows on either side of a 48 um spine.
+The behaviour at the ports is specified in the Kedge-ESP interface, and the sizes and budgets are derived in the Kedge-ESP plan.
+
+The block is not signed off.
+The partition's layout passed a whole sign-off run (partition sign-off 4).
+The top's hand-off views come from its fourth layout pass (top finish 2, which carries the threshold-voltage swaps of top ECO 1), and that layout failed its sign-off run (top sign-off 2).
+Its detailed route left 295 faults at the spine's centre, LVS finds two shorts, and it misses setup by 19.1 ps at SS and hold by 7.9 ps at FF.
+Every figure of the top below is read on that layout unless it says otherwise.
+Runs are named as in the run table of Kedge-ESP runs, and the tables give times in ps.
 
 Placement and pins
 ------------------
 
-=========================  ============================================================
-edge                       ports
-=========================  ============================================================
-west, within the spine     ``row0_*`` and ``row1_*``, facing the query engine
-east, within the spine     ``tx0_*``, ``tx1_*`` and ``cr_*``, facing transport
-south, middle              ``core_clk``, ``ref_clk``, ``core_rst_n``, ``ref_rst_n``
-north, middle              ``scan_en``, ``scan_in``, ``scan_out``, ``scan_ref_in``, ``scan_ref_out``
-=========================  ============================================================
+======================  ===========================================================================  ====  ======
+edge                    ports                                                                        pins  layers
+======================  ===========================================================================  ====  ======
+west, within the spine  ``row0_*`` in the upper half, ``row1_*`` in the lower half                   294   M4, M6
+east, within the spine  ``tx0_*`` above, ``cr_*`` in the middle, ``tx1_*`` below                     296   M4, M6
+south, middle channel   ``core_clk``, ``ref_clk``, ``core_rst_n``, ``ref_rst_n``                     4     M5, M7
+north, middle channel   ``scan_en``, ``scan_in``, ``scan_out``, ``scan_ref_in``, ``scan_ref_out``    83    M5, M7
+======================  ===========================================================================  ====  ======
 
-The spine is the 48 um band across the middle of the block, and the west and east pins stay within its height.
-Pin counts and layers are in the Kedge-ESP plan, section "Pins".
-The block routes signals up to M7 and carries its power on M8 and M9, so chip wiring must go around it.
-Its supplies are fed at pad areas, and the static IR budget is split between the two levels as given in the Kedge-ESP plan, section "Power grid and IR drop".
+The spine runs from y = 144.3 to 192.4 um, and the west and east pins stay within it.
+The clock and reset pins stand in the channel between ``u_part5`` and ``u_part6``, and the test pins in the one between ``u_part1`` and ``u_part2``.
+The block routes signals up to M7 and its supply on M8 and M9, and its abstract blocks every layer that it uses, so chip wiring must go around it.
 
 Clocks
 ------
 
-=============  ========  ====================================================
-clock          period    source
-=============  ========  ====================================================
-``core_clk``   1.25 ns   main clock, 800 MHz
-``ref_clk``    10 ns     time-sync block, asynchronous to ``core_clk``
-=============  ========  ====================================================
+============  ==========  ========  ===================================================
+clock         functional  scan      source
+============  ==========  ========  ===================================================
+``core_clk``  1.25 ns     10 ns     main clock, 800 MHz
+``ref_clk``   10 ns       10 ns     time-sync block, asynchronous to ``core_clk``
+============  ==========  ========  ===================================================
 
-The insertion delay from the block's clock pin to any flop or SRAM clock pin inside is at most 590 ps, across both levels.
-The query engine and transport balance their trees to the same 590 ps, so the registers on both sides of each interface are clocked at about the same time.
-Inside the block the skew is at most 100 ps.
-The port budgets count from the mean clock arrival at the block's port registers and are given in the Kedge-ESP plan, section "Port budgets".
+Both clocks are timed with 35 ps of setup and 8 ps of hold uncertainty and 5% OCV.
+``ref_clk`` only makes the timeout tick.
+Its one crossing into ``core_clk`` is the toggle flop ``u_tick.toggle`` into the synchronizer ``u_tick.u_toggle_sync``, bounded to 1,250 ps from the toggle flop's clock pin with no hold check.
 
-``ref_clk`` is used only to make the timeout tick, and its one crossing into ``core_clk`` is synchronized inside the block.
-In the scan mode both clocks run at 10 ns with ``scan_en`` at 1, and the chains are listed in the Kedge-ESP plan, section "Scan".
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay from the block's clock pin to any flop or SRAM clock pin, across both levels, must stay within 590 ps, and the skew within 100 ps.
+The query engine and transport balance their trees to the same 590 ps.
+We measure both with ``make flat-clock`` on the final netlists and extracted parasitics of top sign-off 2 and partition sign-off 4.
+It was run at SS and FF, and the figures across both levels at TT were not measured.
+
+=========================================  ==============  ============  ==============  =======
+``core_clk``, flat across both levels      SS              TT            FF              limit
+=========================================  ==============  ============  ==============  =======
+insertion, every flop and SRAM clock pin   437.7 to 570.6  not measured  294.9 to 385.2  590
+skew                                       132.8, fails    not measured  90.3            100
+SRAM clock pins                            480.8 to 546.8  not measured  319.0 to 369.4  --
+top's tree to the partition clock pins     266.7 to 310.8  not measured  185.3 to 222.0  240 planned
+partition trees, clock pin to sinks        169.2 to 239.5  not measured  109.4 to 151.3  340 planned
+=========================================  ==============  ============  ==============  =======
+
+The latest sinks are the arbiter's registers at the spine's centre (``u_arbiter/dest_mask[93]`` at 570.6 ps at SS) and the earliest are inside the partitions.
+The top's tree reaches the four east partitions 35 to 44 ps after the four west ones at SS, which is most of the skew miss.
+Note that these figures come from a layout with open misses.
+One of its LVS shorts joins a leaf clock net (``clknet_leaf_0_core_clk_registers2``) to VDD and VSS, and one leaf clock pin has 74.4 ps of slew at TT against 60 ps.
+The figures describe that layout as drawn, faults included.
+``ref_clk`` has three sinks, reached at 113.2 to 113.7 ps at SS and 72.0 to 72.4 ps at FF in the same run.
+
+The sign-off command times each level by itself, with the partitions of the top taken by their Liberty views.
+It reads the mean clock arrival at the port registers, which is what the port budgets count from, at every corner.
+The limit on each port register's spread from that mean is the sign-off command's, 5% of the period.
+
+
+================================================  =====  =====  =====  =====  =====================
+figure                                            SS     TT     FF     limit  run
+================================================  =====  =====  =====  =====  =====================
+mean arrival at the top's port registers          478.9  369.8  309.5  --     top sign-off 2
+largest spread of a top port register from it     42.2   34.1   31.7   62.5   top sign-off 2
+mean arrival at the partition's port registers    229.0  169.3  136.6  --     partition sign-off 4
+largest spread of a partition port register       33.0   25.2   20.7   62.5   partition sign-off 4
+================================================  =====  =====  =====  =====  =====================
+
+The partition alone, measured by ``make part-clock`` on the layout of partition sign-off 4, has 197.7 to 265.3 ps of insertion at SS and 67.7 ps of skew.
+It passed at TT and FF as well, and those figures were not recorded.
+
+The port budgets assume that the registers on both sides of an interface are clocked at about the same time.
+The block's port registers are clocked at a mean of 478.9 ps at SS, 111 ps before the 590 ps cap.
+Where a neighbour's port registers are clocked at 590 ps, that neighbour loses 111 ps of its share on the block's inputs and gains it on the block's outputs, and for hold it is the other way round.
+As an example, the query engine then has 560 − 111 = 449 ps from the clock edge at its port registers to the ``row0_tdata`` pins.
+
+Port timing
+-----------
+
+Each port budget is counted from the mean clock arrival at the block's port registers, and the same budget holds in both directions of an interface.
+The table gives the SDC's maximum delay outside the block and what is left inside (1,250 − outside − 35), with the worst slack that top sign-off 2 read on each group.
+Every minimum delay is 0.
+The setup and hold columns are the worst of SS, TT and FF in the functional mode, and of the same corners in the scan mode for the scan ports.
+
+=================  ============================================  ===  =======  ======  ==============  ===========
+interface          ports                                         dir  outside  inside  worst setup     worst hold
+=================  ============================================  ===  =======  ======  ==============  ===========
+ingress rows       ``rowN_tvalid``, ``rowN_tdata``,              in   560      655     +113.0 SS       +36.3 FF
+                   ``rowN_tuser``, ``rowN_tlast``
+ingress rows       ``rowN_tready``                               out  560      655     +146.4 SS       +81.3 FF
+credit return      ``cr_tvalid``, ``cr_tdata``                   in   625      590     +166.5 SS       +48.6 FF
+credit return      ``cr_tready``                                 out  625      590     +86.8 SS        +234.0 FF
+transport          ``txN_tvalid``, ``txN_tdata``, ``txN_tlast``  out  500      715     +299.0 SS       +56.4 FF
+transport          ``txN_tready``                                in   500      715     +356.4 SS       +6.6 FF
+scan shift, 10 ns  ``scan_in``                                   in   5,000    4,965   +4,469.4 SS     +40.6 FF
+scan shift, 10 ns  ``scan_out``                                  out  5,000    4,965   +4,132.1 SS     +133.1 FF
+scan shift, 10 ns  ``scan_ref_in``                               in   5,000    4,965   +4,797.7 SS     +44.5 FF
+scan shift, 10 ns  ``scan_ref_out``                              out  5,000    4,965   +4,738.5 SS     +105.4 FF
+=================  ============================================  ===  =======  ======  ==============  ===========
+
+In the scan mode every functional port of ``core_clk`` has 5,000 ps outside as well.
+In the functional mode the scan ports keep their 5,000 ps, and their paths are false because ``scan_en`` is held at 0.
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_R``, and every output as loaded by 4 fF.
+The reset pins are asynchronous, so each is bounded to 1,250 ps from the pin to its synchronizer, with no hold check.
+Top sign-off 2 reads +1,099.0 ps of recovery slack on ``core_rst_n`` and +1,112.7 ps on ``ref_rst_n`` at SS.
+
+Reference register
+~~~~~~~~~~~~~~~~~~
+
+The project's SDCs take their reference register from ``at_mean_arrival``, a procedure of the sign-off command, while they are read.
+Before the clock tree that is the ideal clock, and after it the register whose clock arrival is nearest the mean arrival at the port registers, named as a ``-reference_pin`` and picked at each corner.
+It need not be a port register.
+In top sign-off 2 the pick was ``u_slot5/g_entry[2].data[110]`` at SS (478.9 ps), ``u_slot5/g_entry[4].data[20]`` at TT (369.8 ps) and ``u_arbiter/g_credit[75].count[5]`` at FF (309.5 ps).
+
+The hand-off SDCs must read in any timer without that procedure, so ``make views`` picks one register on the final layout, nearest the mean at all three corners at once, names it, and sets the clocks propagated.
+The current hand-off SDCs name these registers:
+
+==============  ======  ============  ==================================================  ======================
+level           mode    clock         reference pin in the hand-off SDC                   layout
+==============  ======  ============  ==================================================  ======================
+``kedge_esp``   func    ``core_clk``  ``u_slot5/g_entry[2].data[4]$_DFF_P_/CLK``          top finish 2
+``kedge_esp``   func    ``ref_clk``   ``u_reset.u_ref_sync.q$_DFF_PN0_/CLK``              top finish 2
+``kedge_esp``   scan    ``core_clk``  ``u_slot1/in_valid$_SDFF_PN0_/CLK``                 top finish 2
+``kedge_esp``   scan    ``ref_clk``   ``u_reset.u_ref_sync.q$_DFF_PN0_/CLK``              top finish 2
+``kedge_part``  func    ``core_clk``  ``u_read.g_desc[26].entry[52]$_DFF_P_/CLK``         partition sign-off 4
+``kedge_part``  scan    ``core_clk``  ``u_read.grant_q$_SDFF_PN0_/CLK``                   partition sign-off 4
+==============  ======  ============  ==================================================  ======================
+
+The name belongs to one layout and changes whenever the layout is rebuilt, and ``make views`` then writes it again.
+
+The partition's ports face the spine, not the chip.
+Each of them leaves a register on one side and enters a register on the other, the spine keeps 750 ps of the cycle and the partition 500 ps, and both keep 5,000 ps in the scan mode.
 
 Resets
 ------
 
-Both resets are active low and asynchronous to the clocks, and each is synchronized inside the block.
-The minimum asserted length of each reset, the clocks that must run during it, and the cycles for which the ports stay closed after it are given in the Kedge-ESP interface, section "Resets".
+Both resets are active low and asynchronous to the clocks, and each is synchronized in its own domain inside the block.
+The minimum lengths and the closed ports come from the Kedge-ESP interface, section "Resets".
 
-A ``core_rst_n`` alone clears every page, credit, setting, sequence number and the map.
+==============  ===========================  ============  =====================================================  ========================================
+reset           minimum asserted length      clock to run  ports while asserted and after release                 neighbours reset with it
+==============  ===========================  ============  =====================================================  ========================================
+``core_rst_n``  16 cycles of ``core_clk``    ``core_clk``  ``rowN_tready``, ``cr_tready`` and ``txN_tvalid`` low  query engine's row senders, transport's
+                (20 ns)                                    while asserted and for up to 8 cycles after release    credit ledger and receive side
+``ref_rst_n``   4 cycles of ``ref_clk``      ``ref_clk``   no change                                              none
+                (40 ns)
+==============  ===========================  ============  =====================================================  ========================================
+
+The core minimum covers the synchronizer, every stage of the registered reset tree out to the partitions, and one edge of every gated register.
+The testbench applies each reset at its minimum length, alone and together, from a random start state (``+test=reset_random``).
+
+A ``core_rst_n`` alone clears every page, credit, setting, sequence number and the map, and the ``ref_clk`` domain keeps running.
 A frame in progress on a transport port is cut, and its remaining beats are never sent.
-The ``ref_clk`` domain keeps running.
-Two neighbours must take the same ``core_rst_n``:
+The neighbours must take the same ``core_rst_n`` in three places:
 
-* transport's credit ledger for the block, which restarts from zero,
-* the query engine's row senders, so that the first beat accepted after the reset is the first beat of a row.
+* the query engine's row senders, so that the first beat accepted after the reset is the first beat of a row,
+* transport's credit ledger for the block, which restarts from zero and sends its first credits after ``cr_tready`` rises,
+* transport's receive side, which must drop a frame that the reset has cut short, because its trailer never comes.
 
-Transport's receive side, reset by the same ``core_rst_n``, must also drop a frame that a core reset has cut short, because its trailer never comes.
-
-A ``ref_rst_n`` alone holds the tick source still.
-No timeout advances while it is asserted, and pages, credits and settings are kept.
+A ``ref_rst_n`` alone holds the tick source still, so no timeout advances while it is asserted, and pages, credits and settings are kept.
 The neighbours need not act on it.
 
-Credits
--------
+Scan
+----
+
+The design is full scan with two modes, functional and scan shift.
+Partition p's four chains run from ``scan_in[4p+3:4p]`` to ``scan_out[4p+3:4p]`` straight through the top, the top's own chains use bits 39:32, and the one ``ref_clk`` flop has a chain of its own on ``scan_ref_in`` and ``scan_ref_out``.
+No chain mixes clocks or levels.
+The reset and tick synchronizers have no scan twin and stay off every chain.
+
+To shift, hold ``scan_en`` at 1 and both resets deasserted, and pulse ``core_clk`` and ``ref_clk`` at 10 ns (the shift simulation pulses them together).
+Every clock gate is open while ``scan_en`` is 1.
+The chains run from the ``QN`` of each ``SDFH`` flop to the ``SI`` of the next, so each flop inverts, and a chain of odd length returns its input inverted.
+Only the shift is a mode of the constraints.
+Capture, with ``scan_en`` at 0, is timed by the functional mode, and the switching of ``scan_en`` itself is timed in neither mode, because both hold it constant.
+
+The hand-off netlists carry the chains below, and ``make top-scan-shift`` shifted a pattern through all 41 of them with no error on the netlists of top finish 2 and partition sign-off 4.
+The top's chains in that netlist were cut by flop count alone.
+The flow now cuts them two to each tap's stretch of the spine, west half and east half, so that no shift path runs from one tap's tree to another's.
+That stitch has run once, at commit e075de0 on the placement of top placement 4, and its lengths are given for comparison.
+No later stage of that stitch has been recorded, and its chains have not been simulated.
+
+=========  ===================================  ====================  ==================  ==========================
+chain      ports                                flops, top finish 2   flops, last stitch  stretch in the last stitch
+=========  ===================================  ====================  ==================  ==========================
+0 to 31    ``scan_in[k]``, ``scan_out[k]``      1,676 each            1,676 each          the partitions
+32         ``scan_in[32]``, ``scan_out[32]``    1,493                 1,481               tap 3, east half
+33         ``scan_in[33]``, ``scan_out[33]``    1,493                 1,481               tap 3, west half
+34         ``scan_in[34]``, ``scan_out[34]``    1,493                 1,227               tap 2, east half
+35         ``scan_in[35]``, ``scan_out[35]``    1,492                 1,227               tap 2, west half
+36         ``scan_in[36]``, ``scan_out[36]``    1,493                 1,219               tap 1, east half
+37         ``scan_in[37]``, ``scan_out[37]``    1,493                 1,218               tap 1, west half
+38         ``scan_in[38]``, ``scan_out[38]``    1,493                 2,045               tap 0, east half
+39         ``scan_in[39]``, ``scan_out[39]``    1,492                 2,044               tap 0, west half
+40         ``scan_ref_in``, ``scan_ref_out``    1                     1                   the ``ref_clk`` flop
+=========  ===================================  ====================  ==================  ==========================
+
+Chain 4p + j is chain j of partition p.
+The partition's chains are those of the layout of partition sign-off 4, and its last stitch is the same one.
+Tap 0 feeds the west column of partitions and its stretch of the spine, and tap 3 the east one.
+In the hand-off netlists the partition chains and chains 35 and 39 have an even length and return the pattern as it went in, while the other top chains and chain 40 invert it.
+A load takes as many shift cycles as the longest chain, 1,676 in the hand-off netlists and 2,045 with the last stitch.
+
+Supplies and IR drop
+--------------------
+
+The top's supply pins are its M9 straps, VDD and VSS, 1.6 um wide, with each rail's straps 10.8 um apart.
+The top is fed from bump pads on M9, as the Kedge-ESP plan, section "Bump pads", lays them out.
+They are 16 um squares on a 40 um grid centred on the die, with VDD and VSS alternating like a checkerboard, 68 VDD and 67 VSS pads in all, and the first pad centre at (19.92, 8.34) um.
+The block's layout holds no pad shapes.
+The IR figure below holds for bumps placed on that plan, because the analysis feeds the grid at 495 VDD and 510 VSS points on the M9 straps under those pads, one every 3.5 um along each strap.
+The partitions take their supply from the top's M7 straps through their own M6 supply pins, 78 shapes on each rail.
+
+The static drop limit of 3% per rail is split between the levels, because their drops add.
+
+==============  =====  ================  ================  ===============================================  ======================
+level           limit  VDD               VSS               load                                             run
+==============  =====  ================  ================  ===============================================  ======================
+``kedge_part``  0.5%   0.161%, 1.13 mV   0.195%, 1.36 mV   30.1 mW on the workload, 4 mW added per SRAM     partition sign-off 4
+``kedge_esp``   2.5%   0.77%, 5.36 mV    0.87%, 6.08 mV    255.4 mW, each partition at its run's 30.1 mW    top sign-off 2
+both, added     3%     0.93%             1.06%             --                                               --
+==============  =====  ================  ================  ===============================================  ======================
+
+Both runs are static at TT (0.7 V) with ideal supplies at the feed points, so the bumps and the package are not counted.
+The partition's power holds 25.2 mW of SRAM power from the fakeram's typical-only view, so the power figures and the drops are estimates.
+The top's worst VDD drop is at ``u_ingress1`` near the west end of the spine, and its worst VSS drop inside ``u_part3``.
+
+Credits and the query engine
+----------------------------
 
 The block sends a page only while its destination holds a credit (Kedge-ESP interface, section "Credits").
-Transport follows these rules:
-
-* It resets its ledger for the block with ``core_rst_n``.
-* It sends its first credits after ``cr_tready`` rises.
-* It never lets a destination hold more than 255 credits, granted and not yet used. The block's counter is 8 bits and saturates, so credits beyond 255 are lost.
-
-The block's progress rests on transport returning credits.
+Transport must never let a destination hold more than 255 credits, granted and not yet used, because the block's counter saturates and the excess is lost.
 The block drops no row, so a destination that gets no credit keeps its sealed pages.
-Once it holds its page limit, its next row waits at the partition input, and that partition's lane stops.
-Both ingress ports then stop behind the rows waiting for that lane, and so does the configuration path on ``row0``.
-A transport that holds back the credits of one destination for long can therefore stall the whole block.
-
-Query engine
-------------
+Once it holds its page limit, its next row waits at its partition's input, that partition's lane stops, and both ingress ports and the configuration path on ``row0`` stop behind it.
+A transport that holds back one destination's credits for long can therefore stall the whole block.
 
 Rows arrive on ``row0`` and ``row1`` with the framing of the Kedge-ESP interface, section "Rows".
-Rows of one destination keep their order per port, and the order between ports and between destinations is free.
-
-Configuration travels in-band on ``row0`` as rows with the configuration flag set.
-There is no separate configuration bus.
+Configuration travels in-band on ``row0`` as rows with the configuration flag set, and there is no separate configuration bus.
 Configuration rows on ``row1`` are dropped.
-Map writes, the size threshold, the page timeout and the tick prescaler are written this way, and their timing against the data rows of both ports is given in the Kedge-ESP interface, section "Configuration".
-A threshold or timeout set below the throughput settings of the Kedge-ESP interface, section "Throughput", lowers the rate that the block can take.
-
-The query engine resets its row senders with ``core_rst_n`` (see Resets above), and a row that was in progress at the reset is not resumed.
+A size threshold or timeout set below the settings of the Kedge-ESP interface, section "Throughput", lowers the rate that the block can take.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of both levels from the final layout of each level and writes them under ``build/views/``, one folder for each level.
+``make views`` builds the hand-off views of both levels from each level's final layout and writes them under ``build/views/``, one folder for each level.
+The current sets were built from the layouts of partition sign-off 4 and top finish 2.
 
 =================  ==========================================  ===============================================
 view               file, for NAME = kedge_esp or kedge_part    contents
 =================  ==========================================  ===============================================
 layout             ``build/views/NAME/NAME.gds``               full layout, the top with its partitions merged
-abstract           ``build/views/NAME/NAME.lef``               outline, pins and obstructions
+abstract           ``build/views/NAME/NAME.lef``               outline, pins, every layer in use blocked
 timing model       ``build/views/NAME/NAME_SS.lib``            SS, 0.63 V, 100 C
 timing model       ``build/views/NAME/NAME_TT.lib``            TT, 0.7 V, 25 C
 timing model       ``build/views/NAME/NAME_FF.lib``            FF, 0.77 V, 0 C
@@ -112,13 +276,47 @@ Vt mix             ``build/views/NAME/NAME_vt_mix.txt``        cell count per Vt
 =================  ==========================================  ===============================================
 
 ASAP7 has one set of extraction rules, so there is one SPEF for each level.
-Each Liberty file is written in a session with its corner alone, from an SDC without the clock port's driving cell, so its arcs do not carry that cell's delay.
-The SDC files name the register that the port delays count from, picked at the final layout's mean clock arrival, so they read in any timer, and they are rebuilt with the layout.
+Each Liberty file is written from the final layout with its SPEF and the clock tree as built, so its arcs carry the extracted delays and the real insertion delay.
+It is written in a session that loads its corner alone, because with several corners loaded every model gets the slow corner's clock to output.
+The functional SDC is read without its ``set_driving_cell`` commands, which would otherwise be counted into every arc (about 25 ps on the clock port).
+The supply pins are ``pg_pin`` groups.
 ``MANIFEST`` in each folder holds the sha256 of every file.
+
+The partition's views and the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's netlist instantiates ``kedge_part`` eight times, so the partition's set goes with the top's.
+The top's GDS holds the partitions merged, while its SPEF holds only the top's own nets, and each of the eight copies takes the partition's SPEF.
+Our flat runs read both netlists, link the top, and read the partition's SPEF once for each instance, and a flat timing run at chip level should do the same.
+
+The top's timing models and SDCs are written in sessions that read the partition's hand-off Liberty at the same corner and its LEF, so the top's views rest on exactly the partition views that the chip team gets.
+A path through a partition is therefore timed by the partition's model inside the top's model.
+For example, the clock-to-output arc of ``scan_out[0]`` in the top's Liberty is the top's tree to ``u_part0``, the partition model's arc to its ``scan_out[0]`` and the top's wire from there to the pin.
+
+The top's timing models are written from the functional SDC, so the ports that it holds false or constant carry no check.
+``scan_in``, ``scan_ref_in`` and ``scan_en`` have no timing arc in them, and ``core_rst_n`` has a setup arc only.
+Scan shift timing at chip level must therefore be run on the netlists and SPEF files with the scan SDC.
+The top's own flow and sign-off were built against partition views written from the same layout, and their Liberty files differ from the hand-off ones only in the form of the supply pins.
 
 Vt rule
 -------
 
 The block uses RVT and LVT cells only, because the product mask set has no SLVT implant.
-Every netlist and GDS of both levels holds zero SLVT instances, and the Vt-mix view reports the mix for each level.
+The hand-off netlists hold no SLVT cell.
+The top's (top finish 2) has 32,528 RVT and 24,805 LVT cells, and the partition's (partition sign-off 4) 29,284 RVT and 9,880 LVT.
+The Vt-mix check now also counts each level's cells in the GDS, but the current Vt-mix files were written before that and count the netlists only.
 Cells that the chip team adds around the block, and any ECO inside it, must keep to RVT and LVT too.
+
+Open items
+----------
+
+The misses below stand in ``signoff/pending`` with their figures, and the README's section "Known weaknesses" gives their causes.
+All the misses are in the top's layout that the hand-off views come from.
+
+* The detailed route left 295 faults at the spine's centre (281 by sign-off's own count), and LVS finds two shorts.
+* Setup misses by 19.1 ps at SS on 50 endpoints, the slots' arbitration registers, and hold by 7.9 ps at FF on 15 scan shift paths between the trees of two taps.
+  Across both levels the flat run reads -19.3 ps and -8.4 ps.
+* Skew across both levels is 132.8 ps at SS, and one leaf clock pin has 74.4 ps of slew at TT.
+* There are 229 slew misses at SS, 75 of them on the ``scan_en`` net to the clock gates.
+* The fifth layout pass stopped before its detailed route, so no layout newer than the fourth pass has been routed or has views.
+* Every SRAM timing and power figure rests on the fakeram's typical-only Liberty view and is an estimate.
