@@ -144,3 +144,24 @@ Bench runs are named by their plusargs, and ``make model`` runs the two Murphi m
      - low-medium
      - Threshold and timeout changes travel through each partition's lane behind earlier rows, and are applied when they leave the input FIFO.
      - ``+test=config`` passes.
+   * - DR-21
+     - A change after the RTL freeze (run record "Egress buses ORed by spine half").
+       In ``g_bus`` of ``kedge_esp`` each egress bus is now ORed over the slots of each spine half first (slots 0, 1, 4 and 5 west, slots 2, 3, 6 and 7 east), the eight partial signals of a bus carry ``(* keep *)``, and the two halves are ORed at the transport port.
+     - none
+     - No fault was found in this review, and the change can be built.
+       The new logic is combinational and holds no register, so valid, last, partition number and data of both buses equal the old flat OR in every cycle for any outputs of the slots.
+       That takes in reset, a cycle with no sender and one with two senders on a bus, which the owner pointer never allows.
+       The halves match the layout, because global placement fences slot s under column s mod 4, and the cells of slots 0, 1, 4 and 5 lie at a mean x of 106 to 228 um, west of the centre at 299.9 um.
+       The synthesized top holds all 532 kept nets, and each of the 512 data nets is an OR4x1 of its own half's four slots feeding an OR2x2.
+       Two kept nets of each bus drive nothing.
+       ``east_valid`` is a buffer of ``east_part[1]``, which is the same function because every east slot has bit 1 of its partition number set, and ``west_part[1]`` is a buffer of a tie-low cell.
+       ``(* keep *)`` therefore keeps a net but does not force ABC to use it, and the four unloaded buffers are harmless.
+       Slots 4 to 7 now pass through an OR4 and an OR2 where they had one OR5, so their egress paths gain a gate level.
+       No file in ``flow/``, ``constraints/``, ``scripts/``, ``signoff/``, ``tb/`` or ``tests/`` names a net of ``g_bus``, and no scan cell is added.
+       The synthesized top has 47,218 cells, 782 below the size bar of 48,000 (971 before).
+     - The miter of the old and new top, with every unit instance cut out to ports, proves equal with Yosys 0.69 (``SAT proof finished - no model found: SUCCESS!``), and the cut-out modules are the committed files, unchanged.
+       The same script fails on three bad copies: ``east_last`` dropped from the ``last`` bit, slot 7 dropped from ``east_part``, and ``u_tx1`` reading port 0's partition number.
+       A copy that groups the slots by row instead proves equal, so the proof cannot see the grouping, and the grouping was checked on the synthesized netlist instead.
+       Verilator ``--lint-only -Wall`` gives the same 11 warnings before and after, none in ``g_bus``.
+       ``signoff run`` with ``--only lock,design,bench,coverage,mutants`` on the new RTL and the committed bench passes design, bench, coverage and mutants, and both mutants drawn in the new lines are caught.
+       Not run on the new RTL: any layout pass (the crossing count at the centre), timing of the egress paths, and sign-off's gatesim, size, equiv, rtl and structure checks.

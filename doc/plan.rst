@@ -219,7 +219,7 @@ Spine height
 ~~~~~~~~~~~~
 
 The busiest cut of the spine is at its centre.
-It carries about 680 west-to-east signals with D = 16 and 720 with D = 24, made up of the two ingress broadcast buses, the two egress buses, head vectors, grants, configuration, lane credits, the tick and the reset.
+We first estimated it at about 680 west-to-east signals with D = 16 and 720 with D = 24, made up of the two ingress broadcast buses, the two egress buses, head vectors, grants, configuration, lane credits, the tick and the reset.
 These signals run on the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch), and we plan to fill at most half of their tracks.
 
 =================================================  ===========================
@@ -236,6 +236,41 @@ share of half the tracks used at D = 16, D = 24    78%, 82%
 A 40 um spine would hold 729 signals at half of the tracks, which leaves almost nothing at D = 24 (DR-10).
 The spine is therefore 48 um tall.
 It also holds the top's own logic, about 16,000 cells or 2,500 um² at the partition's average cell size (an estimate), which is 9% of its 28,800 um².
+
+The fifth layout pass, global route, has 1,773 nets across the centre at D = 12, far more than the estimate.
+A net is counted when its pins inside the spine (y = 144.3 to 192.4 um, with the partition pins on its edges) lie on both sides of x = 299.9 um, the middle of the channel between ``u_part1`` and ``u_part2``.
+Each net is then followed back to its real driver and forward to its real loads, through the buffers that repair, hold repair and the clock tree inserted and through the top's own gates, and it is classed by the RTL instances found there.
+The route's guides cross the same line on 1,861 nets, because they also hold nets whose pins all lie on one side.
+
+==========================================  =====  ====================================================================================
+class                                       nets   driving and loading instances
+==========================================  =====  ====================================================================================
+egress data                                 1,014  ``u_slot0``, ``u_slot1``, ``u_slot4``, ``u_slot5`` to ``u_tx0``, ``u_tx1``
+seal arbiter, its own nets                  403    ``u_arbiter`` to ``u_arbiter``
+ingress broadcast buses                     277    ``u_ingress0``, ``u_ingress1`` to the slots of columns 2 and 3
+slots, their own nets                       20     a slot to itself
+egress valid, last and partition number     18     slots to ``u_tx0``, ``u_tx1``, the last bits also to ``u_arbiter`` and the slots
+scan chains to and from the scan ports      11     ``scan_in*`` to units, units to ``scan_out*``
+grants                                      9      ``u_arbiter`` to slots and partitions
+credits                                     7      ``u_credit_port`` to ``u_arbiter``
+scan enable                                 6      ``scan_en`` to units and partitions
+reset tree, port gating and tick            3      ``u_reset`` and ``u_tick`` to units and ports
+transport stop                              2      ``u_tx0``, ``u_tx1`` to the slots
+clock                                       2      ``core_clk`` tree
+head vectors                                1      a partition to ``u_arbiter``
+total                                       1,773
+==========================================  =====  ====================================================================================
+
+The two halves of the spine are taken from the layout.
+The slots of columns 0 and 1 (``u_slot0``, ``u_slot1``, ``u_slot4``, ``u_slot5``) have their cells' mean x at 106 to 228 um, those of columns 2 and 3 at 382 to 489 um, and both transport ports at 587 um, at the east end.
+Synthesis had mapped the flat OR of the egress buses by row.
+On 254 of the 256 bus bits of the synthesized netlist an OR4 of slots 0 to 3 feeds an OR5 with slots 4 to 7, so both groups spanned the centre and every west slot's 128-bit share crossed it on its own, four buses where the estimate had one per port.
+The arbiter's 8,984 cells spread from x = 109 to 512 um around a mean of 301 um, and the estimate counted none of its own nets.
+
+The egress buses are now ORed for each half first, and the partial buses are kept through synthesis (run record "Egress buses ORed by spine half").
+That leaves one bus per port at the centre, about 2 · 133 nets, and about 1,010 nets in all if the other classes stay as they are (an estimate).
+This is still more than the 875 that 48 um holds at half of the tracks, though the fifth pass's global route had no overflow.
+No layout pass has run on the new RTL yet.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~

@@ -42,6 +42,7 @@ module kedge_esp
 );
 
   localparam int D = DESTS_PER_PART;
+  localparam int COLUMNS = PARTS / 2;
 
   // resets
   logic                           ref_reset_n;
@@ -830,13 +831,22 @@ module kedge_esp
   );
 
   // egress AND-OR buses
+  // The slots of each spine half are ORed first and the two partial buses are kept, so that one
+  // bus per port crosses the spine's centre. From a flat OR, synthesis grouped the slots by row,
+  // and every west slot's share crossed the centre on its own.
   for (genvar n = 0; n < 2; n++) begin : g_bus
     logic [PARTS-1:0]  valid_by_slot;
     logic [PARTS-1:0]  last_by_slot;
     logic [2:0]        part_by_slot [PARTS];
     logic [DATA_W-1:0] data_by_slot [PARTS];
-    logic [2:0]        part_or;
-    logic [DATA_W-1:0] data_or;
+    (* keep *) logic              west_valid;
+    (* keep *) logic              west_last;
+    (* keep *) logic [2:0]        west_part;
+    (* keep *) logic [DATA_W-1:0] west_data;
+    (* keep *) logic              east_valid;
+    (* keep *) logic              east_last;
+    (* keep *) logic [2:0]        east_part;
+    (* keep *) logic [DATA_W-1:0] east_data;
 
     for (genvar s = 0; s < PARTS; s++) begin : g_slot
       assign valid_by_slot[s] = send[s][n];
@@ -846,18 +856,34 @@ module kedge_esp
     end
 
     always_comb begin
-      part_or = 3'd0;
-      data_or = '0;
+      west_valid = 1'b0;
+      west_last = 1'b0;
+      west_part = 3'd0;
+      west_data = '0;
+      east_valid = 1'b0;
+      east_last = 1'b0;
+      east_part = 3'd0;
+      east_data = '0;
+      // columns 0 and 1 form the west half
       for (int s = 0; s < PARTS; s++) begin
-        part_or = part_or | part_by_slot[s];
-        data_or = data_or | data_by_slot[s];
+        if (s % COLUMNS < COLUMNS / 2) begin
+          west_valid = west_valid | valid_by_slot[s];
+          west_last = west_last | last_by_slot[s];
+          west_part = west_part | part_by_slot[s];
+          west_data = west_data | data_by_slot[s];
+        end else begin
+          east_valid = east_valid | valid_by_slot[s];
+          east_last = east_last | last_by_slot[s];
+          east_part = east_part | part_by_slot[s];
+          east_data = east_data | data_by_slot[s];
+        end
       end
     end
 
-    assign tx_valid_bus[n] = |valid_by_slot;
-    assign tx_last_bus[n] = |last_by_slot;
-    assign tx_part_bus[n] = part_or;
-    assign tx_data_bus[n] = data_or;
+    assign tx_valid_bus[n] = west_valid | east_valid;
+    assign tx_last_bus[n] = west_last | east_last;
+    assign tx_part_bus[n] = west_part | east_part;
+    assign tx_data_bus[n] = west_data | east_data;
   end
 
   // transport ports

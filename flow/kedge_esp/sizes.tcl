@@ -1,7 +1,8 @@
 # kedge_esp floorplan sizes, derived from the partition's outline
 
 # The spine's height comes from its busiest cut, at the centre: about 680 west-to-east signals
-# with D = 16, against about 730 at half of the M4 and M6 tracks of 48 um. The channels between
+# were planned, against about 730 at half of the M4 and M6 tracks of 48 um (the fifth pass
+# carried 1,773, doc/plan.rst). The channels between
 # partitions may be 12 um at most, and hold the clock, reset and test pins at the middle of the
 # south and north edges. They are drawn at 11.9 um, since place_macro's snap to the track grid
 # can widen one by a few nm. Rows stop 1.62 um (6 rows) short of each partition, which keeps
@@ -19,8 +20,8 @@ set site_width 0.054
 set row_height 0.27
 set margin [expr {ceil(2.0 / $site_width - 1e-9) * $site_width}]
 
-# With the 140 x 148.6 um partition: 4 x 140 + 3 x 11.9 + 2 x 2.052 = 599.8 um wide, and
-# 2 x 148.6 + 48 = 345.2 um deep.
+# With the 140 x 144.3 um partition: 4 x 140 + 3 x 11.9 + 2 x 2.052 = 599.8 um wide, and
+# 2 x 144.3 + 48 = 336.6 um deep, 336.69 um on the row grid.
 set die_width [expr {4 * $part_width + 3 * $channel + 2 * $margin}]
 set die_width [expr {ceil($die_width / $site_width - 1e-9) * $site_width}]
 set die_height [expr {2 * $part_height + $spine_height}]
