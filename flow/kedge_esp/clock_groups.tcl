@@ -158,41 +158,35 @@ proc group_spread {arrivals} {
     return [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
 }
 
-# Rounds of delay buffers that bring every group's mean arrival to one target: the latest
-# partition column, or a later group that has no delay buffer left to lose. A column whose
-# partitions come early takes its delay ahead of the tap, which moves all three of its groups.
-# The scripts estimate the parasitics, open the layout for edits and legalize after them. The
-# first round moves each path by one buffer at most and measures its delay.
+# Rounds of delay buffers that bring the mean arrival of every group of clock gates or ungated
+# registers to the latest partition column's. A group that comes late loses delay buffers that
+# an earlier round gave it, if it has any. The scripts estimate the parasitics, open the layout
+# for edits and legalize after them. The first round moves each group by one buffer at most and
+# measures its delay.
+# A delay ahead of a tap would move a column's partitions too, but one costs about 40 ps on the
+# global route's estimate, against the 5 ps that the repeated trunk's halves differ by there,
+# and groups below the tap that are later than its partitions would follow it; the taps are
+# left alone.
 proc balance_groups {groups view_delay delay_master channel estimate open close} {
     set step 25.0
     for {set round 1} {$round <= 4} {incr round} {
         uplevel #0 $estimate
         set arrivals [group_arrivals $groups $view_delay]
         report_groups $channel "before round $round" $arrivals
-        set target 0.0
-        dict for {name values} $arrivals {
-            if {[dict get $groups $name kind] eq "parts" || [delay_count $name] == 0} {
-                set target [expr {max($target, [lindex $values 0])}]
-            }
-        }
+        set target [tcl::mathfunc::max {*}[lmap column {0 1 2 3} {
+            lindex [dict get $arrivals core_clk_parts$column] 0
+        }]]
         set changes [dict create]
-        foreach column {0 1 2 3} {
-            set lag [expr {$target - [lindex [dict get $arrivals core_clk_parts$column] 0]}]
-            set count [expr {max(0, int(floor($lag / $step + 0.5)))}]
-            if {$round == 1} { set count [expr {min($count, 1)}] }
-            dict set changes core_clk_tap$column $count
-            foreach kind {gates registers} {
-                set name core_clk_${kind}$column
-                set lag [expr {$target - [lindex [dict get $arrivals $name] 0]}]
-                set own [expr {int(floor($lag / $step + 0.5)) - $count}]
-                if {$round == 1} { set own [expr {max(-1, min($own, 1 - $count))}] }
-                if {$own < 0} { set own [expr {-min(-$own, [delay_count $name])}] }
-                dict set changes $name $own
-            }
+        dict for {name values} $arrivals {
+            if {[dict get $groups $name kind] eq "parts"} continue
+            set count [expr {int(floor(($target - [lindex $values 0]) / $step + 0.5))}]
+            if {$round == 1} { set count [expr {max(-1, min($count, 1))}] }
+            if {$count < 0} { set count [expr {-min(-$count, [delay_count $name])}] }
+            if {$count != 0} { dict set changes $name $count }
         }
-        set edits [::tcl::mathop::+ {*}[lmap {name count} $changes { expr {abs($count)} }]]
-        puts $channel "round $round: [join [lmap {name count} $changes { if {$count == 0} continue; format {%s %+d} $name $count }] {, }]"
-        if {$edits == 0} break
+        puts $channel [format "round %d, target %.1f ps: %s" $round $target \
+            [join [lmap {name count} $changes { format {%s %+d} $name $count }] {, }]]
+        if {![dict size $changes]} break
         uplevel #0 $open
         dict for {name count} $changes {
             if {$count > 0} { add_group_delay $name $count $delay_master }
@@ -200,15 +194,14 @@ proc balance_groups {groups view_delay delay_master channel estimate open close}
         }
         uplevel #0 $close
         if {$round == 1} {
-            # One buffer's delay, from the groups that took exactly one more on their path
+            # One buffer's delay, from the groups that took one
             uplevel #0 $estimate
             set after [group_arrivals $groups $view_delay]
             set moved {}
-            dict for {name values} $arrivals {
-                set column [dict get $groups $name column]
-                set net [dict get $changes core_clk_tap$column]
-                if {[dict get $groups $name kind] ne "parts"} { incr net [dict get $changes $name] }
-                if {$net == 1} { lappend moved [expr {[lindex [dict get $after $name] 0] - [lindex $values 0]}] }
+            dict for {name count} $changes {
+                if {$count == 1} {
+                    lappend moved [expr {[lindex [dict get $after $name] 0] - [lindex [dict get $arrivals $name] 0]}]
+                }
             }
             if {[llength $moved]} { set step [expr {[::tcl::mathop::+ {*}$moved] / double([llength $moved])}] }
             puts $channel [format "one delay buffer: %.1f ps" $step]

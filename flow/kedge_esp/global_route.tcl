@@ -44,9 +44,8 @@ report_timing_summary $top_dir/reports/global_route_before_repair.timing
 # The router takes the trunk's nets through M2 to M4 on one side of the centre and M6 on the
 # other, though the clock layers are M5 to M7 (a root on the spine's middle line turned the
 # asymmetry round): at the fifth pass's global route the east taps came 49 ps after the west
-# ones at SS, and hold repair then spent 9,559 buffers (runs/top_fifth_route.rst). The groups
-# are balanced again on this estimate, the early columns by delay buffers ahead of their taps,
-# before any repair.
+# ones at SS, and hold repair then spent 9,559 buffers (runs/top_fifth_route.rst). The trunk is
+# repeated since, and the groups are balanced again on this estimate before any repair.
 set view_delay [view_tree_delay $part_views/kedge_part_SS.lib]
 set channel [open $top_dir/reports/global_route_balance.txt w]
 report_trunk $channel
@@ -56,9 +55,6 @@ set arrivals [balance_groups [tree_groups] $view_delay BUFx12_ASAP7_75t_L $chann
 report_trunk $channel
 close $channel
 puts [format "clock balance at global route: group means within %.1f ps" [group_spread $arrivals]]
-# Port delays count from the mean clock arrival.
-read_constraints $top_sdc
-estimate_parasitics -global_routing
 report_timing_summary $top_dir/reports/global_route_balanced.timing
 
 # Repair on the routed estimate
