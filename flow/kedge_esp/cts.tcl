@@ -125,7 +125,7 @@ detailed_placement -max_displacement {1000 160}
 
 # Balance
 # Each group's mean register arrival at SS is brought to the partitions' by delay buffers ahead
-# of its buffer. The global route stage balances the groups again on its own estimate.
+# of its buffer. The global route stage reports the balance on its own estimate.
 set view_delay [view_tree_delay $part_views/kedge_part_SS.lib]
 
 set ::clock_tree_built 1

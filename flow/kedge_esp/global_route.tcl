@@ -45,17 +45,16 @@ report_timing_summary $top_dir/reports/global_route_before_repair.timing
 # other, though the clock layers are M5 to M7 (a root on the spine's middle line turned the
 # asymmetry round): at the fifth pass's global route the east taps came 49 ps after the west
 # ones at SS, and hold repair then spent 9,559 buffers (runs/top_fifth_route.rst). The trunk is
-# repeated since, and the groups are balanced again on this estimate before any repair.
-set view_delay [view_tree_delay $part_views/kedge_part_SS.lib]
+# repeated since. The balance is only reported here: delay buffers added or taken out on this
+# estimate made the incremental route take the trunk's nets again on other layers (the east
+# half 28 ps later after one round), and a removal left the parasitics inconsistent for
+# repair_design (EST-0104) (runs/top_sixth_pass.rst).
 set channel [open $top_dir/reports/global_route_balance.txt w]
 report_trunk $channel
-set arrivals [balance_groups [tree_groups] $view_delay BUFx12_ASAP7_75t_L $channel \
-    {estimate_parasitics -global_routing} {global_route -start_incremental} \
-    {detailed_placement -max_displacement {1000 160}; global_route -end_incremental}]
-report_trunk $channel
+set arrivals [group_arrivals [tree_groups] [view_tree_delay $part_views/kedge_part_SS.lib]]
+report_groups $channel "groups" $arrivals
 close $channel
 puts [format "clock balance at global route: group means within %.1f ps" [group_spread $arrivals]]
-report_timing_summary $top_dir/reports/global_route_balanced.timing
 
 # Repair on the routed estimate
 # As at the tree, repair_design and the hold repair leave scan_en free; repair_design skips a net
