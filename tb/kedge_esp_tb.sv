@@ -134,6 +134,14 @@ module kedge_esp_tb;
   int reset_edges = 0;
   int edges_since_release = 0;
 
+  // the first core edge after each release: what the bench offered and what was taken
+  bit ref_low_seen = 1'b0;
+  logic [3:0] core_first_offer = '0;
+  logic [3:0] ref_first_offer = '0;
+  logic [3:0] ref_first_taken = '0;
+  longint core_first_at = -1;
+  longint ref_first_at = -1;
+
   // test hooks in the transport model
   bit sweep_on = 1'b0;
   int sweep_count [2] = '{0, 0};
@@ -668,9 +676,20 @@ module kedge_esp_tb;
       in_reset = 1'b0;
       powered = 1'b1;
       edges_since_release = 1;
+      core_first_offer = {|dut_tx_ready, dut_cr_valid, dut_row_valid};
+      core_first_at = cycle;
     end else begin
       edges_since_release++;
       if (edges_since_release > 8 && !cr_ready) fail($sformatf("cr_tready low %0d cycles after core reset", edges_since_release));
+    end
+
+    if (!ref_rst_n) begin
+      ref_low_seen = 1'b1;
+    end else if (ref_low_seen) begin
+      ref_low_seen = 1'b0;
+      ref_first_offer = {|dut_tx_ready, dut_cr_valid, dut_row_valid};
+      ref_first_taken = {|(tx_valid & dut_tx_ready), dut_cr_valid & cr_ready, dut_row_valid & row_ready};
+      ref_first_at = cycle;
     end
 
     next_row_valid = row_valid;
@@ -973,13 +992,28 @@ module kedge_esp_tb;
     enter_reset();
     all_credits(1'b0);
 
-    // power-on reset, both domains
+    // Power-on reset, both domains. The reset run holds each reset for its minimum length,
+    // so that a start from random flop contents (gate simulation) tests those lengths.
     core_rst_n = 1'b0;
     ref_rst_n = 1'b0;
-    #(40 * period_ns);
-    ref_rst_n = 1'b1;
-    #(8 * period_ns + 0.3);
-    core_rst_n = 1'b1;
+    if (test_name == "reset_random") begin
+      fork
+        begin
+          #(16 * period_ns + 0.3);
+          core_rst_n = 1'b1;
+        end
+        begin
+          repeat (4) @(posedge ref_clk);
+          #(ref_period_ns / 4.0);
+          ref_rst_n = 1'b1;
+        end
+      join
+    end else begin
+      #(40 * period_ns);
+      ref_rst_n = 1'b1;
+      #(8 * period_ns + 0.3);
+      core_rst_n = 1'b1;
+    end
     wait_cycles(12);
 
     case (test_name)
@@ -995,6 +1029,7 @@ module kedge_esp_tb;
       "reset_random": test_reset_random();
       "fair": test_fair();
       "random": test_random();
+      "saturation": test_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

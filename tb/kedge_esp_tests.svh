@@ -844,6 +844,8 @@
   // core reset alone in mid-traffic, at its minimum length
   task automatic test_reset_core();
     int id;
+    int target;
+    int first_rows [3];
     longint released;
     watchdog_cycles = 20000;
     all_credits(1'b1);
@@ -889,6 +891,33 @@
     settle();
     drain(4000);
     final_checks();
+
+    // Rows on both ports and a credit beat wait in the first cycle after the release. The credit is
+    // the destination's only one, so the frame shows that the beat was counted.
+    wait_quiet(2000);
+    all_credits(1'b0);
+    target = 3 * D + 4;
+    fork
+      core_reset(16);
+      begin
+        wait (in_reset);
+        @(negedge core_clk);
+        first_rows[0] = send_to(0, target, 16, 3, 0);
+        first_rows[1] = send_to(0, target, 16, 5, 0);
+        first_rows[2] = send_to(1, 6 * D + 2, 1, 16, 0);
+        push_credit(target, 1, 0);
+      end
+    join
+    @(negedge core_clk);
+    $display("reset_core: offered in the first cycle after the release: tx ready %b, credit %b, row1 %b, row0 %b", core_first_offer[3], core_first_offer[2], core_first_offer[1], core_first_offer[0]);
+    if (core_first_offer[2:0] != 3'b111) fail("reset_core: bench did not offer rows and a credit in the first cycle after the release");
+    wait_row(first_rows[1], 400);
+    expect_seen(first_rows[0], "reset_core: row offered in the first cycle after the release");
+    expect_seen(first_rows[1], "reset_core: row behind the first one");
+    if (rows[first_rows[0]].state == ROW_SEEN && rows[first_rows[0]].frame_pos != 0) fail("reset_core: the row offered first after the release is not the first of its page");
+    all_credits(1'b1);
+    wait_row(first_rows[2], 400);
+    settle();
 
     // after a core reset alone, the first tick comes within prescaler + 2 periods
     wait_quiet(2000);
@@ -945,6 +974,24 @@
     reserved[kept] = 1'b0;
     auto_credit[kept] = 1'b1;
 
+    // A credit beat is offered in every cycle around a ref reset alone, and the one in the first
+    // cycle after the release is taken at once, because the core domain is out of reset.
+    wait_quiet(2000);
+    kept = 4 * D + 5;
+    for (int k = 0; k < 80; k++) push_credit(kept, 1, 0);
+    fork
+      keep_busy(70, 16);
+      begin
+        wait_cycles(8);
+        ref_reset(4);
+      end
+    join
+    $display("reset_ref: first cycle after the release: offered %b, taken %b (tx, credit, row1, row0)", ref_first_offer, ref_first_taken);
+    if (!ref_first_offer[2]) fail("reset_ref: bench offered no credit beat in the first cycle after the release");
+    else if (!ref_first_taken[2]) fail("reset_ref: credit beat not taken in the first cycle after a ref reset alone");
+    if (ref_first_offer[1:0] == 2'b00) fail("reset_ref: bench offered no row beat in the first cycle after the release");
+    settle();
+
     // ticks resume after the release
     wait_quiet(2000);
     id = send_to(0, 2 * D + 2, 1, 16, 0);
@@ -982,54 +1029,77 @@
     keep_busy(400, 16);
   endtask
 
-  // resets from random points, released in each core cycle of a ref_clk period
+  // Each reset alone and both together, at their minimum lengths, from random points in random
+  // traffic. The release falls in each of the eight core cycles of a ref_clk period, so in each
+  // cycle of the tick's crossing, and the tick rate is measured after it.
   task automatic test_reset_random();
+    int kind;
     int offset;
     int ref_offset;
-    int jitter;
-    bit both;
+    int index;
+    int probe;
+    int id;
+    real core_at;
+    real ref_at;
+    string names [3] = '{"core reset", "ref reset", "both resets"};
     logic [127:0] commands [$];
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
     all_credits(1'b1);
-    for (int trial = 0; trial < 8; trial++) begin
+    probe = 5 * D + 6;
+    reserved[probe] = 1'b1;
+    for (int trial = 0; trial < 24; trial++) begin
+      do index = $urandom_range(127, 0);
+      while (map_now[index] == probe);
       commands.delete();
       commands.push_back(command(kedge_pkg::OP_THRESHOLD, 0, $urandom_range(512, 48)));
       commands.push_back(command(kedge_pkg::OP_TIMEOUT, 0, $urandom_range(6, 0)));
       commands.push_back(command(kedge_pkg::OP_PRESCALER, 0, $urandom_range(2, 0)));
-      commands.push_back(command(kedge_pkg::OP_MAP, $urandom_range(127, 0), $urandom_range(DESTS - 1, 0)));
+      commands.push_back(command(kedge_pkg::OP_MAP, index, $urandom_range(DESTS - 1, 0)));
       void'(send_config(0, commands, 0));
       idle_pct = '{$urandom_range(30, 0), $urandom_range(30, 0)};
       ready_pct = '{$urandom_range(100, 60), $urandom_range(100, 60)};
       keep_busy($urandom_range(300, 60), 16);
 
-      both = trial % 2;
-      offset = trial;
-      ref_offset = (trial * 3) % 8 - 4;
-      jitter = $urandom_range(8, 1);
-      #((jitter >= 5 ? jitter + 1 : jitter) * period_ns / 10.0);
-      core_rst_n = 1'b0;
-      if (both) ref_rst_n = 1'b0;
-      #((both ? 40 : 16) * period_ns);
+      // releases five ref_clk periods after this edge, each reset asserted for exactly its minimum
+      kind = trial % 3;
+      offset = trial % 8;
+      ref_offset = kind == 2 ? $urandom_range(8, 0) - 4 : 0;
       @(posedge ref_clk);
-      #(offset * period_ns + period_ns / 3.0);
-      if (both && ref_offset < 0) begin
-        ref_rst_n = 1'b1;
-        #(-ref_offset * period_ns);
-        core_rst_n = 1'b1;
-      end else if (both) begin
-        core_rst_n = 1'b1;
-        #(ref_offset * period_ns);
-        ref_rst_n = 1'b1;
-      end else begin
-        core_rst_n = 1'b1;
-      end
-      $display("reset_random: core release %0d core cycles after a ref_clk edge%s", offset, both ? $sformatf(", ref release %0d cycles from it", ref_offset) : "");
-      keep_busy(200, 16);
+      core_at = 5 * ref_period_ns + offset * period_ns + period_ns / 3.0;
+      ref_at = core_at + ref_offset * period_ns;
+      fork
+        keep_busy(int'(6 * ref_period_ns / period_ns), 16);
+        if (kind != 1) begin
+          #(core_at - 16 * period_ns);
+          core_rst_n = 1'b0;
+          #(16 * period_ns);
+          core_rst_n = 1'b1;
+        end
+        if (kind != 0) begin
+          #(ref_at - 4 * ref_period_ns);
+          ref_rst_n = 1'b0;
+          #(4 * ref_period_ns);
+          ref_rst_n = 1'b1;
+        end
+      join
+      $display("reset_random: %s released in core cycle %0d of a ref_clk period%s", names[kind], offset, kind == 2 ? $sformatf(", ref release %0d cycles from the core release", ref_offset) : "");
+
+      // one tick every ref_clk period after the release
+      commands.delete();
+      commands.push_back(command(kedge_pkg::OP_PRESCALER, 0, 0));
+      commands.push_back(command(kedge_pkg::OP_TIMEOUT, 0, 8));
+      void'(send_config(0, commands, 0));
       idle_pct = '{0, 0};
       ready_pct = '{100, 100};
+      settle();
+      wait_cycles(int'(3 * ref_period_ns / period_ns));
+      id = send_to(trial % 2, probe, 1, 16, 0);
+      wait_row(id, int'(8 * ref_period_ns / period_ns + TICK_SLACK) + 60);
+      check_timeout_window(id, 8, 0, "reset_random: timeout after the release");
       drain(4000);
       final_checks();
     end
+    reserved[probe] = 1'b0;
   endtask
 
   // arbiter fairness, and frame order of one destination across both ports
@@ -1207,4 +1277,80 @@
       end
     end
     all_credits(1'b1);
+  endtask
+
+  // The timeout counters stop at 65,535 ticks. A page that has held data for longer is due as
+  // soon as a timeout is set, and one that reaches 65,535 ticks is due at a timeout of 65,535.
+  // At a prescaler of 0 this takes about 526,000 cycles, so it is not in the short set.
+  task automatic test_saturation();
+    localparam int TOP = 65535;
+    int period;
+    int held [$];
+    int late [$];
+    int fresh;
+    int fresh_rows [2];
+    int write;
+    int waited;
+    longint opened;
+    longint wait_until;
+    longint bound;
+    period = int'(ref_period_ns / period_ns);
+    watchdog_cycles = longint'(TOP + 200) * period + 20000;
+    all_credits(1'b0);
+    for (int d = 0; d < DESTS; d++) push_credit(d, 2, 0);
+    void'(set_one(kedge_pkg::OP_PRESCALER, 0, 0, 0));
+    settle();
+    wait_cycles(4 * period);
+
+    // Every destination but the last of each partition opens a page with the timeout off, and
+    // those eight open theirs 100 ticks later.
+    for (int d = 0; d < DESTS; d++) if (d % D != D - 1) held.push_back(send_to(d % 2, d, 1, 16, 0));
+    settle();
+    opened = rows[held[0]].accepted;
+    wait_cycles(100 * period);
+    for (int p = 0; p < PARTS; p++) late.push_back(send_to(p % 2, p * D + D - 1, 3, 16, 0));
+    settle();
+
+    // past the counters' 16-bit range
+    wait_until = opened + longint'(TOP + 64) * period;
+    while (cycle < wait_until) begin
+      wait_cycles(wait_until - cycle > 8192 ? 8192 : int'(wait_until - cycle));
+      if (cycle % 131072 < 8192) $display("saturation: cycle %0d of %0d", cycle, wait_until);
+    end
+    foreach (held[k]) expect_waiting(held[k], "saturation: page with the timeout off");
+    foreach (late[k]) expect_waiting(late[k], "saturation: page with the timeout off");
+    $display("saturation: timeout of %0d ticks written %0d ticks after the first pages opened", TOP, (cycle - opened) / period);
+
+    // The older pages are due at once and wait only for the scan and for the frames ahead of
+    // them on the two ports, three cycles each. A counter that wrapped would hold them 65,400 ticks.
+    write = set_one(kedge_pkg::OP_TIMEOUT, 0, TOP, 0);
+    wait_sent(600);
+    bound = 2 * D + 80 + 3 * held.size() / 2;
+    waited = 0;
+    while (waited < bound + 200) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    foreach (held[k]) begin
+      expect_seen(held[k], "saturation: page older than 65,535 ticks under a timeout of 65,535");
+      if (rows[held[k]].state == ROW_SEEN && rows[held[k]].seen_at - rows[write].accepted > bound) fail($sformatf("saturation: destination %0d sealed %0d cycles after a timeout write that it was already past", rows[held[k]].dest, rows[held[k]].seen_at - rows[write].accepted));
+    end
+    $display("saturation: %0d pages older than 65,535 ticks sent, the last %0d cycles after the timeout write", held.size(), rows[held[$]].seen_at - rows[write].accepted);
+
+    // a destination whose counter stands at 65,535 with no page starts its next page afresh
+    fresh = rows[held[5]].dest;
+    fresh_rows[0] = send_to(0, fresh, 1, 16, 0);
+    fresh_rows[1] = send_to(0, fresh, 1, 16, cycle + 300);
+
+    // the younger pages at 65,535 ticks
+    for (int k = 0; k < late.size(); k++) begin
+      wait_until = rows[late[k]].accepted + longint'(TOP) * period + longint'(TICK_SLACK) + 100;
+      while (rows[late[k]].state != ROW_SEEN && cycle < wait_until) @(negedge core_clk);
+    end
+    foreach (late[k]) check_timeout_window(late[k], TOP, 0, "saturation: page reaching 65,535 ticks");
+
+    expect_waiting(fresh_rows[0], "saturation: new page of a saturated destination");
+    drain(4000);
+    expect_seen(fresh_rows[1], "saturation: second row of a saturated destination");
+    if (rows[fresh_rows[1]].state == ROW_SEEN && rows[fresh_rows[1]].frame_pos != 1) fail($sformatf("saturation: destination %0d sealed its new page at once after its counter saturated", fresh));
   endtask
