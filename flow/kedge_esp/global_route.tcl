@@ -69,11 +69,14 @@ global_route -end_incremental -congestion_report_file $top_dir/reports/congestio
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-# The hold margin is 20 ps: the fourth routed top lost 17.2 ps of hold at FF between this stage
-# (+9.3 ps) and its extracted route (-7.9 ps), on scan shift paths between the tap groups
-# (runs/top_fourth_route.rst).
+# The hold margin is 10 ps. The fourth routed top lost 17.2 ps of hold at FF between this stage
+# (+9.3 ps) and its extracted route (-7.9 ps), all on scan shift paths between the trees of two
+# taps, which the chains no longer cross. Before the tree stage's repair 5,243 SI pins had less
+# than 10 ps of hold, 4,392 of them inside the margin rather than failing. At 20 ps the fifth
+# pass's repair here inserted 9,559 buffers, each routed again, and the stage took 11,122 s
+# (runs/top_sixth_pass.rst).
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 20 -max_buffer_percent 50
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 
 # Scan port hold
 # The functional SDC holds the paths from the scan inputs and to the scan outputs false, so the
@@ -90,7 +93,7 @@ set_false_path -setup -from $scan_from
 set_false_path -setup -to $scan_to
 report_checks -path_delay min -from $scan_from -format end -group_path_count 12 -endpoint_path_count 1
 report_checks -path_delay min -to $scan_to -format end -group_path_count 12 -endpoint_path_count 1
-repair_timing -hold -hold_margin 20 -max_buffer_percent 50
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 set_case_analysis 0 [get_ports scan_en]
 set_false_path -from $scan_from
 set_false_path -to $scan_to
