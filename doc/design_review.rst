@@ -8,6 +8,7 @@ The plan was changed for every row, and the Kedge-ESP plan and the Kedge-ESP int
 The last column gives the result of each covering run as of the runs listed in the run records.
 A row marked open has no result yet.
 Bench runs are named by their plusargs, and ``make model`` runs the two Murphi models.
+DR-10 to DR-14 and DR-17 are covered by layout runs, and their results are those of the run records named in them.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +52,7 @@ Bench runs are named by their plusargs, and ``make model`` runs the two Murphi m
        From power-up the entry stays random.
      - medium
      - ``kedge_clock_gate`` opens while its domain's reset is asserted, and the minimum reset length covers one gated edge.
-     - The four-state reset simulation (``make xcheck``) passes and fails without a reset, and ``+test=reset_random`` passes. A mutant that keeps a descriptor's gate shut during reset survived the first draw, so the bench case is still to be strengthened. Gate simulation from random starts has not run yet.
+     - The four-state reset simulation (``make xcheck``) passes and fails without a reset, and ``+test=reset_random`` passes, with its power-on reset at the minimum lengths so that gate simulation from random starts tests them. The mutant that keeps a descriptor's gate shut during reset survives and cannot be seen at the ports, because the descriptors have no reset (Kedge-ESP plan, section "Mutant survivors"). Gate simulation from random starts has not run yet.
    * - DR-6
      - Rows of 24 B and 32 B (2 beats each) give the same header as rows of 32 B and 24 B, because the last-beat byte count of each row is kept nowhere.
      - medium

@@ -331,22 +331,30 @@ Insertion delay and skew
 The insertion delay from the block's clock pin to any flop or SRAM clock pin must stay within 590 ps across both levels, with at most 100 ps of skew.
 The query engine and transport balance their trees to the same 590 ps.
 We split the budget between the levels.
+The plan gave the top 240 ps and the partition 340 ps; the layouts came out the other way round, and the split below is the one that the design is balanced to now.
 
-===============================================================  ========
-stretch of the tree                                              budget
-===============================================================  ========
-top: block clock pin to the partition clock pins                 240 ps
-partition: partition clock pin to flop and SRAM clock pins       340 ps
-sum                                                              580 ps
+===============================================================  ========  ===================================================
+stretch of the tree                                              planned   measured at SS
+===============================================================  ========  ===================================================
+top: block clock pin to the partition clock pins                 240 ps    266.7 to 310.8 ps (flat clock, fourth pass), 304.6 to 315.8 ps (6a global route, estimate)
+partition: partition clock pin to flop and SRAM clock pins       340 ps    147.7 to 219.6 ps (timing view of partition sign-off 4)
+sum, latest                                                      580 ps    535 ps (315.8 + 219.6)
 limit                                                            590 ps
-===============================================================  ========
+===============================================================  ========  ===================================================
+
+The skew of 100 ps is split the same way.
+The partition's own tree spreads its registers over 72 ps (147.7 to 219.6 ps behind its pin), and that window is fixed once the partition is signed off.
+The top's trunk must then bring the eight partition pins within 10 ps of each other, and the top's own register groups are balanced to the middle of the partitions' window (183.6 ps behind the pins), so that a group's own spread of about ±20 ps stays inside the window.
+That leaves about 18 ps for the difference between the estimate that the top is balanced on and the extracted layout.
 
 The top's tree starts at the south edge at x = 300 um and runs up the channel to a root buffer in the spine's lowest row.
-From there an H-tree of ``BUFx16f`` buffers along the spine's middle line reaches four taps, one under the centre of each partition column, through a first level at the middles of the west and east halves (152 um from the root) and then 76 um on.
-Every tap is the same two buffers and 228 um of wire from the root.
-A tap drives its column's two partition clock pins directly, 24 um away, because the partitions' own trees make their registers the latest in the block.
+From there an H-tree of ``BUFx16f`` buffers along the spine's middle line reaches four taps, one under the centre of each partition column, through a repeater 76 um out, a buffer at the middle of the west or east half (152 um from the root) and then 76 um on.
+Every tap is the same three buffers and 228 um of wire from the root.
+Without the repeaters the root net's 152 um legs took 181 ps at SS on the router's estimate, and the router put them on different layers on either side (run record "Sixth pass of the top").
+A tap drives its column's two partition clock pins directly, 24 um away.
 It also drives two groups in its stretch of the spine, the clock gates and the ungated registers, each through a buffer of its own with a tree of its own below it.
-The clock tree stage then measures each group's mean register arrival at SS, taking a partition's registers at its pin's arrival plus the tree delay of its timing view, and puts delay buffers ahead of the earlier groups until all means agree.
+The clock tree stage then measures each group's mean register arrival at SS, taking a partition's registers at its pin's arrival plus the middle of its view's tree delays, and puts delay buffers ahead of the earlier groups until their means agree with the latest partition column's.
+The global route stage reports the same balance on the router's estimate; it does not change it, because an edit there makes the router take the trunk's nets again on other layers.
 The farthest partition pins, on ``u_part0`` and ``u_part3``, are about 228 um to the side of the centre and 175 um up, so about 400 um of wire from the clock pin.
 Inside a partition every SRAM clock pin is at the top of its macro, so at the back edge.
 From the partition clock pin, at (70, 0) in the partition's own coordinates, the bank clock pins lie at 126.6 um depth and 16 to 49 um to the side, or 143 to 176 um of wire.
@@ -393,6 +401,9 @@ top's own flops             8       ``scan_in[39:32]``, ``scan_out[39:32]``
 
 Here p is the partition number, so the top has 8 · 4 + 8 = 40 core chains.
 Partition chains run straight to top ports and never pass through top flops, so no lockup latch is needed between the levels.
+The top's eight chains are cut two to each tap's stretch of the spine, west half and east half, so that no shift path runs from one tap's tree to another's, whose clocks meet only at the root.
+Their lengths follow the flops in each stretch: 2,043 in the west stretch and 1,219 to 1,482 in the others (sixth pass).
+With one stretch to a chain pair no chain needs a lockup latch either.
 No chain mixes clock domains.
 The scan shift simulation runs through every chain.
 
@@ -605,11 +616,81 @@ run                       what it exercises
 ``+test=stall``           ``txN_tready`` low for 1 to 40 cycles around every trailer, on both ports
 ``+test=format``          header fields, row-start map, byte count, CRC, short and long rows
 ``+test=reset_core``      core reset alone in mid-traffic and in mid-row, an access in the first cycle after
-``+test=reset_ref``       ``ref_clk`` reset alone in mid-traffic
-``+test=reset_random``    both resets at their minimum length, alone and together, from a random start state
+``+test=reset_ref``       ``ref_clk`` reset alone in mid-traffic, an access in the first cycle after
+``+test=reset_random``    each reset alone and both together at their minimum lengths, released in each core
+                          cycle of a ``ref_clk`` period, with the tick rate measured after each
 ``+test=fair``            many destinations with sealed pages and credits, every one served
 ``+test=random``          random traffic, stalls, credits and configuration against the reference model
 ========================  =============================================================================
+
+The reset cases that the hand-off sheet asks for are covered as follows.
+
+==========================================  ======================  ==========================================================
+case                                        run                     how
+==========================================  ======================  ==========================================================
+core reset alone, in mid-traffic            ``reset_core``          16 cycles, with a frame open, in mid-row, at a random
+                                                                    point, and with a page on every destination; the
+                                                                    transport model resets its ledger (DR-4, DR-19)
+``ref_clk`` reset alone, in mid-traffic     ``reset_ref``           4 periods with traffic on both ports; held credits and
+                                                                    settings survive it
+access in the first cycle after a core      ``reset_core``          rows on both ports and the destination's only credit
+reset                                                               beat are offered in the first cycle after the release;
+                                                                    the rows arrive in one frame, first row first
+access in the first cycle after a           ``reset_ref``           a credit beat is offered in every cycle around the
+``ref_clk`` reset                                                   release, and the one in the first cycle is taken then
+minimum lengths, each reset alone           ``reset_random``        8 trials each, 16 core cycles and 4 ``ref_clk`` periods
+                                                                    exactly, also in ``reset_core`` and ``reset_ref``
+minimum lengths, both together              ``reset_random``        8 trials, ``ref_rst_n`` released 4 cycles before to 4
+                                                                    after ``core_rst_n``, and the power-on reset of this run
+random start state                          ``reset_random``        the power-on reset of this run is at the minimum
+                                                                    lengths, so sign-off's gate simulation from three random
+                                                                    starts and all ones covers it; at RTL ``make bench-long``
+                                                                    can run it from random flop contents
+each cycle of a transfer between clocks     ``reset_random``        each kind of reset is asserted and released in each of
+                                                                    the 8 core cycles of a ``ref_clk`` period, then a
+                                                                    timeout of 8 ticks at a prescaler of 0 must seal within
+                                                                    7 to 8 periods plus the scan time
+==========================================  ======================  ==========================================================
+
+Runs outside CI
+~~~~~~~~~~~~~~~
+
+``make bench-long`` builds the same bench with Verilator and runs ``+test=saturation``, which is too long for the short set.
+Every destination but one per partition opens a page with the timeout off, the other eight open theirs 100 ticks later, and after 65,600 ticks at a prescaler of 0 a timeout of 65,535 is written.
+The older pages must then be sealed at once, because their counters stopped at 65,535, and the younger ones between 65,534 and 65,535 tick periods after their first row.
+A destination whose counter stands at 65,535 with no open page must start its next page afresh.
+The run takes about 526,000 cycles.
+The build of the bench took about 30 minutes here with layout runs beside it, and the run itself 27 seconds; it ends ``BENCH PASS`` at 8301f59.
+The timers of the eight younger pages are not driven past 65,535, so their saturation is not checked.
+
+``BENCH_LONG_TESTS`` names other runs, and ``BENCH_LONG_PATCH`` applies a patch to a copy of ``rtl/`` first.
+``tests/cases/timer_wrap.patch`` lets the counters wrap at 65,536, as a bad input for the saturation run.
+With it the run fails on the older pages (``ERROR ... page older than 65,535 ticks under a timeout of 65,535: row 1 for destination 0 not sent``).
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The mutant check of sign-off leaves these survivors in its draw.
+Three are equivalent at the ports, and the proof that sign-off tries does not settle them, so they are left with a written reason.
+
+==============================================  ==========================================================================
+mutant                                          result
+==============================================  ==========================================================================
+``~rst_n`` stuck at 0 in the clock gate of a    Equivalent at the ports. The descriptors have no reset, so the gate's
+page descriptor (``u_read.g_desc``)             opening in reset only loads them with values that are never read. A
+                                                page is granted only after its seal, which writes its descriptor.
+bit 9 of the reset value of a table byte        Equivalent at the ports. The byte count is read only while the entry's
+count (``u_table.g_entry[].bytes``)             open flag is set, and the first row of a page overwrites it.
+reset of a table open flag lost                 Equivalent at the ports for any reset of two or more edges. While reset
+(``u_table.g_entry[].open``)                    is asserted the entry's gate is open and the write stage's register is
+                                                cleared, so the flag loads 0 from the second reset edge on. The pin
+                                                synchronizer and the reset tree give the partition at least two.
+``count != 16'hffff`` stuck at 1 in a timeout   Caught by ``make bench-long`` (``+test=saturation``) when it falls on one
+counter (the counter wraps)                     of the 88 destinations with an older page, not by the short set.
+==============================================  ==========================================================================
+
+An earlier draw also left an SRAM write pin stuck at 1.
+That mutant only writes the bank register's data into the word that is being read in the same cycle, and a word is written again before it is next read, so it too cannot be seen at the ports.
 
 Sign-off
 ~~~~~~~~
