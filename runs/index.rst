@@ -51,7 +51,8 @@ top global route 6    c470a5d   global route, repaired  -57.3     -148.0      +1
 top detailed route 5  c470a5d   not started             -57.3     --          +11.6     0         --      stage guard: setup over 40 ps
 top root on mid line  --        global route, probe     -212.8    -106,868.9  -23.7     --        --      before repair; west half 24 ps late
 top ECO 2 (trial)     c470a5d   ECO stage on route 4    -19.1     --          +1.4      0         295     283 swaps, 19 for hold, probe
-top egress grouping   (next)    top synthesis           --        --          --        --        --      47,218 cells, egress ORed by half
+top egress grouping   004b6c5   top synthesis           --        --          --        --        --      47,218 cells, egress ORed by half
+top ECO repair trial  --        ECO repair on route 4   +3.1 est  --          +5.0 est  --        3,553+  stopped in 1st iteration
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:
@@ -68,5 +69,6 @@ Records:
 * top_fourth_route.rst, the top rebuilt with the mended grid and the routed partition's views, the ECO trials, the ECO stage of Vt swaps, the route stopped at 295 faults and the second whole sign-off run.
 * top_fifth_route.rst, the causes of the fourth route's faults, skew and hold misses read on its databases, and the fifth pass with thinner grid via stacks, a wider centre band, the clock trunk on M5 to M7 and hold swaps in the ECO stage.
 * top_egress_grouping.rst, the nets across the spine's centre by class and the egress buses ORed by spine half.
+* top_eco_repair_trial.rst, a trial of sizing and buffering on the fourth route with an incremental detailed route of the changed nets, stopped with new faults in the spine's centre.
 
 The partition's clock tree reads 293 ps of insertion at SS against its 340 ps share, and 65 ps of skew (scripts/clock_tree.tcl on the tree with estimated parasitics).
