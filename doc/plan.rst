@@ -336,9 +336,9 @@ The plan gave the top 240 ps and the partition 340 ps; the layouts came out the 
 ===============================================================  ========  ===================================================
 stretch of the tree                                              planned   measured at SS
 ===============================================================  ========  ===================================================
-top: block clock pin to the partition clock pins                 240 ps    266.7 to 310.8 ps (flat clock, fourth pass), 304.6 to 315.8 ps (6a global route, estimate)
+top: block clock pin to the partition clock pins                 240 ps    266.7 to 310.8 ps (flat clock, fourth pass), 294.0 to 303.7 ps (sixth pass, global route, estimate)
 partition: partition clock pin to flop and SRAM clock pins       340 ps    147.7 to 219.6 ps (timing view of partition sign-off 4)
-sum, latest                                                      580 ps    535 ps (315.8 + 219.6)
+sum, latest                                                      580 ps    523 ps (303.7 + 219.6)
 limit                                                            590 ps
 ===============================================================  ========  ===================================================
 

@@ -53,6 +53,11 @@ top root on mid line  --        global route, probe     -212.8    -106,868.9  -2
 top ECO 2 (trial)     c470a5d   ECO stage on route 4    -19.1     --          +1.4      0         295     283 swaps, 19 for hold, probe
 top egress grouping   004b6c5   top synthesis           --        --          --        --        --      47,218 cells, egress ORed by half
 top ECO repair trial  --        ECO repair on route 4   +3.1 est  --          +5.0 est  --        3,553+  stopped in 1st iteration
+top clock tree 6a     e075de0   clock tree, repaired    +8.9      0           +7.5      --        --      on placement 4, 5,412 hold buffers
+top global route 6a   --        global route, probe     -150.4    -81,332.0   -8.1      0         --      before repair; taps within 5 ps
+top placement 5       004b6c5   detailed placement      -15.3     -179.8      +19.8     --        --      egress ORed by half, 976 nets cut
+top clock tree 6      322a3c6   clock tree, repaired    +8.0      0           +8.8      --        --      5,288 hold buffers, trunk repeated
+top global route 7    fe817a8   global route, repaired  +5.3      0           +9.7      0         --      55,683 cells, 633 hold buffers
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:
@@ -69,6 +74,7 @@ Records:
 * top_fourth_route.rst, the top rebuilt with the mended grid and the routed partition's views, the ECO trials, the ECO stage of Vt swaps, the route stopped at 295 faults and the second whole sign-off run.
 * top_fifth_route.rst, the causes of the fourth route's faults, skew and hold misses read on its databases, and the fifth pass with thinner grid via stacks, a wider centre band, the clock trunk on M5 to M7 and hold swaps in the ECO stage.
 * top_egress_grouping.rst, the nets across the spine's centre by class and the egress buses ORed by spine half.
+* top_sixth_pass.rst, the repeated clock trunk, chains kept to one tap's tree, far clock sinks moved, and the sixth pass on the grouped egress buses to a global route with timing met.
 * top_eco_repair_trial.rst, a trial of sizing and buffering on the fourth route with an incremental detailed route of the changed nets, stopped with new faults in the spine's centre.
 
 The partition's clock tree reads 293 ps of insertion at SS against its 340 ps share, and 65 ps of skew (scripts/clock_tree.tcl on the tree with estimated parasitics).

@@ -1,5 +1,5 @@
 ECO repair trial on the fourth route: sizing, buffers and an incremental route
-=============================================================================
+==============================================================================
 
 The threshold-voltage swaps of the ECO stage keep every wire, so they leave the fourth route's last misses: setup -19.1 ps at SS, hold -7.9 ps at FF and 258 slew violations on the flow's own extraction (229 slew pins in sign-off).
 Those need new and resized cells, and so a detailed route of the nets that they change.

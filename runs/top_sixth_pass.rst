@@ -1,0 +1,146 @@
+Sixth pass of the top: a repeated trunk, chains kept to one tap and the egress buses grouped
+============================================================================================
+
+The fifth pass (``top_fifth_route.rst``) stopped at global route with -57.3 ps of setup after 9,559 hold buffers.
+Its clock trunk reached the east taps 49 ps after the west ones on the router's estimate, its worst hold path before repair was a scan shift path from one tap's tree to another's (-41.2 ps at FF), and 1,773 nets crossed the spine's centre.
+This record covers the changes that followed, a first run of them on the fifth pass's placement (called 6a here), and the sixth pass proper (6b), rebuilt from synthesis on the new RTL.
+
+Causes
+------
+
+Trunk.
+On the fifth pass's global route (a probe on its ``cts.odb``, ``probe/s7/grclk``) the root net's two 152 um legs took 181 ps at SS from the root buffer's output to the west buffer's, on M2 to M6 with a different mix of layers on each side.
+The guide of ``core_clk_root`` shows the east leg stepping down to M2 for 56 um between x = 329.5 and 385.3 um, although the block sets the clock layers to M5 to M7 (``set_routing_layers -clock``) and the net is a clock net that drives no register.
+Why the router ignores the range for this net was not found.
+
+Far sinks.
+The clock pin that broke the slew limit in the fourth pass, ``u_slot3/read_pointer[1]``, was not moved after the tree, as first thought.
+In the fifth pass nine sinks stood more than 40 um from the buffer that drives them right after ``clock_tree_synthesis``, and at the same places in every later stage (for example ``u_slot7/read_pointer[2]``, 90 um from ``clkbuf_3_4__f_core_clk_registers3``, whose other sinks lie 97 to 110 um further east).
+The tree builder hangs them there; no later stage moves them.
+
+Scan chains.
+The top's eight chains were cut into eight bands of equal flop count, whose bounds have nothing to do with the taps' stretches, so chains ran from one tap's tree into the next.
+
+Centre cut.
+See ``top_egress_grouping.rst``: 1,014 of the 1,773 crossing nets were the west slots' own shares of the egress buses.
+
+Changes
+-------
+
+* ``rtl/kedge_esp.sv`` (004b6c5): the egress buses are ORed by spine half first (``top_egress_grouping.rst``, DR-21).
+* ``flow/kedge_esp/cts.tcl``, ``clock_groups.tcl`` (e075de0, d1938e0, 322a3c6): a repeater halfway along each leg of the root net, so that no trunk net is longer than about 100 um; the groups balanced to the middle of the partitions' tree window (the mean of the view's ``min_clock_tree_path`` and ``max_clock_tree_path``, 147.7 and 219.6 ps at SS) instead of its late end; sinks more than 30 um from their driver moved to the nearest buffer of the same tree that drives sinks.
+* ``flow/kedge_esp/stitch.tcl``: each tap's stretch of the spine takes two of the eight chains, split at its median x.
+* ``flow/kedge_esp/global_route.tcl``: the trunk and the groups' means are reported on the router's estimate before any repair.
+* ``flow/kedge_esp/route.tcl``: the detailed route starts only within 20 ps of closure at global route (was 40).
+
+A first version balanced the groups again at global route, by delay buffers ahead of the taps and of the groups.
+On 6a it chased the clock gates' groups, which sit below the taps and follow them, and put up to two 41 ps delays ahead of each tap in four rounds (the partitions' pins from 304.6 to 315.8 ps to 364.0 to 373.1 ps).
+A second version left the taps alone; its first round took one delay buffer out of two groups of column 2, the incremental route then took the trunk's east nets again on other layers (the east buffer's output from 250.6 to 278.9 ps), and ``repair_design`` stopped with ``EST-0104 inconsistent parasitics state``.
+The stage now only reports the balance.
+
+6a: the changes on the fifth pass's placement
+---------------------------------------------
+
+``make top-route`` from e075de0 redid the stitch and the tree on the fifth pass's placement.
+
+.. code-block:: text
+
+   scan: stretch 0 holds 4089 flops, 1 holds 2437, 2 holds 2454, 3 holds 2962
+   far sinks moved: 18
+   clock balance: group means within 17.8 ps
+   [INFO RSZ-0032] Inserted 5412 hold buffers.
+   cts:           setup WNS 8.9 ps, TNS 0.0 ps, hold WNS 7.5 ps, 0 slew and 0 capacitance violations
+
+The chains are now 2,044 to 2,045 flops long in the west stretch and 1,218 to 1,481 in the others (1,492 to 1,493 before).
+On the tree stage's estimate the four taps lie within 1.1 ps of each other and the eight partition pins within 1.5 ps (314.2 to 315.7 ps).
+The tree stage still inserted 5,412 hold buffers (5,697 in the fifth pass), so most of them were not for shift paths between taps.
+
+On the router's estimate, before any edit or repair (``probe/s8/gr6a``):
+
+.. code-block:: text
+
+   core_clk_root/Y          128.9 ps
+   core_clk_west_repeater/Y 201.6 ps    core_clk_east_repeater/Y 198.3 ps
+   core_clk_west/Y          245.7 ps    core_clk_east/Y          250.6 ps
+   core_clk_tap0/Y to tap3/Y  294.8 to 299.9 ps
+   u_part0/core_clk to u_part7/core_clk  304.6 to 315.8 ps
+   group means 489.8 to 516.5 ps
+   setup WNS -150.4 ps, TNS -81332.0 ps, hold WNS -8.1 ps, 134 slew and 0 capacitance violations
+
+Against the fifth pass at the same point: the east taps 49 ps late there, within 5 ps here; hold -41.2 ps there, -8.1 ps here; setup -176.5 ps there, -150.4 ps here.
+
+6b: the sixth pass
+------------------
+
+``make top-route`` from 322a3c6 (the RTL of 004b6c5) in a build folder of its own, with the routed partition's views.
+
+.. code-block:: text
+
+   synthesis: 136.86 s
+   centre band fill by slice, west to east: 0.33 0.38 0.42 0.40 0.40 0.40 0.42 0.42 0.41 0.42
+   repair:        setup WNS 0.2 ps, TNS 0.0 ps, hold WNS 20.3 ps, 11943 slew and 0 capacitance violations
+   detail_place:  setup WNS -15.3 ps, TNS -179.8 ps, hold WNS 19.8 ps, 11946 slew and 0 capacitance violations
+   stitch:        setup WNS -16.8 ps, TNS -427.9 ps, hold WNS 19.8 ps, 39 slew and 3 capacitance violations
+   clock balance: group means within 19.4 ps
+   [INFO RSZ-0032] Inserted 5288 hold buffers.
+   cts:           setup WNS 8.0 ps, TNS 0.0 ps, hold WNS 8.8 ps, 0 slew and 0 capacitance violations
+
+The chains are 2,043 flops long in the west stretch and 1,219 to 1,482 in the others.
+Detailed placement ends 9.6 ps worse than the fifth pass's (-15.3 against -5.7 ps); the tree stage ends at +8.0 ps setup and +8.8 ps hold, against +9.0 and +8.5 ps.
+
+Hold before the tree stage's repair.
+A session on this pass's ``cts_tree.odb`` (the tree built and balanced, before repair), with scan_en free and the placement estimate, counted the register data pins with less than 10 ps of hold at SS or FF (``probe/s8/holdcls``):
+
+.. code-block:: text
+
+   register data pins under 10 ps of hold at either corner: 5869
+     SI neg: 851    SI 0-10: 4392
+     D neg: 591     D 0-10: 35
+
+So 4,392 of the 5,288 hold buffers that the stage then inserted answer scan shift paths inside the 10 ps margin rather than misses, and the 591 failing D pins are mostly the ingress ports' input paths (``row0_tdata`` to ``u_ingress0/skid_data``, -55.5 ps on 6a), whose port delay counts from a reference register clocked earlier than the skid registers.
+
+Centre cut.
+The count of ``top_egress_grouping.rst``, run again on this pass's tree database (``probe/s8/cut6b``), finds 976 nets across x = 299.9 um inside the spine, against 1,773 on the fifth pass's global route.
+The egress data now cross as 251 nets, all from the west half's partial buses (1,014 before); the arbiter's own nets are 376 (403), the ingress broadcast buses 283 (277).
+That is still above the 875 that the plan's 48 um hold at half of the tracks.
+
+Global route, before repair.
+The router's first pass needs 17.4% of the resources (21.2% in the fifth pass), with 802,453 um of wire against 959,127 um; M6 carries 94,084 units of demand against 202,535.
+
+.. code-block:: text
+
+   core_clk_root/Y          129.0 ps
+   core_clk_west_repeater/Y 194.1 ps    core_clk_east_repeater/Y 191.0 ps
+   core_clk_west/Y          240.7 ps    core_clk_east/Y          235.1 ps
+   core_clk_tap0/Y to tap3/Y  284.0 to 291.8 ps
+   u_part0/core_clk to u_part7/core_clk  294.0 to 303.7 ps
+   group means 477.6 to 498.0 ps
+   setup WNS -188.5 ps, TNS -93083.6 ps, hold WNS 4.1 ps, 216 slew and 0 capacitance violations
+
+The eight partition pins lie within 9.7 ps of each other and the groups within 20.4 ps; no hold path misses before repair.
+The worst setup path runs from ``u_slot4/read_pointer[1]`` through a chain of load buffers (one with a fanout of 90 and 448 ps of slew at its far pin) and the west partial bus to ``u_tx1/tx_tdata[103]``; it is clocked 64.7 ps later at launch than at capture, mostly the 5% OCV on the two trees' 350 ps below the root.
+
+Global route, after repair (2,214 s on eight threads, with a 10 ps hold margin; a first start at 20 ps was stopped in its hold repair).
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 161 buffers in 111 nets.
+   [INFO RSZ-0046] Found 633 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 633 hold buffers.
+   global_route:  setup WNS 5.3 ps, TNS 0.0 ps, hold WNS 9.7 ps, 7 slew and 0 capacitance violations
+   cells 55683, flops 11949 (11943 scan), cell area 9293.0 um2 (taps included)
+
+Setup and hold are met on the router's estimate at both corners, with no overflow, so the route stage's guard (20 ps) lets the detailed route start.
+Against the fifth pass's stage: -57.3 ps to +5.3 ps of setup, 9,559 to 633 hold buffers, 65,879 to 55,683 cells, 11,122 s to 2,214 s.
+The trunk's guides (``route.guide``) keep the root net on M5 and M6 (150.5 um of M6, 0.6 um of M4), the two repeaters' nets on M6, the west half on M6 and the east half on M6 with 23.4 um of M4; the tap nets take 4 to 11 um of M2 near their loads, and tap 3's 25 um of M3.
+The congestion map (``kedge_esp_congestion_pass6.png``) is hottest over the centre band (about x = 268 to 332 um) and at about x = 450 um on the spine's middle line, with the spine's edges along the partitions' pin rows; the placement is ``kedge_esp_placed_pass6.png``.
+
+Detailed route.
+The route stage (14 threads, 12 iterations at most) was started from this database at 21:58; its result is not part of this record yet.
+
+Not run
+-------
+
+No GDS or sign-off run of the sixth pass was made, so its routing, timing, clock and slew figures on an extracted layout are not known; every sign-off figure of the top is still the fourth pass's.
+The scan shift simulation of the new chains has not run, nor has the flat clock check on the new trunk.
+The tree stage's 5,288 hold buffers were not traced further than the count by pin type above.
