@@ -93,7 +93,7 @@ DR-10 to DR-14 and DR-17 are covered by layout runs, and their results are those
      - A partition tree from its clock pin to the back-edge SRAM clock pins, with two buffer levels and a clock gate, comes to about 300 to 357 ps derated against a 250 ps share.
      - medium
      - 240 ps for the top and 340 ps inside a partition, with ``ICGx4`` or larger as leaf drivers and no buffer behind a gate.
-     - On the partition's extracted final layout the insertion is 198.3 to 264.8 ps at SS, within its 340 ps share (``make part-clock``). The top's tree, estimated at placement, reaches the partition pins at about 339 ps, over the 240 ps share, and its registers are balanced to the partitions' at 553 to 573 ps (``runs/top_first_route.rst``). On the first routed top, ``make flat-clock`` in the functional mode at SS reads the top's tree up to 285.2 ps at the partition clock pins (264.1 to 285.2 ps), over its 240 ps share, and the partitions' trees 169.2 to 239.6 ps after them, within their 340 ps; insertion is 435.8 to 542.8 ps, within 590 ps, but skew is 107.0 ps, over the 100 ps limit, between a partition's register and the arbiter's (``runs/top_third_route.rst``). On the fourth routed top the top's tree reaches the west partitions' pins at 266.7 to 268.6 ps and the east ones' at 302.1 to 310.8 ps; insertion is 437.7 to 570.6 ps and skew 132.8 ps at SS, over the limit, and 90.3 ps at FF (``runs/top_fourth_route.rst``). In the fifth pass's global route the trunk's root net takes M2 to M4 east of the centre, though the clock nets above the leaves are held to M5 to M7, and the east taps come 49 ps after the west ones at SS on that estimate (``runs/top_fifth_route.rst``).
+     - On the partition's extracted final layout the insertion is 198.3 to 264.8 ps at SS, within its 340 ps share (``make part-clock``). The top's tree, estimated at placement, reaches the partition pins at about 339 ps, over the 240 ps share, and its registers are balanced to the partitions' at 553 to 573 ps (``runs/top_first_route.rst``). On the first routed top, ``make flat-clock`` in the functional mode at SS reads the top's tree up to 285.2 ps at the partition clock pins (264.1 to 285.2 ps), over its 240 ps share, and the partitions' trees 169.2 to 239.6 ps after them, within their 340 ps; insertion is 435.8 to 542.8 ps, within 590 ps, but skew is 107.0 ps, over the 100 ps limit, between a partition's register and the arbiter's (``runs/top_third_route.rst``). On the fourth routed top the top's tree reaches the west partitions' pins at 266.7 to 268.6 ps and the east ones' at 302.1 to 310.8 ps; insertion is 437.7 to 570.6 ps and skew 132.8 ps at SS, over the limit, and 90.3 ps at FF (``runs/top_fourth_route.rst``). In the fifth pass's global route the trunk's root net takes M2 to M4 east of the centre, though the clock nets above the leaves are held to M5 to M7, and the east taps come 49 ps after the west ones at SS on that estimate (``runs/top_fifth_route.rst``). With a repeater on each leg of the root net and the top's groups balanced to the middle of the partitions' window, the sixth pass's global route reaches the eight partition pins at 294.0 to 303.7 ps at SS, before repair, with the groups' means within 20.4 ps; not yet routed (``runs/top_sixth_pass.rst``).
    * - DR-13
      - Kit figures give about 0.2% of static drop inside a block and 2.3% to 2.7% at a top fed at one point per bump, against shares of 1% and 2%.
      - low
