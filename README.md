@@ -87,7 +87,7 @@ The open sign-off items, each with its figure and cause, are the rows of `signof
 - A detailed route of the top takes about three hours on 14 threads and does not take up where an earlier one stopped, so it must finish in one working session.
 - The ECO stage on the routed top only swaps threshold voltages, which keeps every wire. Sizing and buffering after the route, with the changed nets routed again, is on trial (`flow/kedge_esp/eco_repair.tcl`, not in the flow).
 - The router takes the clock trunk's nets onto M2 to M4 in places, though the block holds clock nets above the leaves to M5 to M7; why was not found. The repeated trunk keeps the partition pins within 9.7 ps on the router's estimate, but a change to the trunk at global route makes the router take its nets again on other layers, so the stage only reports the balance.
-- The tree stage still inserts about 5,300 hold buffers, and few of them are for shift paths between taps (`runs/top_sixth_pass.rst`).
+- The tree stage inserts about 5,300 hold buffers, about 4,400 of them on shift paths that meet hold but lie inside its 10 ps margin (`runs/top_sixth_pass.rst`).
 - The top's port registers are clocked at a mean of 478.9 ps at SS (fourth pass), about 111 ps before the 590 ps that the query engine and transport balance to (Kedge-ESP integration notes, section "Clocks").
 - The top's chains are cut two to a tap's stretch, so they differ in length (1,219 to 2,043 flops), and the new chains have not been through the scan shift simulation.
 - `make flat-timing` and `make flat-clock` stop at the first mode and corner that fails; the others are run one at a time with `FLAT_MODES` and `FLAT_CORNERS`.
