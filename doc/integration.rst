@@ -192,29 +192,29 @@ Capture, with ``scan_en`` at 0, is timed by the functional mode, and the switchi
 The hand-off netlists carry the chains below, and ``make top-scan-shift`` shifted a pattern through all 41 of them with no error on the netlists of top finish 2 and partition sign-off 4.
 The top's chains in that netlist were cut by flop count alone.
 The flow now cuts them two to each tap's stretch of the spine, west half and east half, so that no shift path runs from one tap's tree to another's.
-That stitch has run once, at commit e075de0 on the placement of top placement 4, and its lengths are given for comparison.
-No later stage of that stitch has been recorded, and its chains have not been simulated.
+The sixth layout pass (top placement 5, 004b6c5) is stitched that way, and its lengths are given for comparison.
+That pass has been taken to its global route only, and its chains have not been simulated.
 
 =========  ===================================  ====================  ==================  ==========================
-chain      ports                                flops, top finish 2   flops, last stitch  stretch in the last stitch
+chain      ports                                flops, top finish 2   flops, sixth pass   stretch in the sixth pass
 =========  ===================================  ====================  ==================  ==========================
 0 to 31    ``scan_in[k]``, ``scan_out[k]``      1,676 each            1,676 each          the partitions
-32         ``scan_in[32]``, ``scan_out[32]``    1,493                 1,481               tap 3, east half
-33         ``scan_in[33]``, ``scan_out[33]``    1,493                 1,481               tap 3, west half
+32         ``scan_in[32]``, ``scan_out[32]``    1,493                 1,482               tap 3, east half
+33         ``scan_in[33]``, ``scan_out[33]``    1,493                 1,482               tap 3, west half
 34         ``scan_in[34]``, ``scan_out[34]``    1,493                 1,227               tap 2, east half
 35         ``scan_in[35]``, ``scan_out[35]``    1,492                 1,227               tap 2, west half
 36         ``scan_in[36]``, ``scan_out[36]``    1,493                 1,219               tap 1, east half
-37         ``scan_in[37]``, ``scan_out[37]``    1,493                 1,218               tap 1, west half
-38         ``scan_in[38]``, ``scan_out[38]``    1,493                 2,045               tap 0, east half
-39         ``scan_in[39]``, ``scan_out[39]``    1,492                 2,044               tap 0, west half
+37         ``scan_in[37]``, ``scan_out[37]``    1,493                 1,219               tap 1, west half
+38         ``scan_in[38]``, ``scan_out[38]``    1,493                 2,043               tap 0, east half
+39         ``scan_in[39]``, ``scan_out[39]``    1,492                 2,043               tap 0, west half
 40         ``scan_ref_in``, ``scan_ref_out``    1                     1                   the ``ref_clk`` flop
 =========  ===================================  ====================  ==================  ==========================
 
 Chain 4p + j is chain j of partition p.
-The partition's chains are those of the layout of partition sign-off 4, and its last stitch is the same one.
+The partition's chains are those of the layout of partition sign-off 4 in both.
 Tap 0 feeds the west column of partitions and its stretch of the spine, and tap 3 the east one.
-In the hand-off netlists the partition chains and chains 35 and 39 have an even length and return the pattern as it went in, while the other top chains and chain 40 invert it.
-A load takes as many shift cycles as the longest chain, 1,676 in the hand-off netlists and 2,045 with the last stitch.
+In the hand-off netlists the partition chains and chains 35 and 39 have an even length and return the pattern as it went in, while the other top chains and chain 40 invert it; in the sixth pass chains 32 and 33 are even and chains 34 to 39 odd.
+A load takes as many shift cycles as the longest chain, 1,676 in the hand-off netlists and 2,043 in the sixth pass.
 
 Supplies and IR drop
 --------------------
