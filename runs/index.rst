@@ -58,6 +58,9 @@ top global route 6a   --        global route, probe     -150.4    -81,332.0   -8
 top placement 5       004b6c5   detailed placement      -15.3     -179.8      +19.8     --        --      egress ORed by half, 976 nets cut
 top clock tree 6      322a3c6   clock tree, repaired    +8.0      0           +8.8      --        --      5,288 hold buffers, trunk repeated
 top global route 7    fe817a8   global route, repaired  +5.3      0           +9.7      0         --      55,683 cells, 633 hold buffers
+top detailed route 6  fe817a8   route, 12 iterations    -48.7     -1,764.7    -2.4      0         4       extracted (own), 5,601 s
+top ECO 3             fe817a8   ECO, Vt swaps           -11.2     -24.7       +2.5      0         4       135 swaps, 5 of them for hold
+top finish 3          fe817a8   GDS, extracted (own)    -11.2     -24.7       +1.4      0         4       24 slew, see top_sixth_pass.rst
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:
@@ -74,7 +77,7 @@ Records:
 * top_fourth_route.rst, the top rebuilt with the mended grid and the routed partition's views, the ECO trials, the ECO stage of Vt swaps, the route stopped at 295 faults and the second whole sign-off run.
 * top_fifth_route.rst, the causes of the fourth route's faults, skew and hold misses read on its databases, and the fifth pass with thinner grid via stacks, a wider centre band, the clock trunk on M5 to M7 and hold swaps in the ECO stage.
 * top_egress_grouping.rst, the nets across the spine's centre by class and the egress buses ORed by spine half.
-* top_sixth_pass.rst, the repeated clock trunk, chains kept to one tap's tree, far clock sinks moved, and the sixth pass on the grouped egress buses to a global route with timing met.
+* top_sixth_pass.rst, the repeated clock trunk, chains kept to one tap's tree, far clock sinks moved, and the sixth pass on the grouped egress buses, met at global route and routed to 4 faults.
 * top_eco_repair_trial.rst, a trial of sizing and buffering on the fourth route with an incremental detailed route of the changed nets, stopped with new faults in the spine's centre.
 
 The partition's clock tree reads 293 ps of insertion at SS against its 340 ps share, and 65 ps of skew (scripts/clock_tree.tcl on the tree with estimated parasitics).

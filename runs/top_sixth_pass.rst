@@ -136,11 +136,61 @@ The trunk's guides (``route.guide``) keep the root net on M5 and M6 (150.5 um of
 The congestion map (``kedge_esp_congestion_pass6.png``) is hottest over the centre band (about x = 268 to 332 um) and at about x = 450 um on the spine's middle line, with the spine's edges along the partitions' pin rows; the placement is ``kedge_esp_placed_pass6.png``.
 
 Detailed route.
-The route stage (14 threads, 12 iterations at most) was started from this database at 21:58; its result is not part of this record yet.
+``make build/kedge_esp/route.odb`` started the route stage at 21:58 (14 threads, 12 iterations at most); a clean-clone CI run at nice 19 shared the machine from 22:00 to about 22:50.
+The stage took 5,601 s (detailed routing 1 h 26 min, peak 15.2 GB), against 10,323 s in the fourth pass:
+
+=========  ==========  =======  ===========
+iteration  violations  elapsed  fourth pass
+=========  ==========  =======  ===========
+0          21,459      22:44    39,121
+1          3,265       20:33    11,398
+2          1,914       9:42     10,534
+3          181         5:07     3,273
+4          118         2:28     1,959
+5          112         1:52     1,235
+6          73          1:09     913
+7          56          12:42    741
+8          39          3:12     638
+9          18          2:35     512
+10         18          1:56     388
+11         4           1:22     337
+12         4           0:47     295
+=========  ==========  =======  ===========
+
+The first two iterations still take about 20 minutes each, as in the fourth pass, but they leave far fewer violations, and the later ones run in minutes.
+The route ends with 4 violations (``reports/route_drc.rpt``), all on M2 at x = 450.0 um, y = 170.4 to 170.9 um, between nets of the port 0 egress bus (``g_bus[0].data_by_slot[512]`` and ``g_bus[0].east_data[0]``, one short and three end-of-line keep-outs), at the congestion map's hot spot on the spine's middle line near the east half's clock buffer.
+None is in the centre band, where the fourth pass left 273 of its 295.
+
+``make top-gds`` then ran the ECO stage, the finish and the GDS.
+On the route's own extraction (``route.spef``, as the ECO stage reads it):
+
+.. code-block:: text
+
+   eco_before:  setup WNS -48.7 ps, TNS -1764.7 ps, hold WNS -2.4 ps, 34 slew and 0 capacitance violations
+   eco round 1: setup WNS -48.7 ps
+   [INFO RSZ-0051] Resized 130 instances: 0 up, 0 up match, 0 down, 130 VT
+   eco round 2: setup WNS -11.2 ps
+   hold swap round 1: 5 endpoints under 2.0 ps at FF, hold WNS -2.4 ps, 9 drivers on their paths
+   eco: 135 cells swapped to another threshold voltage
+   eco:         setup WNS -11.2 ps, TNS -24.7 ps, hold WNS 2.5 ps, 34 slew and 0 capacitance violations
+
+Against the fourth pass at the same points: -81.2 ps and -7.9 ps before the ECO stage, -19.1 ps and -7.9 ps after it, with 258 slew misses.
+The ECO stage took 376 s.
+
+The finish stage (207 s) and the GDS (37 s) followed; on the finish stage's own extraction:
+
+.. code-block:: text
+
+   final:       setup WNS -11.2 ps, TNS -24.7 ps, hold WNS 1.4 ps, 24 slew and 0 capacitance violations
+   cells 652854 (fill and taps included), cell area 26411.3 um2, utilization 93.1 %
+
+The routed picture is ``kedge_esp_routed_pass6.png``.
+
+No sign-off run of the sixth pass was finished in this session.
 
 Not run
 -------
 
-No GDS or sign-off run of the sixth pass was made, so its routing, timing, clock and slew figures on an extracted layout are not known; every sign-off figure of the top is still the fourth pass's.
-The scan shift simulation of the new chains has not run, nor has the flat clock check on the new trunk.
+No whole sign-off run of the sixth pass was made in this session, so its routing, lvs, drc, antenna, IR and clock figures in sign-off are not known; the figures above are the flow's own.
+The scan shift simulation of the new chains, the flat timing and the flat clock check on the new layout have not run, and the hand-off views were not rebuilt from it.
 The tree stage's 5,288 hold buffers were not traced further than the count by pin type above.
