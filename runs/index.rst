@@ -61,6 +61,7 @@ top global route 7    fe817a8   global route, repaired  +5.3      0           +9
 top detailed route 6  fe817a8   route, 12 iterations    -48.7     -1,764.7    -2.4      0         4       extracted (own), 5,601 s
 top ECO 3             fe817a8   ECO, Vt swaps           -11.2     -24.7       +2.5      0         4       135 swaps, 5 of them for hold
 top finish 3          fe817a8   GDS, extracted (own)    -11.2     -24.7       +1.4      0         4       24 slew, see top_sixth_pass.rst
+top sign-off 3        fe817a8   slack, clocks, electr.  -11.2     --          +2.5      0         --      partial: clocks pass, 24 slew
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:

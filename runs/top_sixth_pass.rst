@@ -186,11 +186,26 @@ The finish stage (207 s) and the GDS (37 s) followed; on the finish stage's own 
 
 The routed picture is ``kedge_esp_routed_pass6.png``.
 
-No sign-off run of the sixth pass was finished in this session.
+A partial sign-off run on the GDS's database (``signoff run signoff/kedge_esp.toml --only slack,clocks,electrical``, out ``signoff_s8``, at d74ea1b's flow) read, with its own extraction:
+
+.. code-block:: text
+
+   OPEN  slack        41 of 42 items passed, 476 s
+         fail setup/func/SS: -0.011194 ns (at least 0), u_slot3/read_pointer[1]$_SDFFE_PN0P_/QN to u_tx0/tx_tlast$_SDFF_PN0_/D; 3 of 26110 endpoints miss, by 0.02474 ns in all
+   OPEN  electrical   7 of 13 items passed, 475 s
+         fail slew/func/SS: 24 pins over; worst u_arbiter/_09354_/Y 0.4483 ns (at most 0.32), u_arbiter/_09353_/Y 0.4422 ns (at most 0.32)
+         fail slew/func/TT: 13 pins over; worst clone19350/A 0.341 ns (at most 0.32)
+         fail slew/func/FF: 19 pins over; worst clone19350/A 0.3615 ns (at most 0.32)
+
+Sign-off agrees with the flow's own figure: setup misses by 11.2 ps at SS on three endpoints (the fourth pass: 19.1 ps on 50), and hold passes in both modes at FF (the fourth pass: -7.9 ps).
+The slew misses are 24 pins at SS (229 in the fourth pass), the worst two on arbiter gates; they were not classified, so whether the two causes mended since 5898a5b are gone is not shown pin by pin.
+The clocks check passes on this layout (13 of 14 items, 1,190 s; the one failing item says that nothing fails under the pending row of the clocks, so the row is removed).
+The fourth pass failed it on a clock pin's slew (74.4 ps at TT).
+``make flat-clock`` across both levels has not been run on it.
 
 Not run
 -------
 
-No whole sign-off run of the sixth pass was made in this session, so its routing, lvs, drc, antenna, IR and clock figures in sign-off are not known; the figures above are the flow's own.
+No whole sign-off run of the sixth pass was made in this session, so its routing, lvs, drc, antenna and IR figures in sign-off are not known.
 The scan shift simulation of the new chains, the flat timing and the flat clock check on the new layout have not run, and the hand-off views were not rebuilt from it.
 The tree stage's 5,288 hold buffers were not traced further than the count by pin type above.

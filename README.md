@@ -10,8 +10,8 @@ It is built in ASAP7 from RVT and LVT cells only, at 800 MHz, as one top level (
 
 The design is **not signed off**.
 The partition is closed: its layout ends SIGNOFF PASS in a whole `signoff` run (partition sign-off 4, 673da62).
-The top is open: its last routed layout, the fourth pass, ends SIGNOFF FAIL with 23 checks passed (top sign-off 2, 8e442ac), and routing, lvs, slack, clocks and electrical are listed in `signoff/pending` with their figures and causes.
-A sixth pass, rebuilt from synthesis on the grouped egress buses with a repeated clock trunk and the top's scan chains kept to one tap's tree, meets timing at its global route (+5.3 ps setup, +9.7 ps hold, 633 hold buffers, no overflow) and routes in 5,601 s to 4 router faults, against 295 in the fourth pass; after the ECO stage's 135 swaps the flow's own extraction reads -11.2 ps of setup at SS and +1.4 ps of hold at FF, with 24 slew misses (top finish 3, fe817a8). It has a GDS, but no whole sign-off run yet (`runs/top_sixth_pass.rst`).
+The top is open: its last routed layout, the fourth pass, ends SIGNOFF FAIL with 23 checks passed (top sign-off 2, 8e442ac), and its routing, lvs, slack and electrical misses are listed in `signoff/pending` with their figures and causes (it also failed the clocks check, which the sixth pass passes).
+A sixth pass, rebuilt from synthesis on the grouped egress buses with a repeated clock trunk and the top's scan chains kept to one tap's tree, meets timing at its global route (+5.3 ps setup, +9.7 ps hold, 633 hold buffers, no overflow) and routes in 5,601 s to 4 router faults, against 295 in the fourth pass; after the ECO stage's 135 swaps the flow's own extraction reads -11.2 ps of setup at SS and +1.4 ps of hold at FF, with 24 slew misses (top finish 3, fe817a8). A partial sign-off run on it reads setup -11.2 ps at SS on three endpoints, hold met, 24 slew misses, and passes the clocks check; routing, lvs and the rest have not been run (`runs/top_sixth_pass.rst`).
 The RTL is frozen; the one change since the freeze groups the egress buses by spine half (004b6c5, design review DR-21).
 Each figure below names its run in the run table (`runs/index.rst`) and the commit of that run; the run records in `runs/` tell the story of each pass.
 
@@ -22,8 +22,8 @@ Each figure below names its run in the run table (`runs/index.rst`) and the comm
 | row beat to SRAM write | at most 8 cycles | 7 | `make latency` (pytest in CI), fe817a8 |
 | credit beat to first transport beat | at most 7 cycles | 7 | bench `+test=latency`, CI at fe817a8 |
 | partition timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | setup +9.8 ps, hold +4.3 ps (scan) | partition sign-off 4, 673da62 |
-| top timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | setup -19.1 ps (50 arbitration endpoints), hold -7.9 ps (15 scan shift paths); flat across both levels -19.3 ps and -8.4 ps. Sixth pass, flow's own extraction: -11.2 ps and +1.4 ps | top sign-off 2, 8e442ac; top finish 3, fe817a8 |
-| clock insertion and skew, both levels | at most 590 ps and 100 ps | 437.7 to 570.6 ps, skew 132.8 ps at SS (fails); 294.9 to 385.2 ps, skew 90.3 ps at FF | flat clock on top sign-off 2, 8e442ac |
+| top timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | setup -19.1 ps (50 arbitration endpoints), hold -7.9 ps (15 scan shift paths); flat across both levels -19.3 ps and -8.4 ps. Sixth pass in sign-off: -11.2 ps (3 endpoints) and hold met | top sign-off 2, 8e442ac; top sign-off 3 (partial), fe817a8 |
+| clock insertion and skew, both levels | at most 590 ps and 100 ps | 437.7 to 570.6 ps, skew 132.8 ps at SS (fails); 294.9 to 385.2 ps, skew 90.3 ps at FF. Sixth pass: sign-off's clocks check passes; flat clock not run | flat clock on top sign-off 2, 8e442ac; top sign-off 3 (partial), fe817a8 |
 | static IR drop | 0.5% partition, 2.5% top | 0.195% partition; 0.77% VDD and 0.87% VSS at the top | partition sign-off 4, top sign-off 2 |
 | DRC, LVS, routing | clean | partition clean; top 281 routing faults and 2 LVS shorts at the spine's centre. Sixth pass: the router leaves 4 faults, on M2 at x = 450 um; not judged by sign-off yet | partition sign-off 4, top sign-off 2; top detailed route 6, fe817a8 |
 | partition utilization at start | 53% | 53.2% | partition placement, 5cf894d |
