@@ -612,6 +612,8 @@ run                       what it exercises
 ``+test=latency``         both latency limits without contention, payload beat 0 right behind the header
 ``+test=config``          map writes against ``row1``, settings behind earlier rows, out-of-range map writes and credits
 ``+test=seal``            every seal rule, ticks around a row's table access, a ``tvalid`` pause across a seal
+``+test=double_seal``     a one-beat row right behind a lowered threshold seals the open page and then its own,
+                          also run at the end of ``+test=seal``, because sign-off's bench check allows twelve runs at most
 ``+test=starve``          one destination held at its page limit, credits up to 255
 ``+test=stall``           ``txN_tready`` low for 1 to 40 cycles around every trailer, on both ports
 ``+test=format``          header fields, row-start map, byte count, CRC, short and long rows
@@ -670,27 +672,55 @@ With it the run fails on the older pages (``ERROR ... page older than 65,535 tic
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The mutant check of sign-off leaves these survivors in its draw.
-Three are equivalent at the ports, and the proof that sign-off tries does not settle them, so they are left with a written reason.
+The mutant check of sign-off leaves six survivors in the partition's draw (partition sign-off 4) and four in the top's, which draws from the partition's RTL too (top sign-off 4).
+Each one is reproduced as a patch of ``rtl/`` in ``tests/cases/`` (``mutant_part_N.patch`` or ``mutant_esp_N.patch``, after its number in the check's list).
+``make prove-mutants`` runs the proofs in ``tests/formal/`` one at a time and fails when a proof fails or does not finish.
 
-==============================================  ==========================================================================
-mutant                                          result
-==============================================  ==========================================================================
-``~rst_n`` stuck at 0 in the clock gate of a    Equivalent at the ports. The descriptors have no reset, so the gate's
-page descriptor (``u_read.g_desc``)             opening in reset only loads them with values that are never read. A
-                                                page is granted only after its seal, which writes its descriptor.
-bit 9 of the reset value of a table byte        Equivalent at the ports. The byte count is read only while the entry's
-count (``u_table.g_entry[].bytes``)             open flag is set, and the first row of a page overwrites it.
-reset of a table open flag lost                 Equivalent at the ports for any reset of two or more edges. While reset
-(``u_table.g_entry[].open``)                    is asserted the entry's gate is open and the write stage's register is
-                                                cleared, so the flag loads 0 from the second reset edge on. The pin
-                                                synchronizer and the reset tree give the partition at least two.
-``count != 16'hffff`` stuck at 1 in a timeout   Caught by ``make bench-long`` (``+test=saturation``) when it falls on one
-counter (the counter wraps)                     of the 88 destinations with an older page, not by the short set.
-==============================================  ==========================================================================
+A proof is a miter of the module against its patched copy in SymbiYosys.
+Clock gates become clock enables and the banks are cut out.
+Both copies power up in the same state and are reset in the first cycle.
+The proof is a k-induction of depth 3, and its base case is the bounded part.
+The registers outside the mutant are asserted equal, together with a few invariants on the mutated registers and on the row in progress, so that the induction closes.
+These are proven along with the ports and are not assumed.
+We compare the table's valids out of reset, and its data only while the valid is asserted and from the second reset cycle on, because the partition loads that data into registers without a reset.
 
-An earlier draw also left an SRAM write pin stuck at 1.
-That mutant only writes the bank register's data into the word that is being read in the same cycle, and a word is written again before it is next read, so it too cannot be seen at the ports.
+The table proofs take three things as given.
+``scan_en`` is low, and every reset lasts two cycles or more (the interface asks for 16).
+The FIFO head carries whole rows.
+A first beat or settings beat comes only between rows, and a first beat names a destination below D with a byte count that fits its length.
+The beats after it carry the row's destination and end on the declared last beat.
+The proof that the input stage turns well-formed lane rows into this (``input_rows``) did not finish in 12 minutes.
+The proof that the rest of the partition ignores table data whose valid is low (``part_outputs``) did not finish its base case in 13 minutes.
+Both are undecided, so the equivalences below hold at the table's ports and are not yet carried to the partition's.
+
+=============================================  ====================================================================  ===================  ==========
+mutant                                         result                                                                proof or test        run time
+=============================================  ====================================================================  ===================  ==========
+part 14, page of entry 5 resets to 1           equivalent at the table's ports                                       ``part_14``          162 s
+part 15, fill of entry 7 resets to 8           equivalent at the table's ports                                       ``part_15``          185 s
+part 16, fit check without fill bit 5          equivalent at the table's ports, because an open entry never          ``part_16``          183 s
+                                               holds a fill of 32
+part 22, ``s1_expired`` stuck at 0             not equivalent. A page whose timeout expires in mid-row is sealed     ``part_22``,         about 30 s
+                                               after the row's last beat, but in the mutant only when the seal       fails at step 6
+                                               scan comes round, so its frame leaves later
+part 102, seal queue entry written without     undecided. The oldest entry changes only while four sealed pages      none
+``seal_push``                                  wait and the oldest still has a beat in the write buffer, and no
+                                               test or proof has reached that state
+part 109, ``double_seal`` never set            not equivalent. A one-beat row at or above the threshold for a        ``part_109``,        5 s
+                                               destination whose open page must seal makes two seals in one          fails at step 4
+                                               cycle, the second is lost and its page is never sent (shown after
+                                               a threshold of 4 B is written over an open page)
+esp 14, gate of descriptor 17 shut in reset    undecided. It needs every granted page to have had its descriptor     ``esp_14``           time-out at
+                                               written since the reset, which the read engine proof assumes                               1,400 s
+                                               and nothing proves
+esp 22, byte count of entry 10 resets to 512   equivalent at the table's ports                                       ``esp_22``           101 s
+esp 100, open flag of entry 5 not reset        equivalent at the table's ports for resets of two cycles or more      ``esp_100``          100 s
+esp 106, timer of destination 1 wraps          seen at the ports. Destination 25 holds one of the older pages in     ``make bench-long``  not rerun
+                                               the saturation run, which fails with the counters wrapping
+=============================================  ====================================================================  ===================  ==========
+
+The check sets aside the top's mutant 18 (an SRAM enable stuck at 1 on the macro pin) and settles the top's mutant 107 with its own proof.
+``tests/test_formal_mutants.py`` shows the table miter failing on ``mutant_part_22.patch`` and the input stage proof failing on a patch that drops the destination of continuation beats.
 
 Sign-off
 ~~~~~~~~

@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+"""Turn a flattened Yosys JSON netlist into a model for the mutant miters."""
+
+import argparse
+import json
+import re
+import sys
+
+ICG_PREFIX = "ICGx"
+SRAM_TYPE = "fakeram_256x128"
+FLOP_TYPES = {"$dff", "$dffe"}
+
+
+def param(value):
+    return format(value, "032b")
+
+
+class Netlist:
+    def __init__(self, module):
+        self.module = module
+        self.cells = module["cells"]
+        self.ports = module["ports"]
+        self.netnames = module["netnames"]
+        used = [0]
+        for entry in list(self.ports.values()) + list(self.netnames.values()):
+            used += [bit for bit in entry["bits"] if isinstance(bit, int)]
+        self.next_bit = max(used) + 1
+
+    def new_bits(self, width):
+        bits = list(range(self.next_bit, self.next_bit + width))
+        self.next_bit += width
+        return bits
+
+    def add_port(self, name, direction, bits):
+        if name in self.ports:
+            sys.exit(f"formal_model: port {name} exists already")
+        self.ports[name] = {"direction": direction, "bits": bits}
+        self.netnames[name] = {"hide_name": 0, "bits": bits, "attributes": {}}
+
+    def add_or(self, name, a, b):
+        y = self.new_bits(1)
+        self.cells[name] = {
+            "hide_name": 1,
+            "type": "$or",
+            "parameters": {"A_SIGNED": param(0), "A_WIDTH": param(1), "B_SIGNED": param(0),
+                           "B_WIDTH": param(1), "Y_WIDTH": param(1)},
+            "attributes": {},
+            "port_directions": {"A": "input", "B": "input", "Y": "output"},
+            "connections": {"A": a, "B": b, "Y": y},
+        }
+        return y
+
+
+def ungate_clocks(net):
+    # Every flop behind a clock gate gets the root clock and the gate's enable (ENA or SE),
+    # which is what the latch-based gate lets through at each rising edge.
+    gates = {}
+    for name, cell in list(net.cells.items()):
+        if cell["type"].startswith(ICG_PREFIX):
+            con = cell["connections"]
+            enable = net.add_or(f"$formal$enable${name}", con["ENA"], con["SE"])
+            gates[con["GCLK"][0]] = (con["CLK"], enable)
+            del net.cells[name]
+
+    for name, cell in net.cells.items():
+        clock = cell["connections"].get("CLK")
+        if clock is None or clock[0] not in gates:
+            continue
+        root, enable = gates[clock[0]]
+        if cell["type"] == "$dff":
+            cell["type"] = "$dffe"
+            cell["parameters"]["EN_POLARITY"] = param(1)
+            cell["port_directions"]["EN"] = "input"
+            cell["connections"]["EN"] = enable
+            cell["connections"]["CLK"] = root
+        else:
+            sys.exit(f"formal_model: {cell['type']} {name} on a gated clock is not handled")
+
+    clocks = {tuple(cell["connections"]["CLK"]) for cell in net.cells.values()
+              if "CLK" in cell["connections"] and cell["type"] != SRAM_TYPE}
+    if len(clocks) > 1:
+        sys.exit(f"formal_model: {len(clocks)} clocks left after ungating")
+    return len(gates)
+
+
+def cut_srams(net):
+    # The banks leave the model: their pins become ports, so that the miter can give both
+    # copies one common read data and compare what each copy asks of its banks.
+    names = sorted((name for name, cell in net.cells.items() if cell["type"] == SRAM_TYPE),
+                   key=lambda n: [int(x) if x.isdigit() else x for x in re.split(r"(\d+)", n)])
+    for index, name in enumerate(names):
+        con = net.cells[name]["connections"]
+        net.add_port(f"sram{index}_ce", "output", con["ce_in"])
+        net.add_port(f"sram{index}_we", "output", con["we_in"])
+        net.add_port(f"sram{index}_addr", "output", con["addr_in"])
+        net.add_port(f"sram{index}_wd", "output", con["wd_in"])
+        net.add_port(f"sram{index}_rd", "input", con["rd_out"])
+        del net.cells[name]
+    return len(names)
+
+
+def flop_names(net):
+    flops = {}
+    for name, cell in net.cells.items():
+        if cell["type"] not in FLOP_TYPES:
+            continue
+        if not name.startswith("$driver$"):
+            sys.exit(f"formal_model: flop {name} has no register name")
+        flops[name[len("$driver$"):]] = cell["connections"]["Q"]
+    return flops
+
+
+def expose(net, port, bits):
+    net.add_port(port, "output", bits)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--registers", help="write the register names and widths here")
+    parser.add_argument("--state", help="file of register names to expose as port formal_state")
+    parser.add_argument("--late", help="file of register names to expose as port formal_late")
+    parser.add_argument("--probe", action="append", default=[],
+                        help="net to expose as port probe_NAME (dots and brackets become _)")
+    args = parser.parse_args()
+
+    design = json.load(open(args.source))
+    module = design["modules"][args.top]
+    net = Netlist(module)
+    ungate_clocks(net)
+    cut_srams(net)
+    flops = flop_names(net)
+
+    if args.registers:
+        with open(args.registers, "w") as out:
+            for name in sorted(flops):
+                out.write(f"{name} {len(flops[name])}\n")
+
+    if args.state:
+        everything = []
+        for name in sorted(flops):
+            everything += flops[name]
+        expose(net, "formal_power_up", everything)
+        bits = []
+        for line in open(args.state):
+            name = line.split()[0]
+            if name not in flops:
+                sys.exit(f"formal_model: register {name} not in {args.top}")
+            bits += flops[name]
+        expose(net, "formal_state", bits)
+
+    if args.late:
+        bits = []
+        for line in open(args.late):
+            bits += flops[line.split()[0]]
+        expose(net, "formal_late", bits or ["0"])
+
+    for probe in args.probe:
+        if probe not in net.netnames:
+            sys.exit(f"formal_model: no net {probe} in {args.top}")
+        expose(net, "probe_" + re.sub(r"[^A-Za-z0-9]+", "_", probe).strip("_"),
+               net.netnames[probe]["bits"])
+
+    design["modules"] = {args.name: module}
+    for cell in module["cells"].values():
+        if not cell["type"].startswith("$"):
+            sys.exit(f"formal_model: cell type {cell['type']} is left in the model")
+    json.dump(design, open(args.target, "w"))
+
+
+if __name__ == "__main__":
+    main()

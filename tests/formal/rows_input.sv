@@ -1,0 +1,143 @@
+// Rows at the FIFO head of the partition input stage, from well-formed rows on the lane
+`include "proof.vh"
+
+module rows_input (
+  input         clk,
+  input         rst_n,
+  input         scan_en,
+  input         in_valid,
+  input         in_first,
+  input         in_last,
+  input         in_cfg,
+  input  [3:0]  in_dest,
+  input  [3:0]  in_beats,
+  input  [3:0]  in_bytes,
+  input  [127:0] in_data,
+  input         pop
+);
+
+  localparam D = 12;
+  localparam DEPTH = 8;
+
+  wire          in_credit;
+  wire          head_valid;
+  wire          head_first;
+  wire          head_last;
+  wire          head_cfg;
+  wire [3:0]    head_dest;
+  wire [3:0]    head_beats;
+  wire [8:0]    head_row_bytes;
+  wire [127:0]  head_data;
+  wire [`STATE_W-1:0] state;
+  wire [`POWER_UP_W-1:0] power_up;
+
+  gold_input dut (
+    .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+    .in_valid (in_valid), .in_first (in_first), .in_last (in_last), .in_cfg (in_cfg),
+    .in_dest (in_dest), .in_beats (in_beats), .in_bytes (in_bytes), .in_data (in_data),
+    .in_credit (in_credit), .pop (pop),
+    .head_valid (head_valid), .head_first (head_first), .head_last (head_last),
+    .head_cfg (head_cfg), .head_dest (head_dest), .head_beats (head_beats),
+    .head_row_bytes (head_row_bytes), .head_data (head_data),
+    .formal_state (state), .formal_power_up (power_up)
+  );
+
+  wire started = !$initstate;
+
+  initial begin
+    assume (!rst_n);
+  end
+
+  always @* begin
+    assume (!scan_en);
+  end
+
+  // lane: rows of their declared length, no beat in reset, at most DEPTH beats uncredited
+  reg       lane_on = 1'b0;
+  reg [3:0] lane_left;
+  reg [3:0] lane_owed = 4'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      lane_on <= 1'b0;
+      lane_owed <= 4'd0;
+    end else begin
+      lane_owed <= lane_owed + {3'b000, in_valid} - {3'b000, in_credit};
+      if (in_valid && !in_cfg) begin
+        if (in_first) begin
+          lane_on <= !in_last;
+          lane_left <= in_beats;
+        end else begin
+          lane_left <= lane_left - 4'd1;
+          if (in_last) begin
+            lane_on <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always @* begin
+    if (!rst_n) begin
+      assume (!in_valid);
+    end else if (in_valid) begin
+      assume (lane_owed < DEPTH);
+      if (in_cfg) begin
+        assume (!lane_on);
+      end else if (in_first) begin
+        assume (!lane_on);
+        assume (in_dest < D);
+        assume (in_last == (in_beats == 4'd0));
+      end else begin
+        assume (lane_on);
+        assume (in_last == (lane_left == 4'd1));
+      end
+    end
+  end
+
+  // the table pops only a beat that it sees
+  always @* begin
+    if (pop) begin
+      assume (head_valid);
+    end
+  end
+
+  // rows at the FIFO head, as the table proofs take them
+  reg       row_on = 1'b0;
+  reg [3:0] row_dest;
+  reg [3:0] row_left;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      row_on <= 1'b0;
+    end else if (pop && !head_cfg) begin
+      if (head_first) begin
+        row_on <= !head_last;
+        row_dest <= head_dest;
+        row_left <= head_beats;
+      end else begin
+        row_left <= row_left - 4'd1;
+        if (head_last) begin
+          row_on <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always @* begin
+    if (started && rst_n && head_valid) begin
+      if (head_cfg) begin
+        assert (!row_on);
+      end else if (head_first) begin
+        assert (!row_on);
+        assert (head_dest < D);
+        assert (head_last == (head_beats == 4'd0));
+      end else begin
+        assert (row_on);
+        assert (head_dest == row_dest);
+        assert (head_last == (row_left == 4'd1));
+      end
+    end
+  end
+
+endmodule

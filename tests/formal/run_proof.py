@@ -1,0 +1,192 @@
+#!/usr/bin/env python3
+"""Build the original and a patched copy of one RTL module and run one SymbiYosys proof on them."""
+
+import argparse
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import time
+
+REPO = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+HERE = os.path.join(REPO, "tests", "formal")
+CASES = os.path.join(REPO, "tests", "cases")
+
+SOURCES = {
+    "kedge_part_table": ["kedge_pkg.sv", "kedge_clock_gate.sv", "kedge_part_table.sv"],
+    "kedge_part_input": ["kedge_pkg.sv", "kedge_clock_gate.sv", "kedge_part_input.sv"],
+    "kedge_part_read": ["kedge_pkg.sv", "kedge_clock_gate.sv", "kedge_part_read.sv"],
+    "kedge_part": ["kedge_pkg.sv", "kedge_sram.sv", "kedge_clock_gate.sv", "kedge_part.sv",
+                   "kedge_part_input.sv", "kedge_part_pages.sv", "kedge_part_read.sv",
+                   "kedge_part_table.sv", "kedge_part_write.sv"],
+}
+
+TABLE_PROBES = ["open_q", "fill_q", "page_q", "row_active", "row_dest", "s1_valid", "s1_write",
+                "s1_dest", "s1_alloc", "s1_last", "s1_fill_new", "s1_fill_used", "open_new", "scan_ptr",
+                "bytes_q", "s1_bytes_new"]
+
+# name: scope, sby file, patch of the second copy, registers left out of the state
+# comparison, defines, and the verdict that counts as a pass
+PROOFS = {
+    "part_14": dict(top="kedge_part_table", sby="table.sby", patch="mutant_part_14.patch",
+                    exclude=["g_entry[5].page"], defines={"ENTRY_PAGE": "5"}, expect="pass"),
+    "part_15": dict(top="kedge_part_table", sby="table.sby", patch="mutant_part_15.patch",
+                    exclude=[f"g_entry[{d}].fill" for d in range(12)] + ["s1_fill_new", "s1_fill_used"],
+                    defines={"ENTRY_FILL": "1"}, expect="pass"),
+    "part_16": dict(top="kedge_part_table", sby="table.sby", patch="mutant_part_16.patch",
+                    exclude=[], defines={}, expect="pass"),
+    "esp_22": dict(top="kedge_part_table", sby="table.sby", patch="mutant_esp_22.patch",
+                   exclude=[f"g_entry[{d}].bytes" for d in range(12)] + ["s1_bytes_new"],
+                   defines={"ENTRY_BYTES": "1"}, expect="pass"),
+    "esp_100": dict(top="kedge_part_table", sby="table.sby", patch="mutant_esp_100.patch",
+                    exclude=["g_entry[5].open"], defines={"ENTRY_OPEN": "5"}, expect="pass"),
+    "part_outputs": dict(top="kedge_part", sby="part.sby", patch="table_outputs_free.patch",
+                         exclude=[], late=[r"u_read\.g_desc\[\d+\]\.entry",
+                                           r"u_write\.g_buffer\[\d+\]\.entry_(bank|address|data)",
+                                           r"u_write\.g_bank\[\d+\]\.data"],
+                         defines={"GATE_PORTS": ", .formal_settled (reset_settled), .formal_junk (junk)"},
+                         expect="pass"),
+    "esp_14": dict(top="kedge_part_read", sby="read.sby", patch="mutant_esp_14.patch", exclude=[],
+                   late=[r"g_desc\[\d+\]\.entry"], defines={}, expect="pass"),
+    "input_rows": dict(top="kedge_part_input", sby="input.sby", patch=None, exclude=[],
+                       defines={}, expect="pass", single=True),
+    "part_22": dict(top="kedge_part_table", sby="table.sby", patch="mutant_part_22.patch",
+                    exclude=[], defines={}, expect="fail"),
+    "part_109": dict(top="kedge_part_table", sby="table.sby", patch="mutant_part_109.patch",
+                     exclude=[], defines={}, expect="fail"),
+}
+
+
+def run(command, log, cwd=None, timeout=None):
+    with open(log, "w") as out:
+        result = subprocess.run(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
+    if result.returncode != 0:
+        sys.exit(f"run_proof: {' '.join(command[:2])} failed, see {log}")
+
+
+def read_model(work, side, rtl, top):
+    sources = " ".join(os.path.join(rtl, name) for name in SOURCES[top])
+    script = (f"read_verilog -lib {os.path.join(HERE, 'cells.v')}; "
+              f"read_slang --top {top} -I{rtl} {sources}; "
+              f"proc; flatten; opt_clean; write_json {side}_raw.json")
+    run(["yosys", "-q", "-p", script], os.path.join(work, f"{side}_yosys.log"), cwd=work)
+    run([sys.executable, os.path.join(HERE, "formal_model.py"), f"{side}_raw.json", "/dev/null",
+         "--top", top, "--name", "unused", "--registers", f"{side}_registers.txt"],
+        os.path.join(work, f"{side}_model.log"), cwd=work)
+    registers = {}
+    for line in open(os.path.join(work, f"{side}_registers.txt")):
+        name, width = line.split()
+        registers[name] = int(width)
+    return registers
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("proof", choices=sorted(PROOFS))
+    parser.add_argument("--task", default="prove", choices=["bmc", "prove"])
+    parser.add_argument("--build", default=os.path.join(REPO, "build", "formal"))
+    parser.add_argument("--patch", help="patch of the second copy instead of the proof's own")
+    parser.add_argument("--timeout", type=int, default=3600)
+    args = parser.parse_args()
+
+    proof = PROOFS[args.proof]
+    top = proof["top"]
+    patch = proof["patch"] and os.path.join(CASES if proof["patch"].startswith("mutant") else HERE, proof["patch"])
+    patch = os.path.abspath(args.patch) if args.patch else patch
+    work = os.path.join(os.path.abspath(args.build), f"{args.proof}_{args.task}")
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+
+    # second copy of the RTL with the patch applied, or the RTL itself for a plain property
+    shutil.copytree(os.path.join(REPO, "rtl"), os.path.join(work, "patched", "rtl"))
+    if patch:
+        with open(patch) as source:
+            applied = subprocess.run(["patch", "-s", "-p1", "-d", os.path.join(work, "patched")],
+                                     stdin=source, capture_output=True, text=True)
+        if applied.returncode != 0:
+            sys.exit(f"run_proof: {patch} does not apply: {applied.stdout}{applied.stderr}")
+
+    # A property of one copy is checked on the patched RTL, which is the RTL itself unless a
+    # bad input is given.
+    patched = os.path.join(work, "patched", "rtl")
+    single = proof.get("single", False)
+    gold = read_model(work, "gold", patched if single else os.path.join(REPO, "rtl"), top)
+    gate = gold if single else read_model(work, "gate", patched, top)
+
+    # registers compared between the copies
+    for name in proof["exclude"]:
+        if name not in gold:
+            sys.exit(f"run_proof: excluded register {name} is not in {top}")
+    natural = lambda name: [int(x) if x.isdigit() else x for x in re.split(r"(\d+)", name)]
+    late = [name for name in sorted(gold, key=natural)
+            if any(re.fullmatch(pattern, name) for pattern in proof.get("late", []))]
+    state = [name for name in sorted(gold) if name in gate and gate[name] == gold[name]
+             and name not in proof["exclude"] and name not in late]
+    dropped = sorted(set(gold) ^ set(gate)) + [n for n in gold if n in gate and gate[n] != gold[n]]
+    if dropped:
+        sys.exit(f"run_proof: the copies differ in their registers: {' '.join(dropped)}")
+    with open(os.path.join(work, "state.txt"), "w") as out:
+        out.write("".join(f"{name}\n" for name in state))
+    with open(os.path.join(work, "late.txt"), "w") as out:
+        out.write("".join(f"{name}\n" for name in late))
+
+    probes = []
+    if top == "kedge_part_table":
+        for probe in TABLE_PROBES:
+            probes += ["--probe", probe]
+    scope = top.replace("kedge_part_", "").replace("kedge_", "")
+    for side in ("gold",) if single else ("gold", "gate"):
+        run([sys.executable, os.path.join(HERE, "formal_model.py"), f"{side}_raw.json", f"{side}.json",
+             "--top", top, "--name", f"{side}_{scope}", "--state", "state.txt", "--late", "late.txt"] + probes,
+            os.path.join(work, f"{side}_model.log"), cwd=work)
+
+    with open(os.path.join(work, "proof.vh"), "w") as out:
+        out.write(f"`define STATE_W {sum(gold[name] for name in state)}\n")
+        out.write(f"`define POWER_UP_W {sum(gold.values())}\n")
+        out.write(f"`define LATE_W {max(1, sum(gold[name] for name in late))}\n")
+        if args.task == "prove":
+            out.write("`define INDUCTION\n")
+        for name, value in proof["defines"].items():
+            out.write(f"`define {name} {value}\n")
+
+    shutil.copy(os.path.join(HERE, proof["sby"]), work)
+    for name in re.findall(r"^(\S+\.sv)$", open(os.path.join(HERE, proof["sby"])).read(), re.M):
+        shutil.copy(os.path.join(HERE, name), work)
+
+    start = time.time()
+    log = os.path.join(work, "sby.log")
+    # sby runs in a session of its own, so that a time-out ends its solvers too
+    with open(log, "w") as out:
+        solver = subprocess.Popen(["sby", "-f", proof["sby"], args.task], cwd=work, stdout=out,
+                                  stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            solver.wait(timeout=args.timeout)
+            timed_out = False
+        except subprocess.TimeoutExpired:
+            os.killpg(solver.pid, signal.SIGTERM)
+            solver.wait()
+            timed_out = True
+    if timed_out:
+        verdict = "TIMEOUT"
+    else:
+        done = re.findall(r"DONE \((\w+), rc=", open(log).read())
+        verdict = done[-1] if done else "ERROR"
+    seconds = time.time() - start
+
+    # the first assertion that failed, with its source line
+    detail = ""
+    failed = re.findall(r"failed assertion .*? at (\S+?\.sv):(\d+)", open(log).read())
+    if failed and verdict == "FAIL":
+        source, line = failed[0]
+        text = open(os.path.join(work, source)).read().split("\n")[int(line) - 1].strip()
+        detail = f", {source}:{line} {text}"
+    print(f"{args.proof} {args.task}: {verdict} in {seconds:.0f} s{detail} ({log})")
+    # a patch given on the command line is a bad input, which must fail
+    wanted = "FAIL" if args.patch or proof["expect"] == "fail" else "PASS"
+    sys.exit(0 if verdict == wanted else 1)
+
+
+if __name__ == "__main__":
+    main()
