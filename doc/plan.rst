@@ -612,8 +612,8 @@ run                       what it exercises
 ``+test=latency``         both latency limits without contention, payload beat 0 right behind the header
 ``+test=config``          map writes against ``row1``, settings behind earlier rows, out-of-range map writes and credits
 ``+test=seal``            every seal rule, ticks around a row's table access, a ``tvalid`` pause across a seal
-``+test=double_seal``     a one-beat row right behind a lowered threshold seals the open page and then its own,
-                          also run at the end of ``+test=seal``, because sign-off's bench check allows twelve runs at most
+``+test=double_seal``     a one-beat row right behind a lowered threshold seals the open page and then its own.
+                          Sign-off's bench check allows twelve runs, so this one is not listed and ``+test=seal`` ends with it
 ``+test=starve``          one destination held at its page limit, credits up to 255
 ``+test=stall``           ``txN_tready`` low for 1 to 40 cycles around every trailer, on both ports
 ``+test=format``          header fields, row-start map, byte count, CRC, short and long rows
@@ -672,7 +672,8 @@ With it the run fails on the older pages (``ERROR ... page older than 65,535 tic
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The mutant check of sign-off leaves six survivors in the partition's draw (partition sign-off 4) and four in the top's, which draws from the partition's RTL too (top sign-off 4).
+The mutant check of sign-off left six survivors in the partition's draw of partition sign-off 4 and four in the top's, which draws from the partition's RTL too (top sign-off 4).
+In partition sign-off 5 the same draw catches part 22 by ``+test=reset_random`` (seed 3), so five partition survivors remain.
 Each one is reproduced as a patch of ``rtl/`` in ``tests/cases/`` (``mutant_part_N.patch`` or ``mutant_esp_N.patch``, after its number in the check's list).
 ``make prove-mutants`` runs the proofs in ``tests/formal/`` one at a time and fails when a proof fails or does not finish.
 

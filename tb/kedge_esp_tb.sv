@@ -1021,6 +1021,7 @@ module kedge_esp_tb;
       "latency": test_latency();
       "config": test_config();
       "seal": test_seal();
+      "double_seal": test_double_seal();
       "starve": test_starve();
       "stall": test_stall();
       "format": test_format();

@@ -582,6 +582,40 @@
     void'(set_one(kedge_pkg::OP_TIMEOUT, 0, 0, 0));
     void'(set_one(kedge_pkg::OP_THRESHOLD, 0, MAX_THRESHOLD, 0));
     settle();
+
+    // one-beat rows that seal two pages at once
+    test_double_seal();
+  endtask
+
+  // A one-beat row comes right behind a threshold write that its destination's open page already
+  // meets, so it seals that page first and then its own new page, whose bytes meet the threshold
+  // too. With a gap of 1 or 2 cycles the seal scan may close the old page first, which is also legal.
+  task automatic test_double_seal();
+    int first;
+    int second;
+    int dest;
+    int gap;
+    longint start;
+    all_credits(1'b1);
+    for (int trial = 0; trial < 3 * PARTS; trial++) begin
+      dest = (trial % PARTS) * D + (trial * 5) % D;
+      gap = trial / PARTS;
+      void'(set_one(kedge_pkg::OP_THRESHOLD, 0, MAX_THRESHOLD, 0));
+      first = send_to(0, dest, 1 + trial % 4, 16, 0);
+      settle();
+
+      start = cycle + 4;
+      void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 4, start));
+      second = send_to(0, dest, 1, 4 + trial % 13, start + 1 + gap);
+      settle();
+      wait_row(first, 200);
+      wait_row(second, 200);
+      expect_seen(first, "double_seal: open page under a new threshold of 4 B");
+      expect_seen(second, "double_seal: one-beat row at or over a threshold of 4 B");
+      if (rows[second].state == ROW_SEEN && rows[second].frame_pos != 0) fail($sformatf("double_seal: destination %0d row joined a page that met the threshold", dest));
+    end
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, MAX_THRESHOLD, 0));
+    settle();
   endtask
 
   // one credit-starved destination up to its page limit
