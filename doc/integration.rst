@@ -6,10 +6,10 @@ It is handed over as one hardened block, ``kedge_esp``, of 599.8 x 336.7 um, whi
 The behaviour at the ports is specified in the Kedge-ESP interface, and the sizes and budgets are derived in the Kedge-ESP plan.
 
 The block is not signed off.
-The partition's layout passed a whole sign-off run (partition sign-off 4).
-The top's hand-off views come from its fourth layout pass (top finish 2, which carries the threshold-voltage swaps of top ECO 1), and that layout failed its sign-off run (top sign-off 2).
-Its detailed route left 295 faults at the spine's centre, LVS finds two shorts, and it misses setup by 19.1 ps at SS and hold by 7.9 ps at FF.
-Every figure of the top below is read on that layout unless it says otherwise.
+The partition's layout passed a whole sign-off run (partition sign-off 5).
+The top's hand-off views come from its sixth layout pass after the ECO stage's threshold-voltage swaps and the mend of the router's last faults (top finish 4).
+That layout routes clean and passes lvs and the clocks check in its sign-off run (top sign-off 5), and it misses setup by 11.2 ps at SS on three endpoints and the slew limit on 24 pins at SS.
+Every figure of the top below is read on that layout, or on the same layout before the mend moved two cells (top sign-off 4), unless it says otherwise.
 Runs are named as in the run table of Kedge-ESP runs, and the tables give times in ps.
 
 Placement and pins
@@ -47,25 +47,23 @@ Insertion delay and skew
 
 The insertion delay from the block's clock pin to any flop or SRAM clock pin, across both levels, must stay within 590 ps, and the skew within 100 ps.
 The query engine and transport balance their trees to the same 590 ps.
-We measure both with ``make flat-clock`` on the final netlists and extracted parasitics of top sign-off 2 and partition sign-off 4.
-It was run at SS and FF, and the figures across both levels at TT were not measured.
+We measure both with ``make flat-clock`` on the final netlists and extracted parasitics of top sign-off 5 and partition sign-off 5.
+It was run at SS and FF in both modes and passes in each, and the figures across both levels at TT were not measured.
 
 =========================================  ==============  ============  ==============  =======
 ``core_clk``, flat across both levels      SS              TT            FF              limit
 =========================================  ==============  ============  ==============  =======
-insertion, every flop and SRAM clock pin   437.7 to 570.6  not measured  294.9 to 385.2  590
-skew                                       132.8, fails    not measured  90.3            100
-SRAM clock pins                            480.8 to 546.8  not measured  319.0 to 369.4  --
-top's tree to the partition clock pins     266.7 to 310.8  not measured  185.3 to 222.0  240 planned
-partition trees, clock pin to sinks        169.2 to 239.5  not measured  109.4 to 151.3  340 planned
+insertion, every flop and SRAM clock pin   418.8 to 503.4  not measured  263.4 to 333.7  590
+skew                                       84.6            not measured  70.2            100
+SRAM clock pins                            467.3 to 500.7  not measured  305.2 to 330.3  --
+top's own registers                        418.8 to 468.4  not measured  263.4 to 300.1  --
+top's tree to the partition clock pins     254.8 to 266.5  not measured  172.2 to 183.8  240 planned
+partition trees, clock pin to sinks        169.2 to 238.8  not measured  109.3 to 150.8  340 planned
 =========================================  ==============  ============  ==============  =======
 
-The latest sinks are the arbiter's registers at the spine's centre (``u_arbiter/dest_mask[93]`` at 570.6 ps at SS) and the earliest are inside the partitions.
-The top's tree reaches the four east partitions 35 to 44 ps after the four west ones at SS, which is most of the skew miss.
-Note that these figures come from a layout with open misses.
-One of its LVS shorts joins a leaf clock net (``clknet_leaf_0_core_clk_registers2``) to VDD and VSS, and one leaf clock pin has 74.4 ps of slew at TT against 60 ps.
-The figures describe that layout as drawn, faults included.
-``ref_clk`` has three sinks, reached at 113.2 to 113.7 ps at SS and 72.0 to 72.4 ps at FF in the same run.
+The latest sinks are inside the partitions (``u_part5/u_pages.g_list[9].count[4]`` at 503.4 ps at SS), and the earliest are the top's slot registers (``u_slot2/in_dest[1]`` at 418.8 ps).
+The repeated trunk brings the eight partition clock pins within 11.7 ps of each other at SS.
+``ref_clk`` has three sinks, reached at 109.5 to 109.8 ps at SS and 69.4 to 69.6 ps at FF in the same run.
 
 The sign-off command times each level by itself, with the partitions of the top taken by their Liberty views.
 It reads the mean clock arrival at the port registers, which is what the port budgets count from, at every corner.
@@ -75,25 +73,25 @@ The limit on each port register's spread from that mean is the sign-off command'
 ================================================  =====  =====  =====  =====  =====================
 figure                                            SS     TT     FF     limit  run
 ================================================  =====  =====  =====  =====  =====================
-mean arrival at the top's port registers          478.9  369.8  309.5  --     top sign-off 2
-largest spread of a top port register from it     42.2   34.1   31.7   62.5   top sign-off 2
-mean arrival at the partition's port registers    229.0  169.3  136.6  --     partition sign-off 4
-largest spread of a partition port register       33.0   25.2   20.7   62.5   partition sign-off 4
+mean arrival at the top's port registers          415.8  318.5  264.5  --     top sign-off 4
+largest spread of a top port register from it     15.0   12.6   11.3   62.5   top sign-off 4
+mean arrival at the partition's port registers    229.0  169.3  136.6  --     partition sign-off 5
+largest spread of a partition port register       33.0   25.2   20.7   62.5   partition sign-off 5
 ================================================  =====  =====  =====  =====  =====================
 
-The partition alone, measured by ``make part-clock`` on the layout of partition sign-off 4, has 197.7 to 265.3 ps of insertion at SS and 67.7 ps of skew.
+The partition alone, measured by ``make part-clock`` on the layout of partition sign-off 4 (the same layout as partition sign-off 5), has 197.7 to 265.3 ps of insertion at SS and 67.7 ps of skew.
 It passed at TT and FF as well, and those figures were not recorded.
 
 The port budgets assume that the registers on both sides of an interface are clocked at about the same time.
-The block's port registers are clocked at a mean of 478.9 ps at SS, 111 ps before the 590 ps cap.
-Where a neighbour's port registers are clocked at 590 ps, that neighbour loses 111 ps of its share on the block's inputs and gains it on the block's outputs, and for hold it is the other way round.
-As an example, the query engine then has 560 − 111 = 449 ps from the clock edge at its port registers to the ``row0_tdata`` pins.
+The block's port registers are clocked at a mean of 415.8 ps at SS, 174 ps before the 590 ps cap.
+Where a neighbour's port registers are clocked at 590 ps, that neighbour loses 174 ps of its share on the block's inputs and gains it on the block's outputs, and for hold it is the other way round.
+As an example, the query engine then has 560 − 174 = 386 ps from the clock edge at its port registers to the ``row0_tdata`` pins.
 
 Port timing
 -----------
 
 Each port budget is counted from the mean clock arrival at the block's port registers, and the same budget holds in both directions of an interface.
-The table gives the SDC's maximum delay outside the block and what is left inside (1,250 − outside − 35), with the worst slack that top sign-off 2 read on each group.
+The table gives the SDC's maximum delay outside the block and what is left inside (1,250 − outside − 35), with the worst slack that top sign-off 2 read on each group, on the fourth layout pass; these slacks were not read again on the sixth.
 Every minimum delay is 0.
 The setup and hold columns are the worst of SS, TT and FF in the functional mode, and of the same corners in the scan mode for the scan ports.
 
@@ -125,7 +123,7 @@ Reference register
 The project's SDCs take their reference register from ``at_mean_arrival``, a procedure of the sign-off command, while they are read.
 Before the clock tree that is the ideal clock, and after it the register whose clock arrival is nearest the mean arrival at the port registers, named as a ``-reference_pin`` and picked at each corner.
 It need not be a port register.
-In top sign-off 2 the pick was ``u_slot5/g_entry[2].data[110]`` at SS (478.9 ps), ``u_slot5/g_entry[4].data[20]`` at TT (369.8 ps) and ``u_arbiter/g_credit[75].count[5]`` at FF (309.5 ps).
+In top sign-off 2, on the fourth layout pass, the pick was ``u_slot5/g_entry[2].data[110]`` at SS (478.9 ps), ``u_slot5/g_entry[4].data[20]`` at TT (369.8 ps) and ``u_arbiter/g_credit[75].count[5]`` at FF (309.5 ps).
 
 The hand-off SDCs must read in any timer without that procedure, so ``make views`` picks one register on the final layout, nearest the mean at all three corners at once, names it, and sets the clocks propagated.
 The current hand-off SDCs name these registers:
@@ -133,12 +131,12 @@ The current hand-off SDCs name these registers:
 ==============  ======  ============  ==================================================  ======================
 level           mode    clock         reference pin in the hand-off SDC                   layout
 ==============  ======  ============  ==================================================  ======================
-``kedge_esp``   func    ``core_clk``  ``u_slot5/g_entry[2].data[4]$_DFF_P_/CLK``          top finish 2
-``kedge_esp``   func    ``ref_clk``   ``u_reset.u_ref_sync.q$_DFF_PN0_/CLK``              top finish 2
-``kedge_esp``   scan    ``core_clk``  ``u_slot1/in_valid$_SDFF_PN0_/CLK``                 top finish 2
-``kedge_esp``   scan    ``ref_clk``   ``u_reset.u_ref_sync.q$_DFF_PN0_/CLK``              top finish 2
-``kedge_part``  func    ``core_clk``  ``u_read.g_desc[26].entry[52]$_DFF_P_/CLK``         partition sign-off 4
-``kedge_part``  scan    ``core_clk``  ``u_read.grant_q$_SDFF_PN0_/CLK``                   partition sign-off 4
+``kedge_esp``   func    ``core_clk``  ``u_tx0/g_entry[1].entry[131]$_DFF_P_/CLK``         top finish 4
+``kedge_esp``   func    ``ref_clk``   ``u_tick.toggle$_SDFF_PN0_/CLK``                    top finish 4
+``kedge_esp``   scan    ``core_clk``  ``u_arbiter/head_seen[77]$_SDFF_PN0_/CLK``          top finish 4
+``kedge_esp``   scan    ``ref_clk``   ``u_tick.toggle$_SDFF_PN0_/CLK``                    top finish 4
+``kedge_part``  func    ``core_clk``  ``u_read.g_desc[26].entry[52]$_DFF_P_/CLK``         partition sign-off 5
+``kedge_part``  scan    ``core_clk``  ``u_read.grant_q$_SDFF_PN0_/CLK``                   partition sign-off 5
 ==============  ======  ============  ==================================================  ======================
 
 The name belongs to one layout and changes whenever the layout is rebuilt, and ``make views`` then writes it again.
@@ -189,14 +187,12 @@ The chains run from the ``QN`` of each ``SDFH`` flop to the ``SI`` of the next, 
 Only the shift is a mode of the constraints.
 Capture, with ``scan_en`` at 0, is timed by the functional mode, and the switching of ``scan_en`` itself is timed in neither mode, because both hold it constant.
 
-The hand-off netlists carry the chains below, and ``make top-scan-shift`` shifted a pattern through all 41 of them with no error on the netlists of top finish 2 and partition sign-off 4.
-The top's chains in that netlist were cut by flop count alone.
-The flow now cuts them two to each tap's stretch of the spine, west half and east half, so that no shift path runs from one tap's tree to another's.
-The sixth layout pass (top placement 5, 004b6c5) is stitched that way, and its lengths are given for comparison.
-That pass has been taken to its global route only, and its chains have not been simulated.
+The hand-off netlists carry the chains below, and ``make top-scan-shift`` shifted a pattern through all 41 of them with no error on the netlists of top finish 4 and partition sign-off 5.
+The top's chains are cut two to each tap's stretch of the spine, west half and east half, so that no shift path runs from one tap's tree to another's.
+The fourth pass's lengths, cut by flop count alone, are given for comparison.
 
 =========  ===================================  ====================  ==================  ==========================
-chain      ports                                flops, top finish 2   flops, sixth pass   stretch in the sixth pass
+chain      ports                                flops, fourth pass    flops, hand-off     stretch
 =========  ===================================  ====================  ==================  ==========================
 0 to 31    ``scan_in[k]``, ``scan_out[k]``      1,676 each            1,676 each          the partitions
 32         ``scan_in[32]``, ``scan_out[32]``    1,493                 1,482               tap 3, east half
@@ -211,10 +207,10 @@ chain      ports                                flops, top finish 2   flops, six
 =========  ===================================  ====================  ==================  ==========================
 
 Chain 4p + j is chain j of partition p.
-The partition's chains are those of the layout of partition sign-off 4 in both.
+The partition's chains are those of the layout of partition sign-off 5 in both.
 Tap 0 feeds the west column of partitions and its stretch of the spine, and tap 3 the east one.
-In the hand-off netlists the partition chains and chains 35 and 39 have an even length and return the pattern as it went in, while the other top chains and chain 40 invert it; in the sixth pass chains 32 and 33 are even and chains 34 to 39 odd.
-A load takes as many shift cycles as the longest chain, 1,676 in the hand-off netlists and 2,043 in the sixth pass.
+In the hand-off netlists the partition chains and chains 32 and 33 have an even length and return the pattern as it went in, while chains 34 to 40 invert it.
+A load takes as many shift cycles as the longest chain, 2,043.
 
 Supplies and IR drop
 --------------------
@@ -231,9 +227,9 @@ The static drop limit of 3% per rail is split between the levels, because their 
 ==============  =====  ================  ================  ===============================================  ======================
 level           limit  VDD               VSS               load                                             run
 ==============  =====  ================  ================  ===============================================  ======================
-``kedge_part``  0.5%   0.161%, 1.13 mV   0.195%, 1.36 mV   30.1 mW on the workload, 4 mW added per SRAM     partition sign-off 4
-``kedge_esp``   2.5%   0.77%, 5.36 mV    0.87%, 6.08 mV    255.4 mW, each partition at its run's 30.1 mW    top sign-off 2
-both, added     3%     0.93%             1.06%             --                                               --
+``kedge_part``  0.5%   0.161%, 1.13 mV   0.195%, 1.36 mV   30.1 mW on the workload, 4 mW added per SRAM     partition sign-off 5
+``kedge_esp``   2.5%   0.82%, 5.71 mV    0.92%, 6.42 mV    255.0 mW, each partition at its run's 30.1 mW    top sign-off 4
+both, added     3%     0.98%             1.11%             --                                               --
 ==============  =====  ================  ================  ===============================================  ======================
 
 Both runs are static at TT (0.7 V) with ideal supplies at the feed points, so the bumps and the package are not counted.
@@ -258,7 +254,7 @@ Hand-off views
 --------------
 
 ``make views`` builds the hand-off views of both levels from each level's final layout and writes them under ``build/views/``, one folder for each level.
-The current sets were built from the layouts of partition sign-off 4 and top finish 2.
+The current sets were built from the layouts of partition sign-off 5 and top finish 4.
 
 =================  ==========================================  ===============================================
 view               file, for NAME = kedge_esp or kedge_part    contents
@@ -303,8 +299,8 @@ Vt rule
 
 The block uses RVT and LVT cells only, because the product mask set has no SLVT implant.
 The hand-off netlists hold no SLVT cell.
-The top's (top finish 2) has 32,528 RVT and 24,805 LVT cells, and the partition's (partition sign-off 4) 29,284 RVT and 9,880 LVT.
-The Vt-mix check now also counts each level's cells in the GDS, but the current Vt-mix files were written before that and count the netlists only.
+The top's (top finish 4) has 30,750 RVT and 24,933 LVT cells, and the partition's (partition sign-off 5) 29,284 RVT and 9,880 LVT.
+The Vt-mix file of each level counts the netlist and the cells of each level in the GDS, and both read no SLVT cell.
 Cells that the chip team adds around the block, and any ECO inside it, must keep to RVT and LVT too.
 
 Open items
@@ -313,10 +309,9 @@ Open items
 The misses below stand in ``signoff/pending`` with their figures, and the README's section "Known weaknesses" gives their causes.
 All the misses are in the top's layout that the hand-off views come from.
 
-* The detailed route left 295 faults at the spine's centre (281 by sign-off's own count), and LVS finds two shorts.
-* Setup misses by 19.1 ps at SS on 50 endpoints, the slots' arbitration registers, and hold by 7.9 ps at FF on 15 scan shift paths between the trees of two taps.
-  Across both levels the flat run reads -19.3 ps and -8.4 ps.
-* Skew across both levels is 132.8 ps at SS, and one leaf clock pin has 74.4 ps of slew at TT.
-* There are 229 slew misses at SS, 75 of them on the ``scan_en`` net to the clock gates.
-* The fifth layout pass stopped before its detailed route, so no layout newer than the fourth pass has been routed or has views.
+* Setup misses by 11.2 ps at SS on three endpoints, from ``u_slot3/read_pointer[1]`` to the ``tx_tlast`` and ``tx_tdata`` registers of the transport ports.
+  Across both levels the flat run reads -11.6 ps; hold is met, +2.5 ps at FF across both levels.
+* There are 24 slew misses at SS, 13 at TT and 19 at FF, the worst on three arbiter ``grant_dest`` bits (448.3 ps at SS against 320 ps).
+* The top's port registers are clocked at a mean of 415.8 ps at SS, 174 ps before the 590 ps that the neighbours balance to (section "Insertion delay and skew").
+* The drc and IR checks of the mended layout's sign-off run had not finished when these notes were written; the same layout before the mend passed both (top sign-off 4).
 * Every SRAM timing and power figure rests on the fakeram's typical-only Liberty view and is an estimate.

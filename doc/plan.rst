@@ -702,15 +702,19 @@ part 15, fill of entry 7 resets to 8           equivalent at the table's ports  
 part 16, fit check without fill bit 5          equivalent at the table's ports, because an open entry never          ``part_16``          183 s
                                                holds a fill of 32
 part 22, ``s1_expired`` stuck at 0             not equivalent. A page whose timeout expires in mid-row is sealed     ``part_22``,         about 30 s
-                                               after the row's last beat, but in the mutant only when the seal       fails at step 6
-                                               scan comes round, so its frame leaves later
+                                               after the row's last beat, but in the mutant only when the seal       fails at step 6;
+                                               scan comes round, so its frame leaves later. That stays within the    ``reset_random``
+                                               interface's 2*D free cycles (0 to 11 cycles later on an idle lane),   seed 3
+                                               and ``reset_random`` (seed 3) catches it only by 2 cycles of the
+                                               bench's seal-time bound
 part 102, seal queue entry written without     undecided. The oldest entry changes only while four sealed pages      none
 ``seal_push``                                  wait and the oldest still has a beat in the write buffer, and no
                                                test or proof has reached that state
-part 109, ``double_seal`` never set            not equivalent. A one-beat row at or above the threshold for a        ``part_109``,        5 s
-                                               destination whose open page must seal makes two seals in one          fails at step 4
-                                               cycle, the second is lost and its page is never sent (shown after
-                                               a threshold of 4 B is written over an open page)
+part 109, ``double_seal`` never set            not equivalent. A one-beat row at or above the threshold for a        ``part_109``,        5 s;
+                                               destination whose open page must seal makes two seals in one          ``+test=seal``
+                                               cycle, the second is lost and its page is never sent (shown after     fails on it
+                                               a threshold of 4 B is written over an open page). The bench's
+                                               ``double_seal`` trials at the end of ``+test=seal`` catch it
 esp 14, gate of descriptor 17 shut in reset    undecided. It needs every granted page to have had its descriptor     ``esp_14``           time-out at
                                                written since the reset, which the read engine proof assumes                               1,400 s
                                                and nothing proves

@@ -62,6 +62,12 @@ top detailed route 6  fe817a8   route, 12 iterations    -48.7     -1,764.7    -2
 top ECO 3             fe817a8   ECO, Vt swaps           -11.2     -24.7       +2.5      0         4       135 swaps, 5 of them for hold
 top finish 3          fe817a8   GDS, extracted (own)    -11.2     -24.7       +1.4      0         4       24 slew, see top_sixth_pass.rst
 top sign-off 3        fe817a8   slack, clocks, electr.  -11.2     --          +2.5      0         --      partial: clocks pass, 24 slew
+top sign-off 4        1f57fec   GDS, whole signoff      -11.2     --          +2.5      0         4       FAIL: 24 pass, 4 route faults
+top ECO repair 2      --        ECO repair on route 6   -40.8     -1,275.4    +5.1      --        1       63 nets routed, outside flow
+top mend 1            82bc2e0   mend of route faults    -11.2     -24.6       +2.6      0         0       2 cells moved, 11 nets routed
+top finish 4          82bc2e0   GDS, extracted (own)    -11.2     -24.6       +1.5      0         0       24 slew, see top_sixth_pass.rst
+partition sign-off 5  1f57fec   whole signoff, again    +9.8      0           +4.3      0         0       PASS, after the egress grouping
+top sign-off 5        8e0a083   GDS, whole signoff      -11.2     --          +2.5      0         0       routing, lvs clean; 24 slew
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:
@@ -78,7 +84,7 @@ Records:
 * top_fourth_route.rst, the top rebuilt with the mended grid and the routed partition's views, the ECO trials, the ECO stage of Vt swaps, the route stopped at 295 faults and the second whole sign-off run.
 * top_fifth_route.rst, the causes of the fourth route's faults, skew and hold misses read on its databases, and the fifth pass with thinner grid via stacks, a wider centre band, the clock trunk on M5 to M7 and hold swaps in the ECO stage.
 * top_egress_grouping.rst, the nets across the spine's centre by class and the egress buses ORed by spine half.
-* top_sixth_pass.rst, the repeated clock trunk, chains kept to one tap's tree, far clock sinks moved, and the sixth pass on the grouped egress buses, met at global route and routed to 4 faults.
-* top_eco_repair_trial.rst, a trial of sizing and buffering on the fourth route with an incremental detailed route of the changed nets, stopped with new faults in the spine's centre.
+* top_sixth_pass.rst, the repeated clock trunk, chains kept to one tap's tree, far clock sinks moved, and the sixth pass on the grouped egress buses, met at global route, routed to 4 faults, mended to none, and its whole sign-off runs.
+* top_eco_repair_trial.rst, trials of sizing and buffering with an incremental detailed route of the changed nets: on the fourth route, stopped with new faults in the spine's centre, and on the sixth, routed to one fault but 40.8 ps short of setup.
 
 The partition's clock tree reads 293 ps of insertion at SS against its 340 ps share, and 65 ps of skew (scripts/clock_tree.tcl on the tree with estimated parasitics).

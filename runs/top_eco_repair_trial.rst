@@ -151,3 +151,40 @@ The runs of this trial took about 2 h 30 min in all, past the two hours planned,
 
 The stage works as an incremental route (only the changed nets lose their wires), but on the fourth route the changed cells sit where the centre has no free tracks, so a route that keeps every other wire cannot close there.
 Whether the fifth pass's wider centre band and thinner via stacks leave room for it, or whether the repair must keep its new cells out of the centre, is the next thing to try.
+
+Second trial, on the sixth pass
+-------------------------------
+
+The stage ran again on the sixth pass's ``eco.odb`` (135 swaps) with its ``route.spef`` and the route's four faults, in a folder of its own on ten threads, with a whole sign-off run of the same pass beside it.
+Two changes came first: the nets named in the route's faults lose their wires too (four nets), and the router goes on to its twelfth iteration, since the three incremental ones cannot take apart wires that they did not lay.
+A first run with the old limit of three iterations was stopped after its first: 622 violations.
+
+.. code-block:: text
+
+   setup WNS -11.2 ps, TNS -24.7 ps, hold WNS 2.5 ps, 34 slew and 0 capacitance violations   (route.spef)
+   [INFO RSZ-0039] Resized 6 instances.
+   [INFO RSZ-0038] Inserted 21 buffers in 31 nets.
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   setup WNS 5.1 ps, TNS 0.0 ps, hold WNS 5.1 ps, 2 slew and 0 capacitance violations   (changed nets estimated)
+   max displacement          114.1 u
+   eco repair: 30 cells new, resized or moved, 63 nets changed, 39 wires destroyed here
+   [INFO DRT-0199]   Number of violations = 622.     (iterations 0 to 11: 622, 21, 14, 11, 11, 1, 1, 1, 1, 1)
+   eco repair: 4 router violations before, 1 after, 1 new
+
+The route of the 63 nets took 47 min 41 s (the first two iterations 19 and 18 min, the rest under three minutes each); the stage took 3,493 s.
+The one fault left is a short on M3 between ``g_bus[0].data_by_slot[54]`` and VDD at (450.18, 170.35) um, in the same place as the route's four: the port 0 egress bus's east OR tree, whose OR4x1 cells sit under the grid's M7 strap at x = 450 um, where the strap's via stacks land on M3 at every rail.
+That fault led to the mend stage (``runs/top_sixth_pass.rst``, section "Mend").
+
+The extraction of the repaired route read worse timing than the ECO stage's:
+
+.. code-block:: text
+
+   setup WNS -40.8 ps, TNS -1275.4 ps, hold WNS 5.1 ps, 22 slew and 0 capacitance violations   (eco_repair.spef)
+   wire25614/Y (BUFx24_ASAP7_75t_R)   fanout 99, 98.9 fF
+   u_slot0/_4025_/B                   slew 312.5 ps, wire delay 103.8 ps
+
+The worst paths run from ``u_slot0/read_pointer[0]`` to the ``tx_tdata`` registers of both ports through ``net25613``, a net of 100 pins that the repair changed (a load split off) and whose wires were therefore laid again.
+Its new route gives 103.8 ps of wire delay to one load; on the route's extraction these paths were not among the worst.
+Why the router laid that net so long was not traced.
+The stage was left out of the flow again: on this pass it trades 11.2 ps of setup on three endpoints for 40.8 ps on many.
+The stage then stopped on the new fault, as it was written at the time, and its closing steps (database, extraction, timing) were run alone on the database that it left (``eco_repair_failed.odb``), only to read this timing; the stage now keeps its faults, as the route stage does.

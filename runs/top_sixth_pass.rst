@@ -203,9 +203,109 @@ The clocks check passes on this layout (13 of 14 items, 1,190 s; the one failing
 The fourth pass failed it on a clock pin's slew (74.4 ps at TT).
 ``make flat-clock`` across both levels has not been run on it.
 
-Not run
--------
+Whole sign-off (top sign-off 4)
+-------------------------------
 
-No whole sign-off run of the sixth pass was made in this session, so its routing, lvs, drc, antenna and IR figures in sign-off are not known.
-The scan shift simulation of the new chains, the flat timing and the flat clock check on the new layout have not run, and the hand-off views were not rebuilt from it.
-The tree stage's 5,288 hold buffers were not traced further than the count by pin type above.
+``signoff run signoff/kedge_esp.toml -j 8`` (out ``signoff_s9a``) on the same GDS and database, with two ECO trials beside it on the machine, at 1f57fec's files:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 871 s
+   OPEN  slack        41 of 42 items passed, 881 s
+   PASS  power        4 of 4 items passed, 1097 s
+   PASS  mutants      2 of 2 items passed, 1535 s
+   PASS  ir           2 of 2 items passed, 1579 s
+   PASS  clocks       13 of 13 items passed, 1703 s
+   OPEN  lvs          6 of 7 items passed, 1720 s
+         fail shorts: 1 shorts: g_bus[0].data_by_slot[566] to net15668 on M2 at 450.072 170.865 um
+   OPEN  routing      4 of 7 items passed, 3338 s
+         fail rules/Lef58EolKeepOut/M2: 3 ... g_bus[0].data_by_slot[512] and g_bus[0].east_data[0] at 450.036 170.406 um ...
+         fail rules/Short/M2: 1 ... g_bus[0].data_by_slot[566] and net15668 at 450.072 170.865 um
+   PASS  drc          3 of 3 items passed, 10347 s
+         note: the deck ran on 408 of the die's 2040 windows; --seed draws others
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail kedge_part: build/kedge_part/signoff_full/report.json says PASS, but changed since: rtl/kedge_esp.sv
+   FAIL  record       14 of 17 items passed, 0 s
+   SIGNOFF FAIL kedge_esp (not signed off): 24 passed; failed: levels, record; open: routing, lvs, slack, electrical
+
+Sign-off finds the router's four faults and nothing else in routing, and one short in lvs; drc passes on its draw of windows.
+Slack and electrical read as in the partial run above.
+The clocks check reads the port registers within 15.0 ps of each other at SS (mean 415.8 ps), and IR drop is 0.82% on VDD and 0.92% on VSS (0.77% and 0.87% in the fourth pass); power is 255 mW at TT on the workload, 240.8 mW of it in the SRAMs at the fakeram's typical-only estimate.
+The top's mutant draw leaves survivors 14, 22, 100 and 106 (Kedge-ESP plan, section "Mutant survivors").
+
+Two checks fail on records, not on the layout.
+``levels`` fails because the partition's sign-off report predates the egress grouping (004b6c5): the partition's bench runs inside the top's RTL, so its report names ``rtl/kedge_esp.sv`` among its inputs.
+``record`` fails because ``runs/signoff.csv`` holds the fourth pass's cell area and wire length, and no aspect ratio.
+Both are answered by sign-off runs with ``--record``, the partition's first.
+
+Mend
+----
+
+The four faults lie in the port 0 egress bus's east OR tree, in a cluster of OR4x1 and OR2x2 cells under the grid's M7 strap at x = 449.9 to 450.5 um.
+The strap's via stacks land on M2 to M6 at every VDD rail, in a column 0.1 um wide (x = 450.148 to 450.252 um), so a pin under that column has no free vertical track past the next rail.
+The second ECO repair trial (``top_eco_repair_trial.rst``) routed the four faulted nets again and was left with one short of the same kind (``g_bus[0].data_by_slot[54]`` to VDD on M3 at 450.18, 170.35 um), to a pin of ``_1031_``.
+
+The mend stage (``flow/kedge_esp/eco_mend.tcl``) reads the ECO stage's database and the route's fault list.
+Every cell on a faulted net that lies within 1 um of its fault gets a hard placement blockage over its own footprint, every other cell is locked, and ``detailed_placement`` moves it to the nearest free site; the blockages go, and the faulted nets and the moved cells' nets lose their wires and are routed again (incremental global route, then ``detailed_route`` to its twelfth iteration).
+
+It ran first as a trial on the ECO stage's database, in a folder of its own on ten threads beside the sign-off run and the partition's, with the stage's commands as committed in 82bc2e0 (the trial's copy differed only in the path of its first ``source`` and in comments); its database, SPEF and reports were then put in place as the stage's output, with the stamp that make writes for them, and make ran the finish and the GDS from there.
+
+.. code-block:: text
+
+   eco mend: moving _1031_ (OR4x1_ASAP7_75t_L) from 449.928 170.64
+   eco mend: moving _1193_ (OR4x1_ASAP7_75t_L) from 449.928 170.37
+   max displacement            0.4 u
+   eco mend: _1031_ now at 449.55 170.64
+   eco mend: _1193_ now at 450.306 170.37
+   eco mend: 2 cells moved, 11 wires destroyed (...)
+   [INFO DRT-0199]   Number of violations = 97.        (after the first iteration; 34, 24, 23 and 23 after the next four, then 3, 2, 2)
+   [INFO DRT-0199]   Number of violations = 0.
+   eco mend: 4 router faults before, 0 after
+   setup WNS -11.2 ps, TNS -24.6 ps, hold WNS 2.6 ps, 34 slew and 0 capacitance violations
+
+The route of the 11 nets took 55 min 36 s of the stage's 4,120 s; as in the repair trial, the first two iterations walk the whole die (about 20 minutes each) however few nets are open.
+Timing is unchanged against the ECO stage (-11.2 ps setup, +2.5 ps hold), and the finish's own extraction reads -11.2 ps, +1.5 ps of hold and 24 slew misses at SS.
+
+The stage was not run end to end by make, and a repeat at ten threads was not made, so that the trial's database is what make would write is assumed from the router's fixed thread count, not shown.
+The cause sits in the floorplan: cells may be placed under the straps' via columns, and the egress OR trees of the spine are dense there.
+A placement blockage under each via column, from the floorplan on, would keep the route from meeting it; that needs a pass from placement and was not tried.
+
+Sign-off after the mend (top sign-off 5)
+----------------------------------------
+
+``signoff run signoff/kedge_esp.toml --record -j 8`` (out ``signoff_full``) on the mended layout, at 8e0a083's files, after the partition's own run (partition sign-off 5, ``--record``, at 1f57fec's files: SIGNOFF PASS, 28 checks, setup +9.8 ps, hold +4.3 ps, IR 0.195%).
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1096 s
+   OPEN  slack        41 of 42 items passed, 1106 s
+         fail setup/func/SS: -0.011187 ns (at least 0), u_slot3/read_pointer[1]$_SDFFE_PN0P_/QN to u_tx0/tx_tlast$_SDFF_PN0_/D; 3 of 26110 endpoints miss
+   PASS  clocks       13 of 13 items passed, 1900 s
+   FAIL  lvs          7 of 8 items passed, 1975 s
+         fail pending/*: nothing fails under the pending row kedge_esp:lvs: remove the row
+   PASS  mutants      2 of 2 items passed, 2076 s
+   FAIL  routing      6 of 7 items passed, 2404 s
+         fail pending/*: nothing fails under the pending row kedge_esp:routing: remove the row
+
+Routing and lvs are clean, and their pending rows are removed.
+Slack and electrical read as before the mend: the mend moved two cells by 0.4 um and laid 11 nets again.
+The eight slew pins that the flow's report lists first lie on four kinds of net: three ``grant_dest`` bits of the arbiter, each an INVx2 driving one far partition pin (448.3 ps at SS), the 102 loads of ``u_slot0/wire18094`` (a BUFx24), one egress OR2x2 output to ``u_tx1``, and the ``scan_out[15]`` port buffer (a BUFx2).
+
+Across both levels, on this run's netlist and SPEF and the partition's (``make flat-timing``, one mode and corner a session, 369,027 leaf cells, 0 drivers without parasitics):
+
+================  ===========================  ==============
+mode, corner      setup                        hold
+================  ===========================  ==============
+func, SS          -11.6 ps, 3 endpoints        +22.6 ps
+func, FF          +282.8 ps                    +2.5 ps
+scan, SS          +1,039.7 ps                  +22.6 ps
+scan, FF          +1,148.6 ps                  +2.5 ps
+================  ===========================  ==============
+
+``make top-scan-shift`` on the finish's netlists (Icarus, 2,668 s) shifts through all 41 chains with 0 errors: the top's eight of 1,219 to 2,043 flops, the partitions' 32 of 1,676 and the one of ``ref_clk``.
+``make views`` rebuilt both levels' hand-off views from these final files; the Vt mix reads 0 SLVT cells in both netlists and GDS (the top's own cell 30,750 RVT and 24,933 LVT).
+
+Across both levels, ``make flat-clock`` on the same files passes in both modes at SS and FF: insertion 418.8 to 503.4 ps and skew 84.6 ps at SS (limits 590 and 100 ps), 263.4 to 333.7 ps and 70.2 ps at FF, with the eight partition clock pins at 254.8 to 266.5 ps at SS.
+The fourth pass read 132.8 ps of skew at SS there, with the east partitions 35 to 44 ps late.
+
+The run's drc, IR, power and record checks were still running when this record was written; its drc had finished 130 of its 408 windows.
