@@ -309,3 +309,6 @@ Across both levels, ``make flat-clock`` on the same files passes in both modes a
 The fourth pass read 132.8 ps of skew at SS there, with the east partitions 35 to 44 ps late.
 
 The run's drc, IR, power and record checks were still running when this record was written; its drc had finished 130 of its 408 windows.
+
+The worst setup path runs from ``u_slot3/read_pointer[1]`` through its 82-load buffer (``u_slot3/load_slew18342``), the slot's output mux, the east half's egress OR tree (``_1228_``, ``_1229_``) and five repair buffers that take 0.35 ns to reach ``u_tx0/tx_tlast``; the capture register hangs on tap 3's clock-gate group behind a clone of ``u_tx0``'s output gate and is clocked at 0.383 ns at SS, 67 ps before the launch register (0.450 ns), of which reconvergence pessimism gives back 29.6 ps.
+A later capture clock on the transmit registers, or a shorter wire from the OR tree, would close it; neither was tried.
