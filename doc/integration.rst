@@ -313,5 +313,5 @@ All the misses are in the top's layout that the hand-off views come from.
   Across both levels the flat run reads -11.6 ps; hold is met, +2.5 ps at FF across both levels.
 * There are 24 slew misses at SS, 13 at TT and 19 at FF, the worst on three arbiter ``grant_dest`` bits (448.3 ps at SS against 320 ps).
 * The top's port registers are clocked at a mean of 415.8 ps at SS, 174 ps before the 590 ps that the neighbours balance to (section "Insertion delay and skew").
-* The drc and IR checks of the mended layout's sign-off run had not finished when these notes were written; the same layout before the mend passed both (top sign-off 4).
+* The IR and power checks of the mended layout's sign-off run could not run; the same layout before the mend passed both (top sign-off 4).
 * Every SRAM timing and power figure rests on the fakeram's typical-only Liberty view and is an estimate.

@@ -67,7 +67,7 @@ top ECO repair 2      --        ECO repair on route 6   -40.8     -1,275.4    +5
 top mend 1            82bc2e0   mend of route faults    -11.2     -24.6       +2.6      0         0       2 cells moved, 11 nets routed
 top finish 4          82bc2e0   GDS, extracted (own)    -11.2     -24.6       +1.5      0         0       24 slew, see top_sixth_pass.rst
 partition sign-off 5  1f57fec   whole signoff, again    +9.8      0           +4.3      0         0       PASS, after the egress grouping
-top sign-off 5        8e0a083   GDS, whole signoff      -11.2     --          +2.5      0         0       routing, lvs clean; 24 slew
+top sign-off 5        8e0a083   GDS, whole signoff      -11.2     --          +2.5      0         0       FAIL: 22 pass, drc pass, see record
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:

@@ -308,7 +308,23 @@ scan, FF          +1,148.6 ps                  +2.5 ps
 Across both levels, ``make flat-clock`` on the same files passes in both modes at SS and FF: insertion 418.8 to 503.4 ps and skew 84.6 ps at SS (limits 590 and 100 ps), 263.4 to 333.7 ps and 70.2 ps at FF, with the eight partition clock pins at 254.8 to 266.5 ps at SS.
 The fourth pass read 132.8 ps of skew at SS there, with the east partitions 35 to 44 ps late.
 
-The run's drc, IR, power and record checks were still running when this record was written; its drc had finished 130 of its 408 windows.
+The run ended at 6,524 s:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 1520 s
+         error run: macro.report: there is no file build/kedge_part/signoff_full/report.json
+   ERROR ir           0 of 1 items passed, 1520 s
+   PASS  drc          3 of 3 items passed, 6524 s
+         note: the deck ran on 408 of the die's 2040 windows; --seed draws others
+   ERROR levels       0 of 1 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL kedge_esp (not signed off): 22 passed; failed: routing, power, ir, lvs, levels; open: slack, electrical
+
+drc passes.
+The power, IR and levels checks could not run, because the partition's own sign-off run was going on beside it and had emptied its folder: both runs were started together to save time, which a top run must not do.
+Routing and lvs fail only on their pending rows, now removed.
+``runs/signoff.csv`` holds this run's figures, without the power, which the run could not read.
 
 The worst setup path runs from ``u_slot3/read_pointer[1]`` through its 82-load buffer (``u_slot3/load_slew18342``), the slot's output mux, the east half's egress OR tree (``_1228_``, ``_1229_``) and five repair buffers that take 0.35 ns to reach ``u_tx0/tx_tlast``; the capture register hangs on tap 3's clock-gate group behind a clone of ``u_tx0``'s output gate and is clocked at 0.383 ns at SS, 67 ps before the launch register (0.450 ns), of which reconvergence pessimism gives back 29.6 ps.
 A later capture clock on the transmit registers, or a shorter wire from the OR tree, would close it; neither was tried.
