@@ -228,7 +228,7 @@ The static drop limit of 3% per rail is split between the levels, because their 
 level           limit  VDD               VSS               load                                             run
 ==============  =====  ================  ================  ===============================================  ======================
 ``kedge_part``  0.5%   0.161%, 1.13 mV   0.195%, 1.36 mV   30.1 mW on the workload, 4 mW added per SRAM     partition sign-off 5
-``kedge_esp``   2.5%   0.82%, 5.71 mV    0.92%, 6.42 mV    255.0 mW, each partition at its run's 30.1 mW    top sign-off 4
+``kedge_esp``   2.5%   0.82%, 5.71 mV    0.92%, 6.42 mV    255.0 mW, each partition at its run's 30.1 mW    top sign-off 5b
 both, added     3%     0.98%             1.11%             --                                               --
 ==============  =====  ================  ================  ===============================================  ======================
 
@@ -313,5 +313,4 @@ All the misses are in the top's layout that the hand-off views come from.
   Across both levels the flat run reads -11.6 ps; hold is met, +2.5 ps at FF across both levels.
 * There are 24 slew misses at SS, 13 at TT and 19 at FF, the worst on three arbiter ``grant_dest`` bits (448.3 ps at SS against 320 ps).
 * The top's port registers are clocked at a mean of 415.8 ps at SS, 174 ps before the 590 ps that the neighbours balance to (section "Insertion delay and skew").
-* The IR and power checks of the mended layout's sign-off run could not run; the same layout before the mend passed both (top sign-off 4).
 * Every SRAM timing and power figure rests on the fakeram's typical-only Liberty view and is an estimate.

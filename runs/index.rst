@@ -68,6 +68,7 @@ top mend 1            82bc2e0   mend of route faults    -11.2     -24.6       +2
 top finish 4          82bc2e0   GDS, extracted (own)    -11.2     -24.6       +1.5      0         0       24 slew, see top_sixth_pass.rst
 partition sign-off 5  1f57fec   whole signoff, again    +9.8      0           +4.3      0         0       PASS, after the egress grouping
 top sign-off 5        8e0a083   GDS, whole signoff      -11.2     --          +2.5      0         0       FAIL: 22 pass, drc pass, see record
+top sign-off 5b       8e0a083   power, ir, levels       --        --          --        --        --      all three pass, IR 0.92%
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:

@@ -326,5 +326,17 @@ The power, IR and levels checks could not run, because the partition's own sign-
 Routing and lvs fail only on their pending rows, now removed.
 ``runs/signoff.csv`` holds this run's figures, without the power, which the run could not read.
 
+The three checks were run again on their own once the partition's run had ended (``signoff run signoff/kedge_esp.toml --only power,ir,levels -j 12``, out ``signoff_s9c``, at 8e0a083's files, called top sign-off 5b in the run table):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 419 s
+   PASS  ir           2 of 2 items passed, 880 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: power_mw=254.99
+
+IR drop is 0.82% on VDD (5.71 mV) and 0.92% on VSS (6.42 mV) against 2.5%, and power 255 mW at TT on the workload.
+So every check of the mended top passes but slack and electrical.
+
 The worst setup path runs from ``u_slot3/read_pointer[1]`` through its 82-load buffer (``u_slot3/load_slew18342``), the slot's output mux, the east half's egress OR tree (``_1228_``, ``_1229_``) and five repair buffers that take 0.35 ns to reach ``u_tx0/tx_tlast``; the capture register hangs on tap 3's clock-gate group behind a clone of ``u_tx0``'s output gate and is clocked at 0.383 ns at SS, 67 ps before the launch register (0.450 ns), of which reconvergence pessimism gives back 29.6 ps.
 A later capture clock on the transmit registers, or a shorter wire from the OR tree, would close it; neither was tried.

@@ -11,7 +11,7 @@ It is built in ASAP7 from RVT and LVT cells only, at 800 MHz, as one top level (
 The design is **not signed off**.
 The partition is closed: its layout ends SIGNOFF PASS in a whole `signoff` run (partition sign-off 5, run at 1f57fec's files after the egress grouping).
 The top's sixth pass, rebuilt from synthesis on the egress buses grouped by spine half, with a repeated clock trunk and scan chains kept to one tap's tree, routes to 4 faults, and the mend stage moves the two cells under the grid's via column there and routes their nets again to none (top mend 1).
-Its whole sign-off run (top sign-off 5, at 8e0a083's files) finds routing and lvs clean and passes the clocks and drc checks (its power, IR and levels checks could not run, because the partition's run was going on beside it; see `runs/top_sixth_pass.rst`); setup misses by 11.2 ps at SS on 3 endpoints and 24 pins break the slew limit at SS, both listed in `signoff/pending` with their causes (`runs/top_sixth_pass.rst`).
+Its whole sign-off run (top sign-off 5, at 8e0a083's files) finds no routing or lvs fault (both checks failed only on their pending rows, since removed), passes the clocks and drc checks, and power, IR and levels in a run of their own (top sign-off 5b), so every check passes but these two: setup misses by 11.2 ps at SS on 3 endpoints and 24 pins break the slew limit at SS, both listed in `signoff/pending` with their causes (`runs/top_sixth_pass.rst`).
 The RTL is frozen; the one change since the freeze groups the egress buses by spine half (004b6c5, design review DR-21).
 Each figure below names its run in the run table (`runs/index.rst`) and the commit of that run; the run records in `runs/` tell the story of each pass.
 
@@ -24,7 +24,7 @@ Each figure below names its run in the run table (`runs/index.rst`) and the comm
 | partition timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | setup +9.8 ps, hold +4.3 ps (scan) | partition sign-off 5, 1f57fec |
 | top timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | setup -11.2 ps (3 endpoints to the tx registers), hold +2.5 ps; flat across both levels -11.6 ps and +2.5 ps | top sign-off 5, 8e0a083; `make flat-timing` on it |
 | clock insertion and skew, both levels | at most 590 ps and 100 ps | 418.8 to 503.4 ps, skew 84.6 ps at SS; 263.4 to 333.7 ps, skew 70.2 ps at FF | `make flat-clock` on top sign-off 5 and partition sign-off 5 |
-| static IR drop | 0.5% partition, 2.5% top | 0.195% partition; 0.82% VDD and 0.92% VSS at the top | partition sign-off 5, top sign-off 4 (1f57fec) |
+| static IR drop | 0.5% partition, 2.5% top | 0.195% partition; 0.82% VDD and 0.92% VSS at the top | partition sign-off 5, top sign-off 5b (8e0a083) |
 | DRC, LVS, routing | clean | partition clean; top clean in routing, lvs and drc after the mend (the deck on 408 of 2,040 windows) | partition sign-off 5, top sign-off 5 (8e0a083) |
 | partition utilization at start | 53% | 53.2% | partition placement, 5cf894d |
 | cells | about 208,000 placed | 369,027 leaf cells in the flat final netlists of both levels | `make flat-timing` on top sign-off 5 |
