@@ -97,7 +97,7 @@ proc touched {inst} {
 # Pins whose slew and paths the stage reports before and after its edits
 set watched_pins {u_arbiter/_09354_/Y u_arbiter/_09353_/Y u_arbiter/_09352_/Y u_arbiter/_09340_/Y
     u_arbiter/_09345_/Y output417/Y output428/Y u_tx1/_1470_/A1 _0558_/B u_slot3/_3024_/B
-    clone19350/A clone24866/A u_slot0/_4050_/B scan_in_33_buffer/A input385/Y}
+    clone19350/A clone24866/A u_slot0/_4050_/B scan_in_33_buffer/A wire18900/A input385/Y}
 set watched_ends {u_tx0/tx_tlast$_SDFF_PN0_/D u_slot6/queued[1]$_SDFF_PN0_/D u_slot2/queued[1]$_SDFF_PN0_/D}
 proc report_watch {title} {
     global watched_pins watched_ends
@@ -255,13 +255,16 @@ add_buffer $wide_net $far_loads BUFx16f_ASAP7_75t_L eco_drive_slot0_west_buf eco
 puts "eco drive: $n loads of [$wide_net getName] moved to eco_drive_slot0_west_buf at\
     [format %.1f [expr {$sx / $n}]] [format %.1f [expr {$sy / $n}]]"
 
-# 5. scan_in[33]
-# The port lies on the north edge at x = 305 um and its buffer at the spine's top row: 148 um of
-# M5 up the channel, which has no rows, from the driving cell that the constraints give every
-# input (BUFx4). The wire carried 38.5 fF (scan_in[34], as long on M3, 10.9 fF), most of it to
-# its neighbours, and its far end saw 325 ps at SS. The net gets 2.5 times the spacing on M3 to
-# M7 at the usual width. A trial at double width and triple spacing read 265 ps, but left five
-# faults at the port's pin, whose neighbours' pins stand 72 nm from its own track.
+# 5. The test ports' nets up the channel
+# The test ports lie on the north edge in the 12 um channel between u_part1 and u_part2, which has
+# no rows, so each port's net runs about 146 um up the channel to its buffer in the spine's top
+# row with no repeater. An input is driven by the BUFx4 that the constraints give every input,
+# and its slew follows the wire's coupling to its neighbours: scan_in[33] carried 38.5 fF on M5
+# (scan_in[34], as long on M3, 10.9 fF) and saw 325 ps at SS. With 2.5 times the spacing on M3 to
+# M7 at the usual width it read 144 ps, but the router moved scan_in[11] beside other wires, and
+# that net went from under the limit to 365.7 ps. So every test port's net gets the spacing. A
+# trial at double width and triple spacing on scan_in[33] alone read 265 ps, and left five faults
+# at the port's pin, whose neighbours' pins stand 72 nm from its own track.
 set tech [[ord::get_db] getTech]
 set spec_width {}
 set spec_spacing {}
@@ -271,16 +274,25 @@ foreach name {M3 M4 M5 M6 M7} {
     lappend spec_spacing $name [expr {2.5 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name eco_drive_spaced -width $spec_width -spacing $spec_spacing
-set port_net [need_net {scan_in[33]}]
-need_driver $port_net [need_inst scan_in_33_buffer BUFx2_ASAP7_75t_R] A
-assign_ndr -ndr eco_drive_spaced -net {scan_in[33]}
-# The global router reroutes only the nets that it was told of: the load is taken off the net and
-# put back.
-set port_load [pin_of [$block findInst scan_in_33_buffer] A]
-$port_load disconnect
-$port_load connect $port_net
-lappend changed_nets {scan_in[33]}
-puts "eco drive: scan_in\[33\] routed at width $spec_width, spacing $spec_spacing"
+set spaced 0
+foreach bterm [$block getBTerms] {
+    if {![string match scan_* [$bterm getName]]} continue
+    set port_net [$bterm getNet]
+    set iterms [$port_net getITerms]
+    if {[llength $iterms] != 1 || [llength [$port_net getBTerms]] != 1} {
+        error "eco drive: the net of port [$bterm getName] has [llength $iterms] pins, not one buffer"
+    }
+    assign_ndr -ndr eco_drive_spaced -net [$port_net getName]
+    # The global router reroutes only the nets that it was told of: the buffer's pin is taken off
+    # the net and put back.
+    set pin [lindex $iterms 0]
+    $pin disconnect
+    $pin connect $port_net
+    lappend changed_nets [$port_net getName]
+    incr spaced
+}
+if {$spaced != 83} { error "eco drive: $spaced test ports, not 83" }
+puts "eco drive: $spaced test port nets routed at width $spec_width, spacing $spec_spacing"
 
 # Placement of the new and resized cells
 # Every other cell is locked while the placer runs, so that only the changed cells move and no
