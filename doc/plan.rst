@@ -614,8 +614,9 @@ run                       what it exercises
 ``+test=seal``            every seal rule, ticks around a row's table access, a ``tvalid`` pause across a seal
 ``+test=double_seal``     a one-beat row right behind a lowered threshold seals the open page and then its own.
                           Sign-off's bench check allows twelve runs, so this one is not listed and ``+test=seal`` ends with it
-``+test=seal_queue``      four sealed pages wait in a partition while the oldest still has its beat in the write buffer,
-                          behind one-beat rows to bank 0 during a 32-beat read. ``+test=seal`` runs it after ``double_seal``
+``+test=seal_queue``      four sealed pages wait in partition 0 while the oldest still has its beat in the write buffer,
+                          behind one-beat rows to bank 0 during a 32-beat read, at each entry of the seal queue.
+                          ``+test=seal`` runs it after ``double_seal``
 ``+test=starve``          one destination held at its page limit, credits up to 255
 ``+test=stall``           ``txN_tready`` low for 1 to 40 cycles around every trailer, on both ports
 ``+test=format``          header fields, row-start map, byte count, CRC, short and long rows
@@ -707,8 +708,26 @@ That last step is an argument, not a proof that a tool has checked.
 
 The proof of esp 14 takes one more thing as given.
 Every page that the read engine is granted after the power-up cycle has had its descriptor written since the reset.
-``desc_written`` states this for the partition, for grants that name a destination whose ``head_valid`` bit is set, only while the partition is idle, with no other grant until ``head_busy`` has risen and fallen.
-It needs invariants of the sealed lists and of page ownership that are not written yet, and ABC's PDR did not prove it in 30 minutes, so esp 14 is equivalent at the read engine's ports only.
+``desc_written`` proves this for the partition, for grants that name a destination whose ``head_valid`` bit is set, only while the partition is idle, with no other grant until ``head_busy`` has risen and fallen, and with slot credits only for beats sent.
+Its model leaves out the input stage, the write scheduler and the timeout counters.
+The FIFO head keeps the rules that ``input_rows`` proves, and ``pending_busy``, ``buffer_count`` and the expired flags take any value, which covers every timing of seals and links.
+
+The property holds because the sealed lists stay well formed and no page is held twice, and we prove both with it.
+Beside the design the proof keeps the place of every page on its list.
+A linked page goes to the end of its destination's list, and a grant takes place 0 and moves the rest up by one.
+The assertions say that a page on a list or in the seal queue has had its descriptor written, and that a list's head holds place 0 and its tail the last place.
+Every page but the tail is followed in ``next_page`` by the page with the next place, and no two pages of a list share a place.
+Every page has at most one holder: the free map, the write stage, one open entry, the seal queue, one list, or the read engine from the grant to the release.
+No destination holds more pages than its count, which stays at or below 21, so a list count never wraps.
+That a page always has a holder (no page is lost) is not proven, since the property does not need it.
+
+Each of the 594 assertions is assumed in the cycle after it is checked, so that a check may rely on all of them in the cycle before.
+A bounded check of 3 cycles from the reset passes, and ABC's ``ind`` then proves each assertion on its own with all of them taken as given in the cycle before.
+Together that is an induction of depth 1 (the first cycle in which any assertion failed would have all of them holding before it).
+The same step in one yices call did not finish in 10 minutes, and ABC's PDR on the property alone was still at frame 10 after 14 minutes.
+``run_proof.py`` builds the AIGER model with SymbiYosys's own commands, without the early assumptions, and counts a missing result, a crash or a time-out of ABC as a failure.
+``desc_written`` fails on a patch that writes descriptors only for seals made before the row (``tests/cases/mutant_table_desc_pre_only.patch``): the bounded check fails at step 6, and the slow test shows the induction step of the seal queue's assertion failing too.
+
 The rules for lane rows, grants, slot credits and ticks are the spine's side of the interface (``tests/formal/part_rules.vh``), and no proof on ``kedge_esp`` shows that the spine keeps them.
 
 =============================================  ====================================================================  ===================  ==========
@@ -726,15 +745,14 @@ part 22, ``s1_expired`` stuck at 0             not equivalent. A page whose time
                                                bench's seal-time bound
 part 102, seal queue entry written without     not equivalent. A sealed page of one destination is never sent, and   ``part_102``,        102 s;
 ``seal_push``                                  another destination's open page joins its sealed list (below). The    fails at step 58;
-                                               ``seal_queue`` trials at the end of ``+test=seal`` catch it           ``+test=seal``       +4.6% cycles
+                                               ``seal_queue`` trials at the end of ``+test=seal`` catch it           ``+test=seal``       +19.3% cycles
 part 109, ``double_seal`` never set            not equivalent. A one-beat row at or above the threshold for a        ``part_109``,        5 s;
                                                destination whose open page must seal makes two seals in one          ``+test=seal``
                                                cycle, the second is lost and its page is never sent (shown after     fails on it
                                                a threshold of 4 B is written over an open page). The bench's
                                                ``double_seal`` trials at the end of ``+test=seal`` catch it
-esp 14, gate of descriptor 17 shut in reset    equivalent at the read engine's ports, for grants of pages whose      ``esp_14``;          116 s;
-                                               descriptor was written since the reset, which is undecided on the     ``desc_written``     time-out at
-                                               partition                                                                                  1,800 s
+esp 14, gate of descriptor 17 shut in reset    equivalent at the partition's ports, for grants and slot credits      ``esp_14``;          73 s;
+                                               that keep the interface                                               ``desc_written``     707 s
 esp 22, byte count of entry 10 resets to 512   equivalent at the partition's ports                                   ``esp_22``           134 s
 esp 100, open flag of entry 5 not reset        equivalent at the partition's ports for resets of two cycles or more  ``esp_100``          149 s
 esp 106, timer of destination 1 wraps          seen at the ports. Destination 25 holds one of the older pages in     ``make bench-long``  not rerun
@@ -748,8 +766,8 @@ proof               result                                                      
 ``outputs_pages``   proven                                                               19 s
 ``outputs_write``   proven                                                               16 s
 ``outputs_read``    proven                                                               305 s
-``desc_written``    undecided. PDR reached frame 11, and the bounded check found no      time-out at
-                    violation in steps 0 to 17                                           1,800 s
+``desc_written``    proven (594 assertions, a bounded check of 3 cycles and an           707 s
+                    induction of depth 1 for each assertion in ABC)
 ==================  ===================================================================  ==========
 
 Part 102's entry is overwritten only while four sealed pages wait and the oldest still has a beat in the write buffer.
@@ -760,7 +778,16 @@ A settings beat then sets a threshold of 16 B, and a last one-beat row of 16 B s
 With the lane idle, the seal scan seals destinations 6, 7 and 8 in the next three cycles, so at step 56 four pages wait and page 11 is still held.
 The mutant writes the table's idle outputs (page 10, destination 9) over the oldest entry and links it a cycle later, and at step 58 ``head_valid`` shows destination 9 where the design shows destination 10.
 The same inputs pass all 64 steps when the patch only reorders the condition.
-The bench's ``seal_queue`` trials at the end of ``+test=seal`` send the same pattern from ``row0`` to partitions 0 to 6 with gaps of 3 to 15 cycles, and four of the seven reach the state, because whether a trial reaches it depends on where the seal scan stands, which the bench can neither see nor set. On the mutant those four each send one page twice and another never, and the run fails.
+The patch in ``tests/cases/`` faults all four entries of the seal queue, and the trace runs on it.
+Sign-off's mutant is narrower: the check changes only ``dut.u_part0``, and since Yosys gives each entry its own enable, the mutant faults entry 0 alone.
+The bench's ``seal_queue`` trials at the end of ``+test=seal`` therefore send the same pattern from ``row0`` to partition 0 alone.
+Each trial first sends a 4 B page for destination 0 that only the seal scan can seal under a threshold of 4 B.
+Its frame fixes the scan's phase, and the trial starts 24, 28 or 32 cycles after that frame's header.
+The marker and the trial's 12 pages move the queue's pointers on by one, so every four trials meet each entry once.
+There are 16 trials: a gap of 4 cycles at three scan phases and a gap of 7 at one, with four pointer phases each.
+A probe run of the RTL saw the state at entry 0 in trials 5, 9 and 13, and at every other entry at least twice.
+On an RTL copy with the fault in entry 0 of partition 0 only, the first of these sends a page of destination 4 twice, the partition then stops taking rows, and the run fails, for eight seeds with random register starts.
+The delays depend on the latency from the marker's seal to its frame header, so a change of that pipeline needs the phases probed again.
 
 The check sets aside the top's mutant 18 (an SRAM enable stuck at 1 on the macro pin) and settles the top's mutant 107 with its own proof.
 ``tests/test_formal_mutants.py`` shows each miter failing on a bad patch.

@@ -58,16 +58,16 @@ The stage checks that every cell and net that it edits is still what it was writ
 * A BUFx6f half way on each of the five ``grant_dest`` nets and a BUFx12f on ``net16317``.
 * ``output417``, ``output428`` and ``input385`` from BUFx2 to BUFx6f (RVT kept), ``_0495_`` from OR2x2 to OR2x6 and ``u_slot3/_3023_`` from AO32x1 to AO32x2.
 * The 28 loads of ``u_slot0/net18093`` west of x = 112 um on a BUFx16f of their own.
-* ``scan_in[33]`` on a non-default rule of 2.5 times the usual spacing on M3 to M7 at the usual width (below).
+* The nets of all 83 test ports on a non-default rule of 2.5 times the usual spacing on M3 to M7 at the usual width (below).
 
 Fourteen cells changed; with every other cell locked the placer moved them by 1.4 um at most.
-The stage then destroys the wires of the 34 nets on them and of ``scan_in[33]``, and routes those nets again (12 threads, 12 iterations).
+The stage then destroys the wires of the 30 nets on them and of the 83 test port nets, and routes those nets again (12 threads, 12 iterations at most).
 
 Trials
 ------
 
-The stage was run three times through ``make``, each on the mended database, with the same edits but for the test ports.
-The committed stage is the second.
+The stage was run four times through ``make``, each on the mended database, with the same edits but for the test ports.
+The committed stage is the fourth, which is the third run again, to the end.
 All figures are the stage's own extraction at SS and FF, which read the same as sign-off on the mended route.
 
 =====================================  =========  ======  ==========  ========  ===========  ==================
@@ -77,12 +77,16 @@ before (mended route)                  --         0       -11.2       +2.5      
 ``scan_in[33]``, 2x width, 3x space    3,654 s    5       +2.5        +4.7      0            265.4 ps
 ``scan_in[33]``, 2.5x space            2,863 s    0       +2.5        +4.7      1            144.0 ps
 all 83, 2.5x space                     stopped    --      --          --        --           --
+all 83, 2.5x space, to the end         7,953 s    0       +2.5        +4.7      0            145.5 ps
 =====================================  =========  ======  ==========  ========  ===========  ==================
 
 On the first trial the five faults sat on M5 at the port's pin (metal spacing to ``scan_in[32]`` and ``scan_in[34]``, and ``Rect Only``), where the wide wire meets the narrow pin between its neighbours' pins.
 On the second the router laid ``scan_in[11]`` beside new wires in the channel: its geometry is unchanged, but its wire now carried 41.7 fF, and the slew at its buffer (``wire18900/A``) rose from under the limit to 365.7 ps.
 So the third run spaced every test port's net (113 nets to route).
 Its first iteration of the detailed route was 70% through with 1,394 violations after 18 minutes (the second trial: 655 after 12 minutes), and it was stopped after 35 minutes so that the second trial's database could be signed off within the session.
+The fourth run repeated the third beside other jobs, and its first iteration read the same 1,394 violations at 70%.
+The detailed route took 2 hours: 41 minutes for the first iteration (1,736 violations), 34 for the second (133), 6 for the third (95) and 39 for the fourth, which ended with none.
+On its extraction ``wire18900/A`` reads 171.5 ps and ``scan_in_33_buffer/A`` 145.5 ps, and the finish stage counts no slew or capacitance miss.
 The setup endpoints of the first table moved from -11.2, -7.9 and -5.5 ps to +18.9, +29.5 and +31.8 ps on the first two trials; the worst setup endpoint is now ``u_tx1/tx_tdata[21]`` at +2.5 ps, which was not among the endpoints under +5 ps before.
 
 Sign-off

@@ -621,31 +621,44 @@
     settle();
   endtask
 
-  // Four sealed pages wait in one partition while the oldest still has its beat in the write
+  // Four sealed pages wait in partition 0 while the oldest still has its beat in the write
   // buffer. The one-beat rows each open a page at bank 0, and the 32-beat frame read beside them
   // takes bank 0 every fourth cycle, so their beats pile up in the buffer. The last row's page is
   // sealed behind them, and the seal scan then seals three more under the new threshold of 16 B.
-  // Whether the state is reached depends on the phase of the read and on where the scan stands,
-  // which the bench cannot see. It was reached only with gaps of 0 or 3 modulo 4 before the
-  // one-beat rows, so those gaps from 3 to 15 are tried, one partition each. The scoreboard
-  // catches a page sent twice as it arrives and one never sent after the drain.
+  // The state needs the right phases of the read, of the scan and of the queue's pointers, and
+  // the bench sees none of them. The gap sets the read (the state was seen at gaps of 4 and 7),
+  // and the other two are swept. We stay in partition 0 because the mutant check changes only
+  // that instance, and its fault may sit in a single queue entry.
+  // Each trial starts with a page of 4 B for destination 0 that only the scan can seal, under a
+  // threshold of 4 B, so its frame marks the scan at destination 0. The delays after that frame
+  // leave the scan at 10, 2 or 6 when the threshold goes back up (read from the RTL in a probe
+  // run). The marker and the 12 pages of a trial move the queue's pointers on by one, so every
+  // four trials meet each entry once.
   task automatic test_seal_queue();
-    int gaps [7] = '{3, 4, 7, 8, 11, 12, 15};
-    int base;
+    int gaps [4] = '{4, 4, 4, 7};
+    int delays [4] = '{24, 28, 32, 28};
+    int marker;
     longint start;
     all_credits(1'b1);
-    foreach (gaps[trial]) begin
-      base = trial * D;
+    void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 16, 0));
+    for (int trial = 0; trial < 4 * $size(gaps); trial++) begin
+      wait_quiet(400);
+      marker = send_to(0, 0, 1, 4, 0);
+      void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 4, 0));
+      wait_row(marker, 200);
+      expect_seen(marker, "seal_queue: page sealed by the scan");
+      while (cycle < rows[marker].seen_at + delays[trial / 4]) @(negedge core_clk);
+
       void'(set_one(kedge_pkg::OP_THRESHOLD, 0, MAX_THRESHOLD, 0));
       start = cycle + 4;
-      void'(send_to(0, base + D - 1, 16, 16, start));
-      void'(send_to(0, base + D - 1, 16, 16, start));
-      for (int n = 0; n < D - 2; n++) void'(send_to(0, base + n, 1, 16, n == 0 ? start + 32 + gaps[trial] : 0));
+      void'(send_to(0, D - 1, 16, 16, start));
+      void'(send_to(0, D - 1, 16, 16, start));
+      for (int n = 0; n < D - 2; n++) void'(send_to(0, n, 1, 16, n == 0 ? start + 32 + gaps[trial / 4] : 0));
       void'(set_one(kedge_pkg::OP_THRESHOLD, 0, 16, 0));
-      void'(send_to(0, base + D - 2, 1, 16, 0));
+      void'(send_to(0, D - 2, 1, 16, 0));
       wait_sent(400);
-      wait_cycles(30);
     end
+    wait_quiet(400);
     void'(set_one(kedge_pkg::OP_THRESHOLD, 0, MAX_THRESHOLD, 0));
   endtask
 

@@ -167,7 +167,10 @@ def cut(net, name):
             if cell["port_directions"][port] == "input" and any(bit in moved for bit in bits):
                 cell["connections"][port] = [moved.get(bit, bit) for bit in bits]
                 loads += 1
-    for port in net.ports.values():
+    # The register ports keep showing the register itself.
+    for port_name, port in net.ports.items():
+        if port_name in ("formal_state", "formal_power_up", "formal_late"):
+            continue
         if port["direction"] == "output" and any(bit in moved for bit in port["bits"]):
             sys.exit(f"formal_model: net {name} drives a port")
     if loads == 0:

@@ -2,6 +2,7 @@
 """Build the original and a patched copy of one RTL module and run one SymbiYosys proof on them."""
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -42,8 +43,9 @@ PROVE_PROBES = {
 }
 
 # name: scope, sby file, patch of the second copy, registers left out of the state
-# comparison, nets that the second copy takes from the first, more probes, defines, and
-# the verdict that counts as a pass
+# comparison, nets that the second copy takes from the first, nets whose loads become free
+# inputs, more probes, defines, the wrapper whose assertions ABC proves one by one, and the
+# verdict that counts as a pass
 PROOFS = {
     "part_14": dict(top="kedge_part_table", sby="table.sby", patch="mutant_part_14.patch",
                     exclude=["g_entry[5].page"], defines={"ENTRY_PAGE": "5"}, expect="pass"),
@@ -70,8 +72,23 @@ PROOFS = {
     "input_rows": dict(top="kedge_part_input", sby="input.sby", patch=None, exclude=[],
                        defines={}, expect="pass", single=True),
     "desc_written": dict(top="kedge_part", sby="written.sby", patch=None, exclude=[], defines={},
-                         probes=["grant_start", "grant_page", "desc_write", "desc_page"], expect="pass",
-                         single=True),
+                         cut=["head_valid_in", "head_first", "head_last", "head_cfg", "head_dest", "head_beats",
+                              "head_row_bytes", "head_data", "pending_busy", "buffer_count",
+                              "u_table.expired_q"],
+                         probes=["grant_start", "grant_page", "desc_write", "desc_page", "pop",
+                                 "u_table.open_q", "u_table.page_q", "u_table.open_new", "u_table.s1_valid",
+                                 "u_table.s1_write", "u_table.s1_dest", "u_table.s1_alloc", "u_table.s1_page",
+                                 "u_table.s1_seal_pre", "u_table.row_active", "u_table.row_dest",
+                                 "u_pages.free_map", "u_pages.seal_entries", "u_pages.seal_read_ptr",
+                                 "u_pages.seal_write_ptr", "seal_count", "u_pages.link", "u_pages.link_page",
+                                 "u_pages.link_dest", "u_pages.list_head", "u_pages.list_tail",
+                                 "u_pages.list_count", "u_pages.next_page"]
+                                + [f"u_pages.g_count[{d}].count" for d in range(12)]
+                                + ["u_read.grant_q", "grant_local", "u_read.busy", "u_read.page", "u_read.dest",
+                                   "u_read.beats", "u_read.next_read", "u_read.release_pending",
+                                   "u_read.header_wait", "u_read.trailer_done", "u_read.stage_valid",
+                                   "u_read.stage_trailer"],
+                         checks="written_part", expect="pass", single=True),
     "part_102": dict(top="kedge_part", sby="part_trace.sby", patch="mutant_part_102.patch", exclude=[],
                      shared=["u_read.crc_step"], defines={"INTERFACE_RULES": "", "PART_102_TRACE": ""},
                      expect="fail"),
@@ -112,6 +129,7 @@ def main():
     parser.add_argument("--build", default=os.path.join(REPO, "build", "formal"))
     parser.add_argument("--patch", help="patch of the second copy instead of the proof's own")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--checks", default="", help="induction only of the assertions whose name holds this")
     args = parser.parse_args()
 
     proof = PROOFS[args.proof]
@@ -167,6 +185,7 @@ def main():
     for side in ("gold",) if single else ("gold", "gate"):
         extra = [option for name in shared for option in ("--probe" if side == "gold" else "--cut", name)]
         extra += [option for name in shared for option in ("--cone", name)]
+        extra += [option for name in proof.get("cut", []) for option in ("--cut", name)]
         run([sys.executable, os.path.join(HERE, "formal_model.py"), f"{side}_raw.json", f"{side}.json",
              "--top", top, "--name", f"{side}_{scope}", "--state", "state.txt", "--late", "late.txt"]
             + probes + extra, os.path.join(work, f"{side}_model.log"), cwd=work)
@@ -191,13 +210,94 @@ def main():
             shutil.copy(os.path.join(HERE, name), work)
 
     start = time.time()
-    log = os.path.join(work, "sby.log")
+    if args.task == "prove" and "checks" in proof:
+        verdict, detail, log = run_checks(work, proof, args.timeout, args.checks)
+    else:
+        verdict, detail, log = run_sby(work, proof["sby"], args.task, args.timeout)
+    seconds = time.time() - start
+    print(f"{args.proof} {args.task}: {verdict} in {seconds:.0f} s{detail} ({log})")
+    # a patch given on the command line is a bad input, which must fail
+    wanted = "FAIL" if args.patch or proof["expect"] == "fail" else "PASS"
+    sys.exit(0 if verdict == wanted else 1)
+
+
+# yosys commands of SymbiYosys that turn the design into an AIGER model, without the early
+# assumptions, because every check here is assumed one cycle late on purpose
+AIGER_SCRIPT = ["read_json gold.json", "read_verilog -sv -formal {top}.sv", "prep -top {top}", "flatten",
+                "opt_clean", "hierarchy -smtcheck", "rename -witness", "scc -select", "simplemap", "select -clear",
+                "memory_nordff", "async2sync", "opt_clean", "formalff -setundef -clk2ff -ff2anyinit -hierarchy",
+                "chformal -live -fair -cover -remove", "opt_clean", "check", "setundef -undriven -anyseq",
+                "opt -fast", "rename -witness", "opt_clean", "delete */t:$print", "hierarchy -simcheck",
+                "formalff -assume", "flatten", "setundef -undriven -anyseq", "setattr -unset keep", "delete -output",
+                "opt -full", "techmap", "opt -fast", "memory_map -formal", "formalff -clk2ff -ff2anyinit",
+                "simplemap", "dffunmap", "aigmap", "opt_clean",
+                "write_aiger -I -B -zinit -map {top}.aim -ywmap {top}.ywa {top}.aig"]
+
+
+def run_checks(work, proof, timeout, pattern):
+    # The sby task base checks every assertion from the reset. The induction step is then
+    # proven for each assertion on its own by ABC, with all assertions and assumptions of
+    # the cycle before, and the constraints of both cycles, taken as given.
+    start = time.time()
+    verdict, detail, log = run_sby(work, proof["sby"], "base", timeout)
+    print(f"desc_written base: {verdict} in {time.time() - start:.0f} s{detail} ({log})", flush=True)
+    if verdict != "PASS":
+        return verdict, detail, log
+
+    top = proof["checks"]
+    log = os.path.join(work, "aiger.log")
+    script = "; ".join(command.format(top=top) for command in AIGER_SCRIPT)
+    try:
+        run(["yosys", "-q", "-p", script], log, cwd=work, timeout=max(1, timeout - (time.time() - start)))
+    except subprocess.TimeoutExpired:
+        return "TIMEOUT", "", log
+    names = [path[-1] for path in json.load(open(os.path.join(work, f"{top}.ywa")))["asserts"]]
+    chosen = [index for index, name in enumerate(names) if pattern in name]
+    if not chosen:
+        return "ERROR", ", no assertions in the model", log
+
+    # two ABC runs, on alternate assertions
+    runs = []
+    for half in range(2):
+        outputs = chosen[half::2]
+        commands = "".join(f"read_aiger {top}.aig; fold; strash; cone -O {index}; ind -F 2; " for index in outputs)
+        abc_log = os.path.join(work, f"abc_{half}.log")
+        with open(abc_log, "w") as out:
+            runs.append((outputs, abc_log, subprocess.Popen(["yosys-abc", "-c", commands], cwd=work, stdout=out,
+                                                            stderr=subprocess.STDOUT, start_new_session=True)))
+    verdict = "PASS"
+    detail = ""
+    for outputs, abc_log, solver in runs:
+        try:
+            solver.wait(timeout=max(1, timeout - (time.time() - start)))
+        except subprocess.TimeoutExpired:
+            os.killpg(solver.pid, signal.SIGTERM)
+            solver.wait()
+            verdict, log = "TIMEOUT", abc_log
+            continue
+        results = re.findall(r"^Networks are (\w+)", open(abc_log).read(), re.M)
+        if solver.returncode != 0 or len(results) != len(outputs):
+            if verdict == "PASS":
+                verdict, detail, log = "ERROR", f", {len(results)} of {len(outputs)} results", abc_log
+            continue
+        for index, result in zip(outputs, results):
+            if result != "equivalent" and verdict == "PASS":
+                verdict, detail, log = "FAIL", f", induction of {names[index]} {result.lower()}", abc_log
+    print(f"desc_written induction of {len(chosen)} assertions: {verdict} in {time.time() - start:.0f} s{detail}",
+          flush=True)
+    return verdict, detail, log if verdict != "PASS" else work
+
+
+def run_sby(work, sby, task, timeout):
+    log = os.path.join(work, "sby.log" if task in ("bmc", "prove") else f"sby_{task}.log")
+    if timeout <= 0:
+        return "TIMEOUT", "", log
     # sby runs in a session of its own, so that a time-out ends its solvers too
     with open(log, "w") as out:
-        solver = subprocess.Popen(["sby", "-f", proof["sby"], args.task], cwd=work, stdout=out,
+        solver = subprocess.Popen(["sby", "-f", sby, task], cwd=work, stdout=out,
                                   stderr=subprocess.STDOUT, start_new_session=True)
         try:
-            solver.wait(timeout=args.timeout)
+            solver.wait(timeout=timeout)
             timed_out = False
         except subprocess.TimeoutExpired:
             os.killpg(solver.pid, signal.SIGTERM)
@@ -208,7 +308,6 @@ def main():
     else:
         done = re.findall(r"DONE \((\w+), rc=", open(log).read())
         verdict = done[-1] if done else "ERROR"
-    seconds = time.time() - start
 
     # the first assertion that failed, with its source line
     detail = ""
@@ -217,10 +316,7 @@ def main():
         source, line = failed[0]
         text = open(os.path.join(work, source)).read().split("\n")[int(line) - 1].strip()
         detail = f", {source}:{line} {text}"
-    print(f"{args.proof} {args.task}: {verdict} in {seconds:.0f} s{detail} ({log})")
-    # a patch given on the command line is a bad input, which must fail
-    wanted = "FAIL" if args.patch or proof["expect"] == "fail" else "PASS"
-    sys.exit(0 if verdict == wanted else 1)
+    return verdict, detail, log
 
 
 if __name__ == "__main__":
