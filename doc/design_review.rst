@@ -98,7 +98,7 @@ DR-10 to DR-14 and DR-17 are covered by layout runs, and their results are those
      - Kit figures give about 0.2% of static drop inside a block and 2.3% to 2.7% at a top fed at one point per bump, against shares of 1% and 2%.
      - low
      - 0.5% inside a partition and 2.5% at the top, with the top fed at pad areas.
-     - Partition: 0.194% (1.36 mV) with 4 mW added for each SRAM (``runs/part_second_signoff.rst``). Top, first whole sign-off run on the routed top: 0.80% on VDD (5.61 mV) and 0.87% on VSS (6.08 mV), fed at the 495 VDD and 510 VSS points of the planned bump pads (``signoff/kedge_esp.pads.toml``), within 2.5% (``runs/top_third_route.rst``). The fourth routed top, with the mended grid, reads 0.77% on VDD (5.36 mV) and 0.87% on VSS (6.08 mV) (``runs/top_fourth_route.rst``). The sixth pass after the drive ECO reads 0.82% on VDD (5.71 mV) and 0.92% on VSS (6.42 mV) in top sign-off 6 (``runs/top_drive_eco.rst``).
+     - Partition: 0.194% (1.36 mV) with 4 mW added for each SRAM (``runs/part_second_signoff.rst``). Top, first whole sign-off run on the routed top: 0.80% on VDD (5.61 mV) and 0.87% on VSS (6.08 mV), fed at the 495 VDD and 510 VSS points of the planned bump pads (``signoff/kedge_esp.pads.toml``), within 2.5% (``runs/top_third_route.rst``). The fourth routed top, with the mended grid, reads 0.77% on VDD (5.36 mV) and 0.87% on VSS (6.08 mV) (``runs/top_fourth_route.rst``). The sixth pass after the drive ECO reads 0.82% on VDD (5.71 mV) and 0.92% on VSS (6.42 mV) in top sign-off 6, and the same in top sign-off 7 after the test port wires were spaced (``runs/top_drive_eco.rst``).
    * - DR-14
      - Four banks with 18 um channels need 138.9 um of the 140 um partition, while the block ring needs about 1.7 um a side.
      - low

@@ -5,10 +5,10 @@ Kedge-ESP sits between the query engine on its west side and transport on its ea
 It is handed over as one hardened block, ``kedge_esp``, of 599.8 x 336.7 um, which holds eight hardened copies of ``kedge_part`` in two rows on either side of a 48 um spine.
 The behaviour at the ports is specified in the Kedge-ESP interface, and the sizes and budgets are derived in the Kedge-ESP plan.
 
-The block is not signed off, by one pin.
-The partition's layout passed a whole sign-off run (partition sign-off 6).
-The top's hand-off views come from its sixth layout pass after the ECO stage's threshold-voltage swaps, the mend of the router's last faults and the drive ECO of clones, repeaters and larger drivers (top finish 5).
-That layout passes every check of its sign-off run (top sign-off 6) but electrical, where the buffer of the test port ``scan_in[11]`` breaks the 320 ps slew limit (365.7 ps at SS, 327.1 ps at TT).
+Both levels are signed off.
+The partition's layout passed a whole sign-off run (partition sign-off 7).
+The top's hand-off views come from its sixth layout pass after the ECO stage's threshold-voltage swaps, the mend of the router's last faults and the drive ECO of clones, repeaters, larger drivers and spaced test port wires (top finish 6).
+That layout passed a whole sign-off run (top sign-off 7).
 Every figure of the top below is read on that layout unless it says otherwise.
 Runs are named as in the run table of Kedge-ESP runs, and the tables give times in ps.
 
@@ -47,7 +47,7 @@ Insertion delay and skew
 
 The insertion delay from the block's clock pin to any flop or SRAM clock pin, across both levels, must stay within 590 ps, and the skew within 100 ps.
 The query engine and transport balance their trees to the same 590 ps.
-We measure both with ``make flat-clock`` on the final netlists and extracted parasitics of top sign-off 6 and partition sign-off 6.
+We measure both with ``make flat-clock`` on the final netlists and extracted parasitics of top sign-off 7 and partition sign-off 7.
 It was run at SS and FF in both modes and passes in each, and the figures across both levels at TT were not measured.
 
 =========================================  ==============  ============  ==============  =======
@@ -73,8 +73,8 @@ The limit on each port register's spread from that mean is the sign-off command'
 ================================================  =====  =====  =====  =====  =====================
 figure                                            SS     TT     FF     limit  run
 ================================================  =====  =====  =====  =====  =====================
-mean arrival at the top's port registers          415.4  318.2  264.3  --     top sign-off 6
-largest spread of a top port register from it     15.0   12.6   11.3   62.5   top sign-off 4
+mean arrival at the top's port registers          415.4  318.2  264.3  --     top sign-off 7
+largest spread of a top port register from it     14.5   12.3   11.1   62.5   top sign-off 7
 mean arrival at the partition's port registers    229.0  169.3  136.6  --     partition sign-off 5
 largest spread of a partition port register       33.0   25.2   20.7   62.5   partition sign-off 5
 ================================================  =====  =====  =====  =====  =====================
@@ -91,24 +91,24 @@ Port timing
 -----------
 
 Each port budget is counted from the mean clock arrival at the block's port registers, and the same budget holds in both directions of an interface.
-The table gives the SDC's maximum delay outside the block and what is left inside (1,250 − outside − 35), with the worst slack of each group on the final netlist and extracted parasitics of top sign-off 6, the partitions taken by their Liberty views as sign-off takes them (``scripts/port_timing.tcl``, one mode and corner a session).
+The table gives the SDC's maximum delay outside the block and what is left inside (1,250 − outside − 35), with the worst slack of each group on the final netlist and extracted parasitics of top sign-off 7, the partitions taken by their Liberty views as sign-off takes them (``scripts/port_timing.tcl``, one mode and corner a session).
 Every minimum delay is 0.
 The setup and hold columns are the worst of SS, TT and FF in the functional mode, and of the same corners in the scan mode for the scan ports.
 
 =================  ============================================  ===  =======  ======  ==============  ===========
 interface          ports                                         dir  outside  inside  worst setup     worst hold
 =================  ============================================  ===  =======  ======  ==============  ===========
-ingress rows       ``rowN_tvalid``, ``rowN_tdata``,              in   560      655     +140.7 SS       +15.0 FF
+ingress rows       ``rowN_tvalid``, ``rowN_tdata``,              in   560      655     +143.8 SS       +15.0 FF
                    ``rowN_tuser``, ``rowN_tlast``
-ingress rows       ``rowN_tready``                               out  560      655     +218.6 SS       +77.3 FF
-credit return      ``cr_tvalid``, ``cr_tdata``                   in   625      590     +135.3 SS       +61.7 FF
-credit return      ``cr_tready``                                 out  625      590     +173.4 SS       +182.2 FF
-transport          ``txN_tvalid``, ``txN_tdata``, ``txN_tlast``  out  500      715     +333.5 SS       +36.5 FF
-transport          ``txN_tready``                                in   500      715     +176.1 SS       +23.0 FF
-scan shift, 10 ns  ``scan_in``                                   in   5,000    4,965   +4,522.7 SS     +5.2 FF
-scan shift, 10 ns  ``scan_out``                                  out  5,000    4,965   +4,115.1 SS     +160.6 FF
-scan shift, 10 ns  ``scan_ref_in``                               in   5,000    4,965   +4,799.5 SS     +47.1 FF
-scan shift, 10 ns  ``scan_ref_out``                              out  5,000    4,965   +4,752.3 SS     +94.6 FF
+ingress rows       ``rowN_tready``                               out  560      655     +215.5 SS       +77.3 FF
+credit return      ``cr_tvalid``, ``cr_tdata``                   in   625      590     +138.3 SS       +61.7 FF
+credit return      ``cr_tready``                                 out  625      590     +170.4 SS       +182.2 FF
+transport          ``txN_tvalid``, ``txN_tdata``, ``txN_tlast``  out  500      715     +330.4 SS       +36.5 FF
+transport          ``txN_tready``                                in   500      715     +179.1 SS       +23.0 FF
+scan shift, 10 ns  ``scan_in``                                   in   5,000    4,965   +4,537.4 SS     +28.4 FF
+scan shift, 10 ns  ``scan_out``                                  out  5,000    4,965   +4,163.0 SS     +129.0 FF
+scan shift, 10 ns  ``scan_ref_in``                               in   5,000    4,965   +4,788.2 SS     +56.0 FF
+scan shift, 10 ns  ``scan_ref_out``                              out  5,000    4,965   +4,751.9 SS     +94.8 FF
 =================  ============================================  ===  =======  ======  ==============  ===========
 
 In the scan mode every functional port of ``core_clk`` has 5,000 ps outside as well.
@@ -123,7 +123,7 @@ Reference register
 The project's SDCs take their reference register from ``at_mean_arrival``, a procedure of the sign-off command, while they are read.
 Before the clock tree that is the ideal clock, and after it the register whose clock arrival is nearest the mean arrival at the port registers, named as a ``-reference_pin`` and picked at each corner.
 It need not be a port register.
-In top sign-off 6 the pick was ``u_map/g_entry[8].value[6]`` at SS (415.4 ps), ``u_slot4/g_entry[2].last`` at TT (318.2 ps) and ``u_map/g_entry[14].value[2]`` at FF (264.3 ps).
+In top sign-off 7 the pick was ``u_arbiter/g_credit[54].count[3]`` at SS (mean 415.4 ps), ``u_slot4/g_entry[2].last`` at TT (318.2 ps) and ``u_map/g_entry[14].value[2]`` at FF (264.3 ps).
 
 The hand-off SDCs must read in any timer without that procedure, so ``make views`` picks one register on the final layout, nearest the mean at all three corners at once, names it, and sets the clocks propagated.
 The current hand-off SDCs name these registers:
@@ -131,10 +131,10 @@ The current hand-off SDCs name these registers:
 ==============  ======  ============  ==================================================  ======================
 level           mode    clock         reference pin in the hand-off SDC                   layout
 ==============  ======  ============  ==================================================  ======================
-``kedge_esp``   func    ``core_clk``  ``u_tx0/g_entry[1].entry[111]$_DFF_P_/CLK``         top finish 5
-``kedge_esp``   func    ``ref_clk``   ``u_tick.toggle$_SDFF_PN0_/CLK``                    top finish 5
-``kedge_esp``   scan    ``core_clk``  ``u_arbiter/head_seen[31]$_SDFF_PN0_/CLK``          top finish 5
-``kedge_esp``   scan    ``ref_clk``   ``u_tick.toggle$_SDFF_PN0_/CLK``                    top finish 5
+``kedge_esp``   func    ``core_clk``  ``u_slot1/g_entry[2].data[25]$_DFF_P_/CLK``         top finish 6
+``kedge_esp``   func    ``ref_clk``   ``u_tick.toggle$_SDFF_PN0_/CLK``                    top finish 6
+``kedge_esp``   scan    ``core_clk``  ``u_arbiter/head_seen[31]$_SDFF_PN0_/CLK``          top finish 6
+``kedge_esp``   scan    ``ref_clk``   ``u_tick.toggle$_SDFF_PN0_/CLK``                    top finish 6
 ``kedge_part``  func    ``core_clk``  ``u_read.g_desc[26].entry[52]$_DFF_P_/CLK``         partition sign-off 5
 ``kedge_part``  scan    ``core_clk``  ``u_read.grant_q$_SDFF_PN0_/CLK``                   partition sign-off 5
 ==============  ======  ============  ==================================================  ======================
@@ -187,7 +187,7 @@ The chains run from the ``QN`` of each ``SDFH`` flop to the ``SI`` of the next, 
 Only the shift is a mode of the constraints.
 Capture, with ``scan_en`` at 0, is timed by the functional mode, and the switching of ``scan_en`` itself is timed in neither mode, because both hold it constant.
 
-The hand-off netlists carry the chains below, and ``make top-scan-shift`` shifted a pattern through all 41 of them with no error on the netlists of top finish 5 and partition sign-off 6 (2,909 s).
+The hand-off netlists carry the chains below, and ``make top-scan-shift`` shifted a pattern through all 41 of them with no error on the netlists of top finish 6 and partition sign-off 7 (2,513 s).
 The top's chains are cut two to each tap's stretch of the spine, west half and east half, so that no shift path runs from one tap's tree to another's.
 The fourth pass's lengths, cut by flop count alone, are given for comparison.
 
@@ -228,7 +228,7 @@ The static drop limit of 3% per rail is split between the levels, because their 
 level           limit  VDD               VSS               load                                             run
 ==============  =====  ================  ================  ===============================================  ======================
 ``kedge_part``  0.5%   0.161%, 1.13 mV   0.195%, 1.36 mV   30.1 mW on the workload, 4 mW added per SRAM     partition sign-off 6
-``kedge_esp``   2.5%   0.82%, 5.71 mV    0.92%, 6.42 mV    255.0 mW, each partition at its run's 30.1 mW    top sign-off 6
+``kedge_esp``   2.5%   0.82%, 5.71 mV    0.92%, 6.42 mV    255.0 mW, each partition at its run's 30.1 mW    top sign-off 7
 both, added     3%     0.98%             1.11%             --                                               --
 ==============  =====  ================  ================  ===============================================  ======================
 
@@ -254,7 +254,7 @@ Hand-off views
 --------------
 
 ``make views`` builds the hand-off views of both levels from each level's final layout and writes them under ``build/views/``, one folder for each level.
-The current sets were built from the layouts of partition sign-off 5 (the layout of partition sign-off 6 too) and top finish 5.
+The current sets were built from the layouts of partition sign-off 5 (the layout of partition sign-off 6 and 7 too) and top finish 6.
 
 =================  ==========================================  ===============================================
 view               file, for NAME = kedge_esp or kedge_part    contents
@@ -299,18 +299,19 @@ Vt rule
 
 The block uses RVT and LVT cells only, because the product mask set has no SLVT implant.
 The hand-off netlists hold no SLVT cell.
-The top's (top finish 5) has 30,750 RVT and 24,941 LVT cells, and the partition's (partition sign-off 5 and 6) 29,284 RVT and 9,880 LVT.
+The top's (top finish 6) has 30,750 RVT and 24,941 LVT cells, and the partition's (partition sign-off 5 to 7) 29,284 RVT and 9,880 LVT.
 The Vt-mix file of each level counts the netlist and the cells of each level in the GDS, and both read no SLVT cell.
 Cells that the chip team adds around the block, and any ECO inside it, must keep to RVT and LVT too.
 
 Open items
 ----------
 
-The misses below stand in ``signoff/pending`` with their figures, and the README's section "Known weaknesses" gives their causes.
-All the misses are in the top's layout that the hand-off views come from.
+No sign-off item is open: ``signoff/pending`` is empty, and both levels end SIGNOFF PASS.
+The margins that the chip team inherits are thin, and the README's section "Known weaknesses" lists the rest.
 
-* Setup misses by 11.2 ps at SS on three endpoints, from ``u_slot3/read_pointer[1]`` to the ``tx_tlast`` and ``tx_tdata`` registers of the transport ports.
-  Across both levels the flat run reads -11.6 ps; hold is met, +2.5 ps at FF across both levels.
-* There are 24 slew misses at SS, 13 at TT and 19 at FF, the worst on three arbiter ``grant_dest`` bits (448.3 ps at SS against 320 ps).
-* The top's port registers are clocked at a mean of 415.8 ps at SS, 174 ps before the 590 ps that the neighbours balance to (section "Insertion delay and skew").
+* Setup at SS is met by 2.5 ps at the top (``u_slot0/read_pointer[1]`` to ``u_tx1/tx_tdata[21]``), and by 2.3 ps across both levels in ``make flat-timing``.
+* Hold at FF is met by 4.7 ps at the top and across both levels, and by 4.3 ps in the partition (a scan input).
+* The worst slew is 312.3 ps at SS against 320 ps (``u_slot3/_3329_/B``).
+  The test ports' nets run 146 um up a channel without rows, and they keep their slew only through the spacing rule of the drive ECO.
+* The top's port registers are clocked at a mean of 415.4 ps at SS, 175 ps before the 590 ps that the neighbours balance to (section "Insertion delay and skew").
 * Every SRAM timing and power figure rests on the fakeram's typical-only Liberty view and is an estimate.

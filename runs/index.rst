@@ -75,6 +75,10 @@ top drive ECO 2       dfee1c6   drive ECO on the mend   +2.5      0           +4
 top drive ECO 3       --        stopped in its route    --        --          --        --        --      every test port spaced
 top finish 5          dfee1c6   GDS, extracted (own)    +2.5      0           +1.8      0         0       1 slew, see top_drive_eco.rst
 top sign-off 6        dfee1c6   GDS, whole signoff      +2.5      --          +4.0      0         0       OPEN: 28 pass, 1 slew pin
+partition sign-off 7  2467144   whole signoff, again    +9.8      0           +4.3      0         0       PASS, seal_queue of 7 trials
+top drive ECO 4       e50ec2f   drive ECO on the mend   +2.5      0           +4.7      --        0       0 slew, all test ports spaced
+top finish 6          e50ec2f   GDS, extracted (own)    +2.5      0           +1.8      0         0       0 slew, see top_drive_eco.rst
+top sign-off 7        7ab9e6a   GDS, whole signoff      +2.5      --          +4.7      0         0       PASS: 29 checks pass
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:
@@ -93,6 +97,6 @@ Records:
 * top_egress_grouping.rst, the nets across the spine's centre by class and the egress buses ORed by spine half.
 * top_sixth_pass.rst, the repeated clock trunk, chains kept to one tap's tree, far clock sinks moved, and the sixth pass on the grouped egress buses, met at global route, routed to 4 faults, mended to none, and its whole sign-off runs.
 * top_eco_repair_trial.rst, trials of sizing and buffering with an incremental detailed route of the changed nets: on the fourth route, stopped with new faults in the spine's centre, and on the sixth, routed to one fault but 40.8 ps short of setup.
-* top_drive_eco.rst, the drive ECO on the mended sixth pass (a clone of bus 0's final OR, repeaters, larger drivers, a split net and spaced test port wires), its three runs and the whole sign-off run on it.
+* top_drive_eco.rst, the drive ECO on the mended sixth pass (a clone of bus 0's final OR, repeaters, larger drivers, a split net and spaced test port wires), its four runs and the whole sign-off runs on it.
 
 The partition's clock tree reads 293 ps of insertion at SS against its 340 ps share, and 65 ps of skew (scripts/clock_tree.tcl on the tree with estimated parasitics).

@@ -92,31 +92,30 @@ The setup endpoints of the first table moved from -11.2, -7.9 and -5.5 ps to +18
 Sign-off
 --------
 
-The finish stage filled the rows of the second trial's database and wrote the GDS (top finish 5; setup +2.5 ps, hold +1.8 ps and the one slew miss on its own extraction).
-The whole sign-off run (top sign-off 6) ran in a clean clone of dfee1c6 with ``build/`` linked to the shared build folder, as ``signoff run signoff/kedge_esp.toml --out build/kedge_esp/signoff_full -j 14 --record``, which is the command of ``make top-signoff`` without the partition's run before it.
-The partition's own run had passed at 07:08 the same morning (partition sign-off 6, at 54de779's files, whose partition inputs equal dfee1c6's).
+The finish stage filled the rows of the fourth run's database and wrote the GDS (top finish 6; setup +2.5 ps, hold +1.8 ps and no slew or capacitance miss on its own extraction).
+The whole sign-off run (top sign-off 7) ran in a clean clone of 7ab9e6a with ``build/`` linked to the shared build folder, as ``signoff run signoff/kedge_esp.toml --out build/kedge_esp/signoff_full -j 14 --record``, which is the command of ``make top-signoff`` without the partition's run before it.
+The partition's own run had passed at 13:24 the same day (partition sign-off 7, at 2467144's files, whose partition inputs equal 7ab9e6a's).
+``signoff/pending`` was empty.
 
 .. code-block:: text
 
-   PASS  bench        16 of 16 items passed, 294 s
-   PASS  parasitics   3 of 3 items passed, 586 s
-   OPEN  electrical   9 of 13 items passed, 587 s
-         fail slew/func/SS: 1 pins over; worst wire18900/A 0.3657 ns (at most 0.32) [open: ...]
-         fail slew/func/TT: 1 pins over; worst wire18900/A 0.3271 ns (at most 0.32) [open: ...]
-   PASS  slack        42 of 42 items passed, 595 s
-   PASS  routing      6 of 6 items passed, 1740 s
-         note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-   PASS  ir           2 of 2 items passed, 1790 s
-   PASS  lvs          7 of 7 items passed, 1938 s
-   PASS  drc          3 of 3 items passed, 5309 s
+   PASS  bench        16 of 16 items passed, 321 s
+   PASS  electrical   13 of 13 items passed, 838 s
+   PASS  slack        42 of 42 items passed, 845 s
+   PASS  mutants      2 of 2 items passed, 1180 s
+   PASS  ir           2 of 2 items passed, 1473 s
+   PASS  lvs          7 of 7 items passed, 1576 s
+   PASS  routing      6 of 6 items passed, 2105 s
+   PASS  drc          3 of 3 items passed, 4644 s
          note: the deck ran on 408 of the die's 2040 windows; --seed draws others
    PASS  levels       1 of 1 items passed, 0 s
-   figures: ... power_mw=254.99 period_ns=1.25 setup_slack_ns=0.002491 hold_slack_ns=0.004039 ...
-   SIGNOFF OPEN kedge_esp (not signed off): 28 passed; open: electrical
+   figures: ... power_mw=254.99 period_ns=1.25 setup_slack_ns=0.002491 hold_slack_ns=0.004736 ...
+   SIGNOFF PASS kedge_esp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The run took from 10:04:49 to 11:33:37 UTC.
-Every check passes but electrical, whose one pin is the pending row's.
-IR drop is 0.82% on VDD and 0.92% on VSS, and power 255.0 mW at TT on the workload, as on the mended layout.
+The run took from 14:54:26 to 16:12:07 UTC (4,661 s).
+The worst slew is 312.3 ps at SS (``u_slot3/_3329_/B``), 300.1 ps at TT and 314.0 ps at FF (``u_slot3/_3205_/C``), against 320 ps.
+IR drop is 0.82% on VDD and 0.92% on VSS, and power 255.0 mW at TT on the workload.
+The mutants check reads 93.3% of the draw "all" and 90% of "control", with the same four survivors as before (14, 22, 100, 106).
 
 The timing of the run, worst slack of each mode and corner in ps:
 
@@ -126,15 +125,16 @@ mode   corner  setup     hold
 func   SS      +2.5      +22.3
 func   TT      +247.8    +13.0
 func   FF      +309.3    +4.7
-scan   SS      +1,039.7  +22.3
-scan   TT      +1,109.6  +13.0
-scan   FF      +1,148.6  +4.0
+scan   SS      +1,039.5  +22.3
+scan   TT      +1,109.4  +13.0
+scan   FF      +1,148.5  +4.7
 =====  ======  ========  ======
 
-Against top sign-off 5, setup went from -11.2 to +2.5 ps and hold at FF from +2.5 to +4.0 ps, and the slew misses from 24 pins at SS, 13 at TT and 19 at FF to one pin at SS and TT.
-The one pin is new: the second trial's route moved wires beside ``scan_in[11]`` up the channel.
-Spacing every test port's net, as the third run tried, should remove it; that run was stopped in its first iteration of the detailed route, so whether it does is not known.
-Across both levels, on this run's netlist and SPEF and those of partition sign-off 6, ``make flat-timing`` passes in both modes at SS and FF (369,035 leaf cells): setup +2.3 ps at SS and hold +4.7 ps at FF in the functional mode, +1,039.7 and +4.7 ps in the scan mode.
-``make flat-clock`` passes in both modes at SS and FF: insertion 419.0 to 501.6 ps and skew 82.6 ps at SS, 263.5 to 331.1 ps and 67.6 ps at FF, with the eight partition clock pins at 254.9 to 263.4 ps at SS.
-``make top-scan-shift`` on the finish's netlists shifts through all 41 chains with 0 errors (2,909 s).
-The worst slack of each port group, read by ``scripts/port_timing.tcl`` on this run's files, is in the integration notes, section "Port timing"; the worst is the scan inputs' hold at FF, +5.2 ps.
+Against top sign-off 6, hold at FF went from +4.0 to +4.7 ps in the scan mode (now the same shift path as in the functional mode, ``u_slot3/g_entry[1].data[110]`` to ``u_tx0/g_entry[0].entry[129]``), setup is unchanged, and the one slew miss is gone.
+Across both levels, on this run's netlist and SPEF and those of partition sign-off 7, ``make flat-timing`` passes in both modes at SS and FF (369,035 leaf cells): setup +2.3 ps at SS and hold +4.7 ps at FF in the functional mode, +1,039.5 and +4.7 ps in the scan mode.
+``make flat-clock`` passes in both modes at SS and FF with the figures of the run before: insertion 419.0 to 501.6 ps and skew 82.6 ps at SS, 263.5 to 331.1 ps and 67.6 ps at FF.
+``make top-scan-shift`` on the finish's netlists shifts through all 41 chains with 0 errors (2,513 s), and ``make views`` rebuilt the top's views (0 SLVT in the netlist and the GDS).
+The worst slack of each port group, read by ``scripts/port_timing.tcl`` on this run's files, is in the integration notes, section "Port timing"; the scan inputs' hold at FF went from +5.2 to +28.4 ps.
+
+Top sign-off 6, on the second run's database (dfee1c6, 10:04:49 to 11:33:37 UTC), had ended SIGNOFF OPEN with 28 checks passed and electrical open on ``wire18900/A`` alone (365.7 ps at SS, 327.1 ps at TT).
+Its setup was +2.5 ps and its hold +4.0 ps (scan, FF), and its drc, lvs, routing, IR and clocks passed as above.
