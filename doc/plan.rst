@@ -695,7 +695,7 @@ The copy under test therefore takes the CRC step of the first copy, in the same 
 
 The table proofs take three things as given, and the proofs below carry them to the partition's ports.
 ``scan_en`` is low, and every reset lasts two cycles or more (the interface asks for 16).
-The FIFO head carries whole rows.
+The FIFO head carries whole rows (``tests/formal/head_rows.vh``, which ``input_rows`` asserts and the other proofs assume).
 A first beat or settings beat comes only between rows, and a first beat names a destination below D with a byte count that fits its length.
 The beats after it carry the row's destination and end on the declared last beat.
 ``input_rows`` proves the rule for the FIFO head on the input stage, for well-formed lane rows that are never more than 8 beats ahead of the credits.

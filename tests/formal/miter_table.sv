@@ -125,43 +125,9 @@ module miter_table (
   end
 
   // rows at the FIFO head
-  reg       row_on = 1'b0;
-  reg [3:0] row_dest;
-  reg [3:0] row_left;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      row_on <= 1'b0;
-    end else if (g_pop && !head_cfg) begin
-      if (head_first) begin
-        row_on <= !head_last;
-        row_dest <= head_dest;
-        row_left <= head_beats;
-      end else begin
-        row_left <= row_left - 4'd1;
-        if (head_last) begin
-          row_on <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always @* begin
-    if (rst_n && head_valid) begin
-      if (head_cfg) begin
-        assume (!row_on);
-      end else if (head_first) begin
-        assume (!row_on);
-        assume (head_dest < D);
-        assume (head_last == (head_beats == 4'd0));
-        assume (((head_row_bytes - 9'd1) >> 4) == {5'd0, head_beats});
-      end else begin
-        assume (row_on);
-        assume (head_dest == row_dest);
-        assume (head_last == (row_left == 4'd1));
-      end
-    end
-  end
+`define HEAD_POP g_pop
+`define HEAD_RULE assume
+`include "head_rows.vh"
 
   // Ports out of reset, and data only while its valid is asserted. From the second
   // reset cycle on the data must match too, because the partition loads it into

@@ -124,44 +124,10 @@ module rows_input (
     end
   end
 
-  // rows at the FIFO head, as the table proofs take them
-  reg       row_on = 1'b0;
-  reg [3:0] row_dest;
-  reg [3:0] row_left;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      row_on <= 1'b0;
-    end else if (pop && !head_cfg) begin
-      if (head_first) begin
-        row_on <= !head_last;
-        row_dest <= head_dest;
-        row_left <= head_beats;
-      end else begin
-        row_left <= row_left - 4'd1;
-        if (head_last) begin
-          row_on <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always @* begin
-    if (started && rst_n && head_valid) begin
-      if (head_cfg) begin
-        assert (!row_on);
-      end else if (head_first) begin
-        assert (!row_on);
-        assert (head_dest < D);
-        assert (head_last == (head_beats == 4'd0));
-        assert (((head_row_bytes - 9'd1) >> 4) == {5'd0, head_beats});
-      end else begin
-        assert (row_on);
-        assert (head_dest == row_dest);
-        assert (head_last == (row_left == 4'd1));
-      end
-    end
-  end
+  // rules for the FIFO head that the table proofs assume
+`define HEAD_POP pop
+`define HEAD_RULE if (started) assert
+`include "head_rows.vh"
 
 `ifdef INDUCTION
   // The beats held in the stage, oldest first (head, store, lane register), continue the

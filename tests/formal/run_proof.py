@@ -309,12 +309,18 @@ def run_sby(work, sby, task, timeout):
         done = re.findall(r"DONE \((\w+), rc=", open(log).read())
         verdict = done[-1] if done else "ERROR"
 
-    # the first assertion that failed, with its source line
+    # The first assertion that failed, with its source line. A line of an include has its
+    # macros replaced by what the includer defined, so that the line shows assert or assume.
     detail = ""
-    failed = re.findall(r"failed assertion .*? at (\S+?\.sv):(\d+)", open(log).read())
+    failed = re.findall(r"failed assertion .*? at (\S+?\.(?:sv|vh)):(\d+)", open(log).read())
     if failed and verdict == "FAIL":
         source, line = failed[0]
         text = open(os.path.join(work, source)).read().split("\n")[int(line) - 1].strip()
+        defines = {}
+        for name in os.listdir(work):
+            if name.endswith((".sv", ".vh")):
+                defines.update(re.findall(r"^`define (\w+) (.+)$", open(os.path.join(work, name)).read(), re.M))
+        text = re.sub(r"`(\w+)", lambda macro: defines.get(macro.group(1), macro.group(0)), text)
         detail = f", {source}:{line} {text}"
     return verdict, detail, log
 
