@@ -678,6 +678,7 @@ Mutant survivors
 The mutant check of sign-off left six survivors in the partition's draw of partition sign-off 4 and four in the top's, which draws from the partition's RTL too (top sign-off 4).
 In partition sign-off 5 the same draw catches part 22 by ``+test=reset_random`` (seed 3), so five partition survivors remain.
 In partition sign-off 6 the bench's ``double_seal`` trials catch part 109 too, which leaves parts 14, 15, 16 and 102 (90% of the draw "all" and 95% of "control").
+In partition sign-off 8 the ``seal_queue`` trials, swept over the seal scan's and the seal queue's phases, catch part 102 as well, which leaves parts 14, 15 and 16 (90% of "all" and 100% of "control").
 Each one is reproduced as a patch of ``rtl/`` in ``tests/cases/`` (``mutant_part_N.patch`` or ``mutant_esp_N.patch``, after its number in the check's list).
 ``make prove-mutants`` runs the proofs in ``tests/formal/`` one at a time and fails when a proof fails or does not finish.
 
