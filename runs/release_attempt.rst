@@ -42,6 +42,7 @@ Both logs read the same up to the last detailed placement of that stage, and the
 The two databases differ in 6 bytes, the orientation of two cells.
 The same stage run again by itself on the same stitched database, with the same command (1,009 s), gave the build folder's database bit for bit.
 So the stage repeats in most runs but not in every one, and the cause was not found; the run that differed was the slowest of the three, under the heaviest load.
+The differing step is ``optimize_mirroring``, for which OpenROAD's own tracker holds a change titled "dpl: make optimize_mirroring deterministic" (pull request 10573, June 2026); whether the installed build (26Q2) carries it was not checked.
 Every stage after it, on both levels, may now differ from the signed-off layouts.
 The mend stage reads the route's faults and follows any layout, but the drive ECO stage names cells and nets of the sixth pass and stops when one is missing, so a top rebuilt from a different partition may stop there.
 That was not reached in this run.
