@@ -80,6 +80,7 @@ top drive ECO 4       e50ec2f   drive ECO on the mend   +2.5      0           +4
 top finish 6          e50ec2f   GDS, extracted (own)    +2.5      0           +1.8      0         0       0 slew, see top_drive_eco.rst
 top sign-off 7        7ab9e6a   GDS, whole signoff      +2.5      --          +4.7      0         0       PASS: 29 checks pass
 partition sign-off 8  473ee97   whole signoff, again    +9.8      0           +4.3      0         0       PASS, part 102 caught
+top sign-off 8        473ee97   GDS, whole signoff      +2.5      --          +4.7      0         0       PASS, on the bench of 473ee97
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:

@@ -136,5 +136,8 @@ Across both levels, on this run's netlist and SPEF and those of partition sign-o
 ``make top-scan-shift`` on the finish's netlists shifts through all 41 chains with 0 errors (2,513 s), and ``make views`` rebuilt the top's views (0 SLVT in the netlist and the GDS).
 The worst slack of each port group, read by ``scripts/port_timing.tcl`` on this run's files, is in the integration notes, section "Port timing"; the scan inputs' hold at FF went from +5.2 to +28.4 ps.
 
+After the bench's ``seal_queue`` trials and the mutant proofs changed, the same command ran again in a clean clone of 473ee97 with its own output folder (top sign-off 8, 16:18:01 to 17:48:05 UTC, 5,404 s, beside partition sign-off 8).
+It ends SIGNOFF PASS with 29 checks and the same figures: setup +2.5 ps, hold +4.7 ps, worst slew 312.3 ps, 93.3% and 90% of the mutant draws with the same four survivors.
+
 Top sign-off 6, on the second run's database (dfee1c6, 10:04:49 to 11:33:37 UTC), had ended SIGNOFF OPEN with 28 checks passed and electrical open on ``wire18900/A`` alone (365.7 ps at SS, 327.1 ps at TT).
 Its setup was +2.5 ps and its hold +4.0 ps (scan, FF), and its drc, lvs, routing, IR and clocks passed as above.

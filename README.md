@@ -12,7 +12,7 @@ Both levels are **signed off** on the layouts that the hand-off views come from;
 The partition ends SIGNOFF PASS in a whole `signoff` run (partition sign-off 7, at 2467144's files, and partition sign-off 8 on the bench and proofs of 473ee97).
 The top's sixth pass, rebuilt from synthesis on the egress buses grouped by spine half, with a repeated clock trunk and scan chains kept to one tap's tree, routes to 4 faults, which the mend stage clears (top mend 1).
 The drive ECO stage then clones bus 0's final OR beside its east loads, adds repeaters and larger drivers on the long nets that broke the slew limit, splits one 102-load net, gives every test port's wire 2.5 times the usual spacing, and routes the changed nets again with no fault (top drive ECO 4, `runs/top_drive_eco.rst`).
-Its whole sign-off run (top sign-off 7, at 7ab9e6a's files) ends SIGNOFF PASS, with setup met by 2.5 ps at SS, hold by 4.7 ps at FF and the worst slew at 312.3 ps against 320 ps.
+Its whole sign-off run (top sign-off 7, at 7ab9e6a's files) ends SIGNOFF PASS, with setup met by 2.5 ps at SS, hold by 4.7 ps at FF and the worst slew at 312.3 ps against 320 ps, and so does the run on the bench and proofs of 473ee97 (top sign-off 8), with the same figures.
 Across both levels `make flat-timing`, `make flat-clock` and `make top-scan-shift` pass on the same layouts, and `signoff/pending` is empty.
 Release 1.0 waits for one `make signoff` from a clean checkout, which adds up to about 12 hours of stage time; one was started from an empty build folder and has not finished, and its partition already differs from the signed-off one by two mirrored cells (`runs/release_attempt.rst`).
 The RTL is frozen; the one change since the freeze groups the egress buses by spine half (004b6c5, design review DR-21).
@@ -32,7 +32,7 @@ Each figure below names its run in the run table (`runs/index.rst`) and the comm
 | partition utilization at start | 53% | 53.2% | partition placement, 5cf894d |
 | cells | about 208,000 placed | 369,035 leaf cells in the flat final netlists of both levels | `make flat-timing` on top sign-off 7 |
 | die area | at most 20,250 um² partition, 202,000 um² top | 20,202 um² and 201,957 um² (aspect 1.78) | partition sign-off 7, top sign-off 7 |
-| mutants, coverage | 85% and 70% on control, 90% | top 93.3% and 90%, partition 90% and 100%, 100% of lines and branches; survivors proven equivalent at the partition's ports under the interface's rules (part 14, 15, 16, esp 14, 22, 100) or caught only by `make bench-long` (esp 106) (Kedge-ESP plan, section "Mutant survivors") | top sign-off 7 (7ab9e6a), partition sign-off 8 and `make prove-mutants` (473ee97) |
+| mutants, coverage | 85% and 70% on control, 90% | top 93.3% and 90%, partition 90% and 100%, 100% of lines and branches; survivors proven equivalent at the partition's ports under the interface's rules (part 14, 15, 16, esp 14, 22, 100) or caught only by `make bench-long` (esp 106) (Kedge-ESP plan, section "Mutant survivors") | top sign-off 8, partition sign-off 8 and `make prove-mutants` (473ee97) |
 
 ## Tools
 
