@@ -25,7 +25,7 @@ endef
 $(TECH_DIR)/stamp: flow/tech/build_tech.tcl FORCE
 	$(content_stamp)
 
-$(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.mk &: $(TECH_DIR)/stamp
+$(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.mk $(TECH_DIR)/lefs $(TECH_DIR)/gds &: $(TECH_DIR)/stamp
 	tclsh flow/tech/build_tech.tcl $(TECH_DIR)
 
 tech: $(TECH_DIR)/tech.tcl
