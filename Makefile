@@ -50,7 +50,13 @@ check-floorplan: floorplan-check
 # Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own
 # checks across the hierarchy. It runs outside CI and takes several hours. RECORD=--record
 # renews runs/signoff.csv from the two sign-off runs.
-signoff: part-back part-signoff top-signoff top-scan-shift flat-timing flat-clock views
+# With make -j2, the top's stages up to the clock tree run beside the partition's route, and the
+# partition's sign-off beside the top's route; the top's sign-off waits for the partition's, and
+# the checks across both levels for both.
+signoff:
+	$(MAKE) --no-print-directory part-back part-signoff top-gds
+	$(MAKE) --no-print-directory top-signoff-only
+	$(MAKE) --no-print-directory top-scan-shift flat-timing flat-clock views
 
 clean:
 	rm -rf $(BUILD)/*

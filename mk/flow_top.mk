@@ -8,7 +8,7 @@ TOP_DIR := $(BUILD)/kedge_esp
 TOP_THREADS := 8
 OPENROAD ?= openroad
 
-.PHONY: top-views top-synth top-floorplan top-place top-route top-gds top-check top-early top-redo top-signoff
+.PHONY: top-views top-synth top-floorplan top-place top-route top-gds top-check top-early top-redo top-signoff top-signoff-only
 .PHONY: FORCE
 FORCE:
 
@@ -225,6 +225,10 @@ $(TOP_DIR)/placed.png: $(TOP_DIR)/detail_place.odb flow/kedge_esp/image.tcl
 top-early: $(TOP_DIR)/detail_place.odb
 	signoff run signoff/kedge_esp.toml --early $(TOP_DIR)/detail_place.odb --out $(TOP_DIR)/signoff_early
 
-# Whole sign-off run of the top, after the partition's
-top-signoff: part-signoff top-gds
+# Whole sign-off run of the top, after the partition's (top-signoff-only leaves the partition's
+# run out, for make signoff, which runs it first)
+top-signoff: part-signoff
+	$(MAKE) --no-print-directory top-signoff-only
+
+top-signoff-only: top-gds
 	$(SIGNOFF) run signoff/kedge_esp.toml --out $(TOP_DIR)/signoff_full $(RECORD)
