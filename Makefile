@@ -7,10 +7,10 @@ BUILD ?= build
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 PYTHON ?= python3
-# Every OpenROAD run starts with address-space layout randomisation off (setarch -R). In OpenROAD's
-# public source the placer's mirroring step keeps its nets in a table keyed by address and sorts
-# them by wire length, so ties fall in an order that a random heap base changes; one clock tree
-# stage mirrored two more cells than a rerun on the same input (runs/release_attempt.rst).
+# Every OpenROAD run starts with address-space layout randomisation off (setarch -R), so that no
+# result can follow a random heap base. The one stage seen to differ between runs, the partition's
+# clock tree, gave the same database with and without it: its result followed the checkout's path
+# (runs/release_attempt.rst).
 OPENROAD ?= setarch -R openroad
 export FLOW_HOME ?= /opt/orfs/flow
 

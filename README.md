@@ -14,7 +14,7 @@ The top's sixth pass, rebuilt from synthesis on the egress buses grouped by spin
 The drive ECO stage then clones bus 0's final OR beside its east loads, adds repeaters and larger drivers on the long nets that broke the slew limit, splits one 102-load net, gives every test port's wire 2.5 times the usual spacing, and routes the changed nets again with no fault (top drive ECO 4, `runs/top_drive_eco.rst`).
 Its whole sign-off run (top sign-off 7, at 7ab9e6a's files) ends SIGNOFF PASS, with setup met by 2.5 ps at SS, hold by 4.7 ps at FF and the worst slew at 312.3 ps against 320 ps, and so does the run on the bench and proofs of 473ee97 (top sign-off 8), with the same figures.
 Across both levels `make flat-timing`, `make flat-clock` and `make top-scan-shift` pass on the same layouts, and `signoff/pending` is empty.
-Release 1.0 waits for one `make signoff` from a clean checkout, which adds up to about 12 hours of stage time; one was started from an empty build folder and has not finished, and its partition already differs from the signed-off one by two mirrored cells (`runs/release_attempt.rst`).
+Release 1.0 waits for one `make signoff` from a clean checkout. A run from an empty build folder in a clean clone at a path as long as that of the checkout where the signed-off layouts were made rebuilt them bit for bit through the partition's clock tree stage and goes on as the release candidate; clones at a longer path got two other mirrored cells in that stage (`runs/release_attempt.rst`).
 The RTL is frozen; the one change since the freeze groups the egress buses by spine half (004b6c5, design review DR-21).
 Each figure below names its run in the run table (`runs/index.rst`) and the commit of that run; the run records in `runs/` tell the story of each pass.
 
@@ -44,7 +44,7 @@ It also uses OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosy
 | command | what it does |
 |---|---|
 | `make check` | the test command that CI runs: locked limits, design and bench of both levels, mutants at the top, the model and own-check tests, the partition flow through placement and scan stitching with its checks, early sign-off of both levels, the floorplan and scan settings check, and the Vt mix of both netlists |
-| `make signoff` | both levels from a clean checkout to GDS, the whole `signoff` run of each, and the project's own checks across the hierarchy (outside CI, several hours); `make -k signoff` goes on past a check that fails |
+| `make signoff` | both levels from a clean checkout to GDS, the whole `signoff` run of each, and the project's own checks across the hierarchy (outside CI, several hours); `make -j2 signoff` overlaps the two levels' stages, `RECORD="--record --release"` renews `runs/signoff.csv` under the release bars |
 | `make part-place`, `make top-place` | the partition's and the top's flow through detailed placement (the top's reads the routed partition's views, so it routes the partition first) |
 | `make part-gds`, `make part-signoff` | the partition's back end to GDS, and its whole sign-off run |
 | `make top-gds`, `make top-signoff` | the top's back end to GDS against the routed partition's views (detailed route, the ECO stage of threshold-voltage swaps on the routed database, the mend of the router's last faults, the drive ECO of clones, repeaters and larger drivers with a route of the changed nets, then the finish), and its whole sign-off run |
@@ -90,8 +90,8 @@ No sign-off item is open (`signoff/pending` is empty); the run records give the 
 - The test ports' nets run 146 um up a channel without rows, so their slew follows their coupling to the wires beside them. The drive ECO gives all 83 of them 2.5 times the usual spacing; with one net spaced, the next route pushed another to 365.7 ps (`runs/top_drive_eco.rst`). The worst slew of the top is now 312.3 ps against 320 ps.
 - The drive ECO stage names the cells and nets of the sixth pass's mended route and stops if they differ, so a new pass needs its edits written again.
 - The router's last faults sat where cells are placed under the grid's via columns (the M7 straps' stacks land on M3 at every rail). The mend stage moves such cells after the route; the floorplan does not yet keep cells out from under the columns.
-- A detailed route of the top takes about 1.5 hours on 14 threads, and any incremental route after it spends 35 to 120 minutes, however few nets are open (the mend 55 minutes, the drive ECO 36 to 120). The whole flow from an empty build folder adds up to about 12 hours of stage run time on this machine (partition 3.6 hours with its sign-off, top 5.1 hours to GDS, top sign-off 1.5 hours, scan shift, flat checks and views), so `make signoff` from a clean checkout does not fit one working session and has not been run end to end; the pieces were run one by one on the same files. A run from an empty build folder was started (`runs/release_attempt.rst`).
-- The flow does not repeat exactly in every run: the partition's clock tree stage, rerun on the same input, once mirrored two more cells than the build folder's run, while another rerun matched it bit for bit. A rebuilt layout can therefore differ from the signed-off one, and the drive ECO stage, which names the sixth pass's cells, then stops (`runs/release_attempt.rst`).
+- A detailed route of the top takes about 1.5 hours on 14 threads, and any incremental route after it spends 35 to 120 minutes, however few nets are open (the mend 55 minutes, the drive ECO 36 to 120). The whole flow from an empty build folder adds up to about 12 hours of stage run time on this machine (partition 3.6 hours with its sign-off, top 5.1 hours to GDS, top sign-off 1.5 hours, scan shift, flat checks and views), so `make signoff` from a clean checkout had not been run end to end; the pieces were run one by one on the same files. With `make -j2 signoff` the two levels' stages overlap; the release candidate run uses it (`runs/release_attempt.rst`).
+- The flow repeats bit for bit for a checkout at the same path, with or without address-space layout randomisation, but not across checkout paths: clean clones at a 25-character path got two other mirrored cells in the partition's clock tree stage than the signed-off build, made at a 10-character path, while a clean clone at another 10-character path matched it (`runs/release_attempt.rst`). Which property of the path counts was not found. A layout rebuilt at another path can therefore differ from the signed-off one, and the drive ECO stage, which names the sixth pass's cells, then stops.
 - The mend stage's database in the last pass came from a trial run of the committed commands in a folder of its own; make has not run that stage end to end (`runs/top_sixth_pass.rst`, section "Mend").
 - The egress grouping took the spine's centre cut from 1,773 to 976 nets, still above the 875 that the plan's spine holds at half of the tracks (`runs/top_sixth_pass.rst`).
 - The router takes the clock trunk's nets onto M2 to M4 in places, though the block holds clock nets above the leaves to M5 to M7; why was not found.
