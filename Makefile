@@ -9,8 +9,8 @@ SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 # Every OpenROAD run starts with address-space layout randomisation off (setarch -R), so that no
 # result can follow a random heap base. The one stage seen to differ between runs, the partition's
-# clock tree, gave the same database with and without it: its result followed the checkout's path
-# (runs/release_attempt.rst).
+# clock tree, gave the same database with and without it; its result followed the environment
+# that OpenROAD ran in (the value of HOME), not the checkout's path (runs/release_attempt.rst).
 OPENROAD ?= setarch -R openroad
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -50,9 +50,9 @@ check-floorplan: floorplan-check
 # Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own
 # checks across the hierarchy. It runs outside CI and takes several hours. RECORD=--record
 # renews runs/signoff.csv from the two sign-off runs.
-# With make -j2, the top's stages up to the clock tree run beside the partition's route, and the
-# partition's sign-off beside the top's route; the top's sign-off waits for the partition's, and
-# the checks across both levels for both.
+# With make -j2, the top's synthesis runs beside the partition's back end, and the partition's
+# sign-off beside the top's stages, which read the routed partition's views from the floorplan
+# on; the top's sign-off waits for the partition's, and the checks across both levels for both.
 signoff:
 	$(MAKE) --no-print-directory part-back part-signoff top-gds
 	$(MAKE) --no-print-directory top-signoff-only

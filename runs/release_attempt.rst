@@ -62,24 +62,37 @@ We stopped the run at 19:11, in the partition's global route, once the third run
 Third run: a checkout at a path as long as the build folder's
 --------------------------------------------------------------
 
-The build folder was made in the checkout /work/main, whose path has 10 characters; the first two runs' paths have 25.
-We made a clean clone of 031b6c5 at /var/kedge (10 characters), linked ``build/`` to a new, empty folder (/var/cache/kedge-esp/p10_build), kept ``HOME`` as in the build folder's runs (/root), and ran ``make build/kedge_part/cts.odb`` at 18:55 UTC.
+The build folder was made in the checkout /work/main, whose path has 10 characters, with ``HOME`` at /root; the first two runs' paths have 25 characters, and their ``HOME`` was an empty folder under /var/cache.
+We made a clean clone of 031b6c5 at /var/kedge (10 characters), linked ``build/`` to a new, empty folder (/var/cache/kedge-esp/p10_build), kept ``HOME`` at /root, and ran ``make build/kedge_part/cts.odb`` at 18:55 UTC.
 Every database of the partition from the floorplan to the clock tree, and both synthesized netlists, equal the build folder's bit for bit (clock tree stage 430 s, Mirrored 13595).
 
-=========================================  ==================  ================================
-run                                        checkout path       partition clock tree database
-=========================================  ==================  ================================
-build folder (make, several days)          /work/main          685f2f62...
-rerun of the stage alone (first record)    /work/main          685f2f62...
-third run                                  /var/kedge          685f2f62...
-first run, randomisation on                .../kedge-esp/rel1  dca76190...
-second run, randomisation off              .../kedge-esp/rel2  dca76190...
-=========================================  ==================  ================================
+What the clock tree stage follows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-So the flow repeats bit for bit for a checkout at the same path, and it follows the checkout's path, not the random address-space layout.
-Which property of the path counts was not found: the flow hands absolute paths to OpenROAD in the technology set-up (``build/tech/tech.tcl``), in the project folder that each stage script derives, and in ``XDG_RUNTIME_DIR`` for some stages, and the heap layout may follow their lengths.
-Only two path lengths were tried.
-A checkout at another path rebuilds the same netlists and, from the partition's clock tree on, layouts that may differ from the signed-off ones; the drive ECO stage, which names the sixth pass's cells, may then stop.
+To tell the checkout's path from the environment, we ran the clock tree stage by hand in the second run's clone (25 characters), on its stitched database, which equals the build folder's, with the stage's own command and 8 threads, changing one thing at a time.
+
+====================================  ==================  ====================================  ========  ===========
+run                                   checkout            environment                           mirrored  database
+====================================  ==================  ====================================  ========  ===========
+build folder (make, several days)     /work/main          make, ``HOME=/root``                  13,595    685f2f62...
+the stage alone (first run's record)  /work/main          shell, ``HOME=/root``                 13,595    685f2f62...
+third run                             /var/kedge          make, ``HOME=/root``                  13,595    685f2f62...
+first run, randomisation on           .../kedge-esp/rel1  make, ``HOME`` an empty folder        13,597    dca76190...
+second run, randomisation off         .../kedge-esp/rel2  make, ``HOME`` an empty folder        13,597    dca76190...
+by hand 1                             .../kedge-esp/rel2  shell, ``HOME=/root``, the build      13,595    685f2f62...
+                                                          folder's ``XDG_RUNTIME_DIR``
+by hand 2                             .../kedge-esp/rel2  as 1, with this clone's               13,595    685f2f62...
+                                                          ``XDG_RUNTIME_DIR``
+by hand 3                             .../kedge-esp/rel2  as 1, with the second run's ``HOME``  13,597    dca76190...
+by hand 4                             .../kedge-esp/rel2  ``env -i`` with ``HOME=/root``,       13,596    b2f852eb...
+                                                          ``LANG``, a fixed ``PATH`` and the
+                                                          stage's own variables only
+====================================  ==================  ====================================  ========  ===========
+
+So the stage gives the same database for the same environment, with or without randomisation and at either path, and the value of ``HOME`` alone changes it; a minimal fixed environment gives a third result.
+OpenROAD's result here follows the contents of its environment, and we did not find the mechanism inside it.
+A checkout run under another ``HOME`` or another environment rebuilds the same netlists and, from the partition's clock tree on, layouts that may differ from the signed-off ones; the drive ECO stage, which names the sixth pass's cells, may then stop.
+Running every OpenROAD stage in one fixed environment would make the layouts the same for every user, but they would not be the signed-off ones (by hand 4), so the top would need its drive ECO written again on the rebuilt layout; that is not done.
 
 The release candidate
 ~~~~~~~~~~~~~~~~~~~~~

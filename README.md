@@ -14,7 +14,7 @@ The top's sixth pass, rebuilt from synthesis on the egress buses grouped by spin
 The drive ECO stage then clones bus 0's final OR beside its east loads, adds repeaters and larger drivers on the long nets that broke the slew limit, splits one 102-load net, gives every test port's wire 2.5 times the usual spacing, and routes the changed nets again with no fault (top drive ECO 4, `runs/top_drive_eco.rst`).
 Its whole sign-off run (top sign-off 7, at 7ab9e6a's files) ends SIGNOFF PASS, with setup met by 2.5 ps at SS, hold by 4.7 ps at FF and the worst slew at 312.3 ps against 320 ps, and so does the run on the bench and proofs of 473ee97 (top sign-off 8), with the same figures.
 Across both levels `make flat-timing`, `make flat-clock` and `make top-scan-shift` pass on the same layouts, and `signoff/pending` is empty.
-Release 1.0 waits for one `make signoff` from a clean checkout. A run from an empty build folder in a clean clone at a path as long as that of the checkout where the signed-off layouts were made rebuilt them bit for bit through the partition's clock tree stage and goes on as the release candidate; clones at a longer path got two other mirrored cells in that stage (`runs/release_attempt.rst`).
+Release 1.0 waits for one `make signoff` from a clean checkout. A run from an empty build folder, in a clean clone run in the environment of the signed-off build (`HOME=/root`), rebuilt that build's databases bit for bit through the partition's clock tree stage and goes on as the release candidate; runs under another `HOME` got two other mirrored cells in that stage (`runs/release_attempt.rst`).
 The RTL is frozen; the one change since the freeze groups the egress buses by spine half (004b6c5, design review DR-21).
 Each figure below names its run in the run table (`runs/index.rst`) and the commit of that run; the run records in `runs/` tell the story of each pass.
 
@@ -91,7 +91,7 @@ No sign-off item is open (`signoff/pending` is empty); the run records give the 
 - The drive ECO stage names the cells and nets of the sixth pass's mended route and stops if they differ, so a new pass needs its edits written again.
 - The router's last faults sat where cells are placed under the grid's via columns (the M7 straps' stacks land on M3 at every rail). The mend stage moves such cells after the route; the floorplan does not yet keep cells out from under the columns.
 - A detailed route of the top takes about 1.5 hours on 14 threads, and any incremental route after it spends 35 to 120 minutes, however few nets are open (the mend 55 minutes, the drive ECO 36 to 120). The whole flow from an empty build folder adds up to about 12 hours of stage run time on this machine (partition 3.6 hours with its sign-off, top 5.1 hours to GDS, top sign-off 1.5 hours, scan shift, flat checks and views), so `make signoff` from a clean checkout had not been run end to end; the pieces were run one by one on the same files. With `make -j2 signoff` the two levels' stages overlap; the release candidate run uses it (`runs/release_attempt.rst`).
-- The flow repeats bit for bit for a checkout at the same path, with or without address-space layout randomisation, but not across checkout paths: clean clones at a 25-character path got two other mirrored cells in the partition's clock tree stage than the signed-off build, made at a 10-character path, while a clean clone at another 10-character path matched it (`runs/release_attempt.rst`). Which property of the path counts was not found. A layout rebuilt at another path can therefore differ from the signed-off one, and the drive ECO stage, which names the sixth pass's cells, then stops.
+- The flow repeats bit for bit in the same environment, with or without address-space layout randomisation and at any checkout path tried, but OpenROAD's result follows the contents of its environment: with `HOME` changed alone, the partition's clock tree stage mirrored two other cells than the signed-off build, made with `HOME=/root`, and with a minimal fixed environment one other (`runs/release_attempt.rst`). A layout rebuilt in another environment can therefore differ from the signed-off one, and the drive ECO stage, which names the sixth pass's cells, may then stop. Running every stage in one fixed environment would give every user the same layouts, but not the signed-off ones, so it waits for a rebuild of both levels.
 - The mend stage's database in the last pass came from a trial run of the committed commands in a folder of its own; make has not run that stage end to end (`runs/top_sixth_pass.rst`, section "Mend").
 - The egress grouping took the spine's centre cut from 1,773 to 976 nets, still above the 875 that the plan's spine holds at half of the tracks (`runs/top_sixth_pass.rst`).
 - The router takes the clock trunk's nets onto M2 to M4 in places, though the block holds clock nets above the leaves to M5 to M7; why was not found.
