@@ -315,3 +315,4 @@ The margins that the chip team inherits are thin, and the README's section "Know
   The test ports' nets run 146 um up a channel without rows, and they keep their slew only through the spacing rule of the drive ECO.
 * The top's port registers are clocked at a mean of 415.4 ps at SS, 175 ps before the 590 ps that the neighbours balance to (section "Insertion delay and skew").
 * Every SRAM timing and power figure rests on the fakeram's typical-only Liberty view and is an estimate.
+* The views are those of the signed-off layouts. OpenROAD's results follow the environment that it runs in, so ``make views`` after a rebuild under another environment can give other layouts and views (README, "Known weaknesses").

@@ -100,6 +100,6 @@ Records:
 * top_sixth_pass.rst, the repeated clock trunk, chains kept to one tap's tree, far clock sinks moved, and the sixth pass on the grouped egress buses, met at global route, routed to 4 faults, mended to none, and its whole sign-off runs.
 * top_eco_repair_trial.rst, trials of sizing and buffering with an incremental detailed route of the changed nets: on the fourth route, stopped with new faults in the spine's centre, and on the sixth, routed to one fault but 40.8 ps short of setup.
 * top_drive_eco.rst, the drive ECO on the mended sixth pass (a clone of bus 0's final OR, repeaters, larger drivers, a split net and spaced test port wires), its four runs and the whole sign-off runs on it.
-* release_attempt.rst, the first make signoff from an empty build folder, and a clock tree stage that did not repeat.
+* release_attempt.rst, three runs of make signoff from an empty build folder, what the clock tree stage follows (the environment, not the checkout path or randomisation), and the release candidate.
 
 The partition's clock tree reads 293 ps of insertion at SS against its 340 ps share, and 65 ps of skew (scripts/clock_tree.tcl on the tree with estimated parasitics).
