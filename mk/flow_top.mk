@@ -129,9 +129,15 @@ top_before_eco_mend = eco.odb
 top_before_eco_drive = eco_mend.odb
 top_before_finish = eco_drive.odb
 
+# The drive ECO's script: eco_drive.tcl names the sixth pass's cells and stops on any other
+# layout, and DRIVE_ECO=eco_drive_found finds the same kinds of edits on any mended route
+DRIVE_ECO ?= eco_drive
+top_script_eco_drive = $(DRIVE_ECO)
+top_script = flow/kedge_esp/$(or $(top_script_$(1)),$(1)).tcl
+
 # $(1) stage, $(2) view folder
 define top_stage
-$(TOP_DIR)/$(1).stamp: $(TOP_DIR)/$(top_before_$(1)) flow/kedge_esp/$(1).tcl $(TOP_COMMON) $(call view_files,$(2)) FORCE
+$(TOP_DIR)/$(1).stamp: $(TOP_DIR)/$(top_before_$(1)) $(call top_script,$(1)) $(TOP_COMMON) $(call view_files,$(2)) FORCE
 	$$(top_stamp)
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
@@ -139,7 +145,7 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
 	rm -f $$@
 	TOP_DIR=$(TOP_DIR) TECH_DIR=$(TECH_DIR) PART_VIEWS=$(2) QT_QPA_PLATFORM=offscreen \
 	    /usr/bin/time -f "$(1): %e s" -o $(TOP_DIR)/logs/$(1).time \
-	    $(TOP_OPENROAD) -log $(TOP_DIR)/logs/$(1).log flow/kedge_esp/$(1).tcl > /dev/null
+	    $(TOP_OPENROAD) -log $(TOP_DIR)/logs/$(1).log $(call top_script,$(1)) > /dev/null
 	@test -f $$@ || { echo "$(1) wrote no database"; exit 1; }
 	@cat $(TOP_DIR)/logs/$(1).time
 endef

@@ -141,3 +141,38 @@ It ends SIGNOFF PASS with 29 checks and the same figures: setup +2.5 ps, hold +4
 
 Top sign-off 6, on the second run's database (dfee1c6, 10:04:49 to 11:33:37 UTC), had ended SIGNOFF OPEN with 28 checks passed and electrical open on ``wire18900/A`` alone (365.7 ps at SS, 327.1 ps at TT).
 Its setup was +2.5 ps and its hold +4.0 ps (scan, FF), and its drc, lvs, routing, IR and clocks passed as above.
+
+Edits found by rule
+-------------------
+
+The stage's script names the sixth pass's cells and nets, so a layout rebuilt in another environment would stop it.
+``flow/kedge_esp/eco_drive_found.tcl`` (``make DRIVE_ECO=eco_drive_found``) finds the same kinds of edits on any mended route.
+It reads the mended route's SPEF at SS and FF, takes every pin within 5 ps of its slew limit and every endpoint at SS under +5 ps, and then applies these rules.
+
+* For a setup miss, the stage of the worst path with the most wire delay gets a clone of its gate at the first load more than 50 um away, or a repeater half way.
+* A net with 16 loads or more gets a buffer for the loads at or beyond its nearest miss.
+* A two-pin net over 100 um long gets a repeater half way if a row lies within 10 um of that point.
+* Any other driver gets the smallest drive of its family and threshold voltage with three times its strength.
+* The test ports' nets get the spacing rule as above.
+
+We ran it only with ``ECO_DRY=1`` on the build folder's mended database, on 4 threads (3.4 minutes, 2.8 GB), and compared its edits with the named stage's.
+
+=========================================  ==========================================  ==========================================
+named edit                                 found by rule                               difference
+=========================================  ==========================================  ==========================================
+clone of bus 0's final OR2                 the same clone, found on the worst path     placed 1.9 um west; ``tx_last_bus[0]``
+                                           of ``u_tx0/tx_tlast`` (151.4 ps of wire     is routed again as well
+                                           after ``_1229_/Y``)
+repeaters on five grant_dest nets and      the same cells                              within 0.7 um
+``net16317``
+larger drivers on output417, output428,    the same                                    none
+``_0495_`` and ``u_slot3/_3023_``
+input385 BUFx2 to BUFx6f                   a BUFx6f repeater half way on its 160 um    a row lies half way along this net
+                                           net
+28 loads of ``u_slot0/wire18094`` moved    20 loads moved                              the 8 others did not miss
+to a BUFx16f
+spacing of 83 test port nets               the same                                    none
+=========================================  ==========================================  ==========================================
+
+On the placement estimate after the edits the watched pins read the same as after the named edits, except the split loads (33 to 34 ps against 42 ps) and ``input385/Y`` (124.1 ps against 65.1 ps), and the three setup endpoints read 2 ps better.
+The route of the found edits, its extraction and a sign-off run were not run, and the rules were tried on no other layout.
