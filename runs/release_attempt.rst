@@ -98,4 +98,32 @@ The release candidate
 ~~~~~~~~~~~~~~~~~~~~~
 
 The third run goes on as the release candidate: ``make -j2 signoff RECORD="--record --release"`` in /var/kedge at 031b6c5, from 19:11 UTC on 26 December, on the stages that ``make build/kedge_part/cts.odb`` had built.
-``--release`` applies the sign-off command's release bars, under which any open item fails.
+At 22:04 the partition's sign-off refused the two flags together (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), since a release run compares its figures with ``runs/signoff.csv``.
+We restarted it at 22:05 as ``make -j2 signoff RECORD=--release``; make kept every stage built so far.
+
+The partition of the release candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the global route on, the partition's databases no longer equal the build folder's byte for byte (the global route's file is 4 bytes longer), while their logs read the same line for line but for run times.
+So we compared what the databases hold.
+The DEF written from each stage's database is identical to the build folder's for the detailed route and the finish, and so is the final netlist.
+The final SPEF differs only in its ``*DATE`` line, and KLayout's ``strmcmp`` finds the two GDS files equal (they differ in 1,104 bytes of record dates).
+The partition views that the top reads (the abstract LEF and the Liberty of each corner, placed and routed) are identical to the build folder's.
+The partition's scan shift (4 chains of 1,676 flops, 0 errors) and clock reports (CLOCK TREE PASS at every corner) pass.
+
+==========================  ========
+partition stage             run time
+==========================  ========
+synthesis                   94 s
+floorplan to scan           59 s
+global placement            171 s
+repair                      45 s
+detailed placement          28 s
+stitch                      42 s
+clock tree and repair       430 s
+global route                2,965 s
+detailed route              7,000 s
+finish                      125 s
+GDS                         11 s
+==========================  ========
+
