@@ -175,4 +175,17 @@ spacing of 83 test port nets               the same                             
 =========================================  ==========================================  ==========================================
 
 On the placement estimate after the edits the watched pins read the same as after the named edits, except the split loads (33 to 34 ps against 42 ps) and ``input385/Y`` (124.1 ps against 65.1 ps), and the three setup endpoints read 2 ps better.
-The route of the found edits, its extraction and a sign-off run were not run, and the rules were tried on no other layout.
+We then ran the whole script by hand on a copy of that database, on 6 threads instead of the stage's 12 (7,588 s, 14.9 GB).
+It routed 115 nets again, with 2,025 router faults after the first pass and none after the fifth (1 h 52 min of detailed route).
+On its own extraction it reads setup +3.9 ps at SS (the named stage's run: +2.5 ps), hold +4.7 ps at FF (+4.7 ps) and no slew or capacitance miss.
+
+==================================  ===========  =============
+endpoint, setup at SS after route   named edits  found by rule
+==================================  ===========  =============
+``u_tx0/tx_tlast``                  +19.4 ps     +10.8 ps
+``u_slot6/queued[1]``               +29.9 ps     +21.0 ps
+``u_slot2/queued[1]``               +32.2 ps     +23.3 ps
+worst of the stage                  +2.5 ps      +3.9 ps
+==================================  ===========  =============
+
+No finish or sign-off run was made on it, the thread count differs from make's, and the rules were tried on no other layout.

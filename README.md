@@ -91,7 +91,7 @@ No sign-off item is open (`signoff/pending` is empty); the run records give the 
 - The drive ECO stage names the cells and nets of the sixth pass's mended route and stops if they differ, so a new pass needs its edits written again.
 - The router's last faults sat where cells are placed under the grid's via columns (the M7 straps' stacks land on M3 at every rail). The mend stage moves such cells after the route; the floorplan does not yet keep cells out from under the columns.
 - A detailed route of the top takes about 1.5 hours on 14 threads, and any incremental route after it spends 35 to 120 minutes, however few nets are open (the mend 55 minutes, the drive ECO 36 to 120). The whole flow from an empty build folder adds up to about 12 hours of stage run time on this machine (partition 3.6 hours with its sign-off, top 5.1 hours to GDS, top sign-off 1.5 hours, scan shift, flat checks and views), so `make signoff` from a clean checkout had not been run end to end; the pieces were run one by one on the same files. With `make -j2 signoff` the two levels' stages overlap; the release candidate run uses it (`runs/release_attempt.rst`).
-- The flow repeats bit for bit in the same environment, with or without address-space layout randomisation and at any checkout path tried, but OpenROAD's result follows the contents of its environment: with `HOME` changed alone, the partition's clock tree stage mirrored two other cells than the signed-off build, made with `HOME=/root`, and with a minimal fixed environment one other (`runs/release_attempt.rst`). A layout rebuilt in another environment can therefore differ from the signed-off one, and the drive ECO stage, which names the sixth pass's cells, may then stop. Running every stage in one fixed environment would give every user the same layouts, but not the signed-off ones, so it waits for a rebuild of both levels. The drive ECO's variant that finds its edits by rule (`DRIVE_ECO=eco_drive_found`) derived nearly the same edits on the signed-off mended route in a dry run, but its route and sign-off have not been run (`runs/top_drive_eco.rst`).
+- The flow repeats bit for bit in the same environment, with or without address-space layout randomisation and at any checkout path tried, but OpenROAD's result follows the contents of its environment: with `HOME` changed alone, the partition's clock tree stage mirrored two other cells than the signed-off build, made with `HOME=/root`, and with a minimal fixed environment one other (`runs/release_attempt.rst`). A layout rebuilt in another environment can therefore differ from the signed-off one, and the drive ECO stage, which names the sixth pass's cells, may then stop. Running every stage in one fixed environment would give every user the same layouts, but not the signed-off ones, so it waits for a rebuild of both levels. The drive ECO's variant that finds its edits by rule (`DRIVE_ECO=eco_drive_found`) derived nearly the same edits on the signed-off mended route, and a run by hand on 6 threads routed them with no fault and read setup +3.9 ps and hold +4.7 ps on its own extraction; no sign-off has been run on it (`runs/top_drive_eco.rst`).
 - The mend stage's database in the last pass came from a trial run of the committed commands in a folder of its own; make has not run that stage end to end (`runs/top_sixth_pass.rst`, section "Mend").
 - The egress grouping took the spine's centre cut from 1,773 to 976 nets, still above the 875 that the plan's spine holds at half of the tracks (`runs/top_sixth_pass.rst`).
 - The router takes the clock trunk's nets onto M2 to M4 in places, though the block holds clock nets above the leaves to M5 to M7; why was not found.
