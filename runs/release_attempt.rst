@@ -127,3 +127,8 @@ finish                      125 s
 GDS                         11 s
 ==========================  ========
 
+
+The partition's sign-off in the release candidate (``signoff run signoff/kedge_part.toml --release``, 1,344 s, beside the top's first stages) ends SIGNOFF PASS with 28 checks passed.
+Its ``record`` check compares the run's figures with ``runs/signoff.csv`` and passes (16 of 16 items).
+The figures are those of partition sign-off 7 and 8: setup +9.8 ps at SS, hold +4.3 ps at FF (scan), IR drop 0.195%, 30.1 mW, mutants 90% of the draw "all" and 100% of "control" with the survivors 14, 15 and 16.
+The ``lock`` check was not applicable in that run, because the clone's parent folder held no copy of the locked limits; the top's sign-off and a rerun of the partition's will have one.
