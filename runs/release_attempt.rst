@@ -132,3 +132,21 @@ The partition's sign-off in the release candidate (``signoff run signoff/kedge_p
 Its ``record`` check compares the run's figures with ``runs/signoff.csv`` and passes (16 of 16 items).
 The figures are those of partition sign-off 7 and 8: setup +9.8 ps at SS, hold +4.3 ps at FF (scan), IR drop 0.195%, 30.1 mW, mutants 90% of the draw "all" and 100% of "control" with the survivors 14, 15 and 16.
 The ``lock`` check was not applicable in that run, because the clone's parent folder held no copy of the locked limits; the top's sign-off and a rerun of the partition's will have one.
+
+Own checks outside ``make signoff``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In another clean clone of 031b6c5 with an empty build folder we ran the own checks that ``make signoff`` and CI leave out, one after the other, beside the release candidate.
+
+========================  ======  ========  =========================================================
+command                   result  run time  what it read
+========================  ======  ========  =========================================================
+``make prove-mutants``    pass    2,136 s   all eleven proofs PASS (part 14, 15, 16, esp 22, 100, 14,
+                                            input_rows, the three outputs proofs, desc_written)
+``make bench-long``       pass    1,875 s   ``+test=saturation`` passes (28 s after the bench build)
+``make model``            pass    219 s     both Murphi models: no error found
+``make xcheck``           pass    12 s      XCHECK PASS
+``make latency``          pass    27 s      LATENCY PASS
+========================  ======  ========  =========================================================
+
+CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed at 031b6c5 in 1,040 s.
