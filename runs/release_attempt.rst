@@ -150,3 +150,23 @@ command                   result  run time  what it read
 ========================  ======  ========  =========================================================
 
 CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed at 031b6c5 in 1,040 s.
+
+The top of the release candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's synthesized netlist and its databases from the floorplan to the clock tree stage are identical to the build folder's byte for byte.
+The global route's database differs in 1,817 bytes, while every cell's place and orientation and every net's route guides are the same, and the log reads the same but for run times.
+The top's detailed route was running when this record was written, and the mend, the drive ECO, the finish, the top's sign-off and the checks across both levels were still to come.
+
+==========================  ========
+top stage                   run time
+==========================  ========
+synthesis                   314 s
+floorplan to scan           69 s
+global placement            738 s
+repair                      230 s
+detailed placement          20 s
+stitch                      20 s
+clock tree and repair       841 s
+global route                1,977 s
+==========================  ========
