@@ -704,8 +704,29 @@ Its induction closes on invariants of the FIFO that are proven with it.
 The pointers agree with the count, the credits owed equal the beats held, and the beats held, read from the head to the lane register, continue the row at the head and end in the lane's state.
 ``outputs_pages``, ``outputs_write`` and ``outputs_read`` prove that the page manager, the write scheduler and the read engine ignore table data whose valid is low.
 Each miter gives its second copy any value for that data, and for the valids in the first reset cycle, and compares every output and register (the registers without a reset from the second reset cycle on).
-These three modules are the only loads of the table's outputs, and they reach the table only through their own outputs, so the partition's ports match in every cycle too.
-That last step is an argument, not a proof that a tool has checked.
+``outputs_part`` carries this to the partition's ports.
+Its miter holds two copies of ``kedge_part`` with the table instance (``u_table``) left out as a black box, so every pin of the table becomes a port of the model, and every load of a table output and every driver of a table input stays in the proof.
+The banks are cut and the CRC step is shared in the same way as in ``part_102``.
+Both copies take the same table valids out of reset, including ``pop``, which the input stage loads.
+The second copy takes any value for each data output while its valid is low, for every valid in reset, and for the data in the first reset cycle, as the table proofs compare them.
+Every cycle, the power-up cycle included, the miter asserts that the copies give the table the same inputs and show the same ports and bank pins.
+It also asserts that the registers match: 2,081 bits in every cycle, and the 3,304 bits of the write scheduler's bank and buffer registers and the read engine's descriptors, which have no reset, from the second reset cycle on.
+The only assumptions are that ``scan_en`` is low, that every reset lasts two cycles or more, and that both copies power up in the same state.
+The proof needs neither the spine's interface rules nor the row rules at the FIFO head.
+The induction also needs the input stage's two pointers to stay below 7, because a pointer of 7 would read a store entry that does not exist and each copy could read a different value there.
+The miter asserts this with the rest, so it is proven too.
+The proof is a k-induction of depth 2 on yices.
+Its base case of two steps passed in 15 s, and the whole run (``run_proof.py outputs_part``) took 940 s.
+``run_proof.py`` refuses the proof when ``kedge_part`` has no instance ``u_table``.
+
+What stays on paper is the short step that puts the table proofs and ``outputs_part`` together.
+Take a run of the mutant partition and call the sequence at the table's inputs i.
+By the table proofs, the unpatched table fed with i gives the same valids out of reset as the mutant table, and the same data wherever those proofs compare data.
+By ``outputs_part``, the rest of the partition then gives the same ports and the same table inputs with either table's outputs, so with the unpatched table it gives back i.
+From a given power-up state the unpatched partition has exactly one run for each input sequence, because it contains no logic loop.
+``run_proof.py`` checks that with Yosys's ``check -assert`` on the whole flattened ``kedge_part`` before the proof, and refuses the proof on a partition with a loop (``tests/cases/part_logic_loop.patch``).
+That run is therefore the one with i at the table, and its ports match those of the mutant.
+The table proofs also assume the row rules at the FIFO head, which ``input_rows`` proves under the spine's interface rules.
 
 The proof of esp 14 takes one more thing as given.
 Every page that the read engine is granted after the power-up cycle has had its descriptor written since the reset.
@@ -713,21 +734,38 @@ Every page that the read engine is granted after the power-up cycle has had its 
 Its model leaves out the input stage, the write scheduler and the timeout counters.
 The FIFO head keeps the rules that ``input_rows`` proves, and ``pending_busy``, ``buffer_count`` and the expired flags take any value, which covers every timing of seals and links.
 
-The property holds because the sealed lists stay well formed and no page is held twice, and we prove both with it.
+The property holds because the sealed lists stay well formed and every page has exactly one holder, and we prove both with it.
 Beside the design the proof keeps the place of every page on its list.
 A linked page goes to the end of its destination's list, and a grant takes place 0 and moves the rest up by one.
 The assertions say that a page on a list or in the seal queue has had its descriptor written, and that a list's head holds place 0 and its tail the last place.
 Every page but the tail is followed in ``next_page`` by the page with the next place, and no two pages of a list share a place.
-Every page has at most one holder: the free map, the write stage, one open entry, the seal queue, one list, or the read engine from the grant to the release.
+Every page has exactly one holder: the free map, the write stage, one open entry, the seal queue, one list, or the read engine from the grant to the release.
+So no page is lost and none is handed out twice.
 No destination holds more pages than its count, which stays at or below 21, so a list count never wraps.
-That a page always has a holder (no page is lost) is not proven, since the property does not need it.
 
-Each of the 594 assertions is assumed in the cycle after it is checked, so that a check may rely on all of them in the cycle before.
+That every page keeps a holder needs a few more invariants, and they are proven with the rest.
+A seal without a row beat closes its entry.
+A page taken from the free map goes to a closed entry, or to the entry whose old page the same step seals, and that step makes no second seal.
+A page on a list or in the seal queue has a descriptor of at least one beat.
+This matters because the read engine holds a page only while beats are left to read or the release is due, so with a count of 0 it would end the frame without releasing the page.
+The count comes from the fill, so we also prove that an open entry has a fill of at least 1 and that the fill of the row in progress plus the beats it still has to send stays at or below 32.
+Without that bound a fill could wrap to 0.
+
+Each of the 672 assertions is assumed in the cycle after it is checked, so that a check may rely on all of them in the cycle before.
 A bounded check of 3 cycles from the reset passes, and ABC's ``ind`` then proves each assertion on its own with all of them taken as given in the cycle before.
 Together that is an induction of depth 1 (the first cycle in which any assertion failed would have all of them holding before it).
+The base case takes 30 s and the whole proof 723 s (``run_proof.py desc_written``, two ABC processes side by side).
+Before the holder checks were added, the 594 assertions took 30 s and 595 s on the same machine.
 The same step in one yices call did not finish in 10 minutes, and ABC's PDR on the property alone was still at frame 10 after 14 minutes.
 ``run_proof.py`` builds the AIGER model with SymbiYosys's own commands, without the early assumptions, and counts a missing result, a crash or a time-out of ABC as a failure.
+
+The bounded check of 20 cycles (task ``bmc``, outside ``make prove-mutants``) asserts the property and that every page has a holder.
+On the design it reached step 13 without a failure and did not finish step 14 in 40 minutes.
 ``desc_written`` fails on a patch that writes descriptors only for seals made before the row (``tests/cases/mutant_table_desc_pre_only.patch``): the bounded check fails at step 6, and the slow test shows the induction step of the seal queue's assertion failing too.
+It also fails on a patch in which a release that comes in the same cycle as an allocation never reaches the free map (``tests/cases/mutant_pages_release_on_alloc.patch``).
+There the bounded check fails at step 8 on the holder assertion.
+Page 0 is released in step 7 while a row's first beat takes page 4, and in step 8 page 0 has no holder.
+With the same patch ABC's induction step leaves all 32 holder assertions unproven (``--checks u_kept``, 1,250 s).
 
 The rules for lane rows, grants, slot credits and ticks are the spine's side of the interface (``tests/formal/part_rules.vh``), and no proof on ``kedge_esp`` shows that the spine keeps them.
 
@@ -753,7 +791,7 @@ part 109, ``double_seal`` never set            not equivalent. A one-beat row at
                                                a threshold of 4 B is written over an open page). The bench's
                                                ``double_seal`` trials at the end of ``+test=seal`` catch it
 esp 14, gate of descriptor 17 shut in reset    equivalent at the partition's ports, for grants and slot credits      ``esp_14``;          73 s;
-                                               that keep the interface                                               ``desc_written``     707 s
+                                               that keep the interface                                               ``desc_written``     723 s
 esp 22, byte count of entry 10 resets to 512   equivalent at the partition's ports                                   ``esp_22``           134 s
 esp 100, open flag of entry 5 not reset        equivalent at the partition's ports for resets of two cycles or more  ``esp_100``          149 s
 esp 106, timer of destination 1 wraps          seen at the ports. Destination 25 holds one of the older pages in     ``make bench-long``  not rerun
@@ -767,7 +805,8 @@ proof               result                                                      
 ``outputs_pages``   proven                                                               19 s
 ``outputs_write``   proven                                                               16 s
 ``outputs_read``    proven                                                               305 s
-``desc_written``    proven (594 assertions, a bounded check of 3 cycles and an           707 s
+``outputs_part``    proven (k-induction of depth 2, the table cut out)                   940 s
+``desc_written``    proven (672 assertions, a bounded check of 3 cycles and an           723 s
                     induction of depth 1 for each assertion in ABC)
 ==================  ===================================================================  ==========
 
@@ -795,6 +834,12 @@ The check sets aside the top's mutant 18 (an SRAM enable stuck at 1 on the macro
 The table miter fails on ``mutant_part_22.patch``, the input stage proof on a patch that drops the destination of continuation beats, the page manager's on part 102's patch and the write scheduler's on a patch that loads a bank register without ``write_valid``.
 The read engine's fails on a patch that lets every descriptor write load descriptor 17, and this case runs only with ``KEDGE_FORMAL_SLOW=1`` because it takes about a minute.
 The same test shows ``run_proof.py`` refusing a patch inside the shared CRC step.
+``tests/test_formal_compose.py`` puts a bad patch into both copies of ``outputs_part`` and shows the bounded check failing.
+On a partition that counts page allocations by ``seal_dest`` (``tests/cases/part_alloc_dest_from_seal.patch``), ``at_cap`` at the table's input differs at step 5 (265 s).
+The plan's old argument would have passed this partition, since the page manager is still the only load of ``seal_dest``.
+On the write scheduler that loads a bank register without ``write_valid``, the bank's write data differs at step 3 (102 s).
+These two cases therefore run only with ``KEDGE_FORMAL_SLOW=1``.
+The same file shows ``run_proof.py`` refusing a partition whose table instance has another name, and one with a logic loop.
 
 Sign-off
 ~~~~~~~~

@@ -21,6 +21,7 @@ CASES = [
     ("outputs_pages", "tests/cases/mutant_part_102.patch", r"assert \(g_pending_page == m_pending_page\)"),
     ("outputs_write", "tests/cases/mutant_write_direct_unqualified.patch", r"assert \(g_ce\[b\] == m_ce\[b\]\)"),
     ("desc_written", "tests/cases/mutant_table_desc_pre_only.patch", r"assert \(property_ok\)"),
+    ("desc_written", "tests/cases/mutant_pages_release_on_alloc.patch", r"assert \(&kept_ok\)"),
     pytest.param("esp_14", "tests/cases/mutant_read_desc_shared.patch", r"assert \(g_\w+ == m_\w+\)",
                  marks=SLOW),
 ]

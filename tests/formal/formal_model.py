@@ -99,6 +99,17 @@ def cut_srams(net):
     return len(names)
 
 
+def cut_instance(net, name):
+    # A black-box instance leaves the model. Its outputs become input ports and its inputs
+    # output ports, both named after the instance and its port.
+    cell = net.cells.pop(name, None)
+    if cell is None or cell["type"].startswith("$"):
+        sys.exit(f"formal_model: no black-box instance {name}")
+    for port, bits in sorted(cell["connections"].items()):
+        direction = "input" if cell["port_directions"][port] == "output" else "output"
+        net.add_port(f"{name}_{port}", direction, bits)
+
+
 def flop_names(net):
     flops = {}
     for name, cell in net.cells.items():
@@ -191,6 +202,8 @@ def main():
                         help="net to expose as port probe_NAME (dots and brackets become _)")
     parser.add_argument("--cut", action="append", default=[],
                         help="net whose loads are fed from a new input port cut_NAME")
+    parser.add_argument("--cut-instance", action="append", default=[],
+                        help="black-box instance whose pins become ports NAME_PIN")
     parser.add_argument("--cone", action="append", default=[],
                         help="write the structure of the logic driving this net to a .cone file")
     args = parser.parse_args()
@@ -200,6 +213,8 @@ def main():
     net = Netlist(module)
     ungate_clocks(net)
     cut_srams(net)
+    for name in args.cut_instance:
+        cut_instance(net, name)
     flops = flop_names(net)
 
     if args.registers:

@@ -44,8 +44,9 @@ PROVE_PROBES = {
 
 # name: scope, sby file, patch of the second copy, registers left out of the state
 # comparison, nets that the second copy takes from the first, nets whose loads become free
-# inputs, more probes, defines, the wrapper whose assertions ABC proves one by one, and the
-# verdict that counts as a pass
+# inputs, more probes, defines, the wrapper whose assertions ABC proves one by one, the
+# verdict that counts as a pass, the instance left out as a black box, and whether a bad
+# patch goes into both copies
 PROOFS = {
     "part_14": dict(top="kedge_part_table", sby="table.sby", patch="mutant_part_14.patch",
                     exclude=["g_entry[5].page"], defines={"ENTRY_PAGE": "5"}, expect="pass"),
@@ -79,9 +80,10 @@ PROOFS = {
                                  "u_table.open_q", "u_table.page_q", "u_table.open_new", "u_table.s1_valid",
                                  "u_table.s1_write", "u_table.s1_dest", "u_table.s1_alloc", "u_table.s1_page",
                                  "u_table.s1_seal_pre", "u_table.row_active", "u_table.row_dest",
-                                 "u_pages.free_map", "u_pages.seal_entries", "u_pages.seal_read_ptr",
-                                 "u_pages.seal_write_ptr", "seal_count", "u_pages.link", "u_pages.link_page",
-                                 "u_pages.link_dest", "u_pages.list_head", "u_pages.list_tail",
+                                 "u_table.fill_q", "u_table.s1_fill_new", "u_table.seal_post", "desc_beats",
+                                 "u_read.descriptors", "u_pages.free_map", "u_pages.seal_entries",
+                                 "u_pages.seal_read_ptr", "u_pages.seal_write_ptr", "seal_count", "u_pages.link",
+                                 "u_pages.link_page", "u_pages.link_dest", "u_pages.list_head", "u_pages.list_tail",
                                  "u_pages.list_count", "u_pages.next_page"]
                                 + [f"u_pages.g_count[{d}].count" for d in range(12)]
                                 + ["u_read.grant_q", "grant_local", "u_read.busy", "u_read.page", "u_read.dest",
@@ -96,6 +98,12 @@ PROOFS = {
                     exclude=[], defines={}, expect="fail"),
     "part_109": dict(top="kedge_part_table", sby="table.sby", patch="mutant_part_109.patch",
                      exclude=[], defines={}, expect="fail"),
+    "outputs_part": dict(top="kedge_part", sby="compose.sby", patch=None, exclude=[],
+                         blackbox=("u_table", "kedge_part_table"), shared=["u_read.crc_step"],
+                         probes=["u_input.read_ptr", "u_input.write_ptr"],
+                         late=[r"u_write\.g_buffer\[\d+\]\.entry_(bank|address|data)", r"u_write\.g_bank\[\d+\]\.data",
+                               r"u_read\.g_desc\[\d+\]\.entry"],
+                         defines={}, expect="pass", both=True),
 }
 
 
@@ -106,14 +114,26 @@ def run(command, log, cwd=None, timeout=None):
         sys.exit(f"run_proof: {' '.join(command[:2])} failed, see {log}")
 
 
-def read_model(work, side, rtl, top):
+def check_loops(work, side, rtl, top):
+    # With the table cut out, the proof shows only that the rest of the partition returns the
+    # table's inputs. That this fixes one run of the whole partition needs the partition to
+    # have no logic loop, so Yosys checks it whole, before any cleanup can hide a loop.
     sources = " ".join(os.path.join(rtl, name) for name in SOURCES[top])
     script = (f"read_verilog -lib {os.path.join(HERE, 'cells.v')}; "
-              f"read_slang --top {top} -I{rtl} {sources}; "
+              f"read_slang --top {top} -I{rtl} {sources}; proc; flatten; check -assert")
+    run(["yosys", "-q", "-p", script], os.path.join(work, f"{side}_loops.log"), cwd=work)
+
+
+def read_model(work, side, rtl, top, blackbox=None):
+    sources = " ".join(os.path.join(rtl, name) for name in SOURCES[top])
+    kept = f"--blackboxed-module {blackbox[1]} " if blackbox else ""
+    script = (f"read_verilog -lib {os.path.join(HERE, 'cells.v')}; "
+              f"read_slang --top {top} {kept}-I{rtl} {sources}; "
               f"proc; flatten; opt_clean; write_json {side}_raw.json")
     run(["yosys", "-q", "-p", script], os.path.join(work, f"{side}_yosys.log"), cwd=work)
     run([sys.executable, os.path.join(HERE, "formal_model.py"), f"{side}_raw.json", "/dev/null",
-         "--top", top, "--name", "unused", "--registers", f"{side}_registers.txt"],
+         "--top", top, "--name", "unused", "--registers", f"{side}_registers.txt"]
+        + (["--cut-instance", blackbox[0]] if blackbox else []),
         os.path.join(work, f"{side}_model.log"), cwd=work)
     registers = {}
     for line in open(os.path.join(work, f"{side}_registers.txt")):
@@ -150,11 +170,16 @@ def main():
             sys.exit(f"run_proof: {patch} does not apply: {applied.stdout}{applied.stderr}")
 
     # A property of one copy is checked on the patched RTL, which is the RTL itself unless a
-    # bad input is given.
+    # bad input is given. A proof marked "both" puts a bad input into both copies, so that
+    # only the values it takes in decide the result.
     patched = os.path.join(work, "patched", "rtl")
     single = proof.get("single", False)
-    gold = read_model(work, "gold", patched if single else os.path.join(REPO, "rtl"), top)
-    gate = gold if single else read_model(work, "gate", patched, top)
+    blackbox = proof.get("blackbox")
+    both = proof.get("both", False) and args.patch
+    gold = read_model(work, "gold", patched if single or both else os.path.join(REPO, "rtl"), top, blackbox)
+    gate = gold if single else read_model(work, "gate", patched, top, blackbox)
+    if blackbox:
+        check_loops(work, "gate", patched, top)
 
     # registers compared between the copies
     for name in proof["exclude"]:
@@ -186,6 +211,7 @@ def main():
         extra = [option for name in shared for option in ("--probe" if side == "gold" else "--cut", name)]
         extra += [option for name in shared for option in ("--cone", name)]
         extra += [option for name in proof.get("cut", []) for option in ("--cut", name)]
+        extra += ["--cut-instance", blackbox[0]] if blackbox else []
         run([sys.executable, os.path.join(HERE, "formal_model.py"), f"{side}_raw.json", f"{side}.json",
              "--top", top, "--name", f"{side}_{scope}", "--state", "state.txt", "--late", "late.txt"]
             + probes + extra, os.path.join(work, f"{side}_model.log"), cwd=work)

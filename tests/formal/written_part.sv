@@ -1,4 +1,4 @@
-// Every page that the partition grants has had its descriptor written since the reset
+// Every page that the partition grants has had its descriptor written since the reset, and no page is lost
 `include "proof.vh"
 
 module written_part (
@@ -58,6 +58,9 @@ module written_part (
   wire           s1_seal_pre;
   wire           row_active;
   wire [3:0]     row_dest_q;
+  wire [6*D-1:0] fill_q;
+  wire [5:0]     s1_fill_new;
+  wire           seal_post;
 
   // page manager
   wire [PAGES-1:0]   free_map;
@@ -88,6 +91,12 @@ module written_part (
   wire       stage_valid;
   wire       stage_trailer;
   wire       out_last;
+  wire [5:0] desc_beats;
+
+  // descriptor of every page, its beat count in the low bits
+  localparam DESC_W = 6 + 10 + 6 + 32 + 16;
+
+  wire [PAGES*DESC_W-1:0] descriptors;
 
   // The input stage, the write scheduler and the timers are cut off. The FIFO head,
   // pending_busy, buffer_count and the expired flags are free inputs, under the rules
@@ -112,6 +121,9 @@ module written_part (
     .probe_u_table_s1_dest (s1_dest), .probe_u_table_s1_alloc (s1_alloc),
     .probe_u_table_s1_page (s1_page), .probe_u_table_s1_seal_pre (s1_seal_pre),
     .probe_u_table_row_active (row_active), .probe_u_table_row_dest (row_dest_q),
+    .probe_u_table_fill_q (fill_q), .probe_u_table_s1_fill_new (s1_fill_new),
+    .probe_u_table_seal_post (seal_post), .probe_desc_beats (desc_beats),
+    .probe_u_read_descriptors (descriptors),
     .probe_u_pages_free_map (free_map), .probe_u_pages_seal_entries (seal_entries),
     .probe_u_pages_seal_read_ptr (seal_read_ptr), .probe_u_pages_seal_write_ptr (seal_write_ptr),
     .probe_seal_count (seal_count), .probe_u_pages_link (link), .probe_u_pages_link_page (link_page),
@@ -196,13 +208,6 @@ module written_part (
 
   wire property_ok = !grant_start || written[grant_page];
 
-`ifndef INDUCTION
-  always @* begin
-    if (started) begin
-      assert (property_ok);
-    end
-  end
-`else
   // A field picked by a variable index is a plain mux, and a page named by a pointer is
   // checked against every page in turn. Part selects at a computed offset give the solver
   // wide shifters and multipliers.
@@ -283,6 +288,28 @@ module written_part (
     end
   end
 
+  // Every page has at least one holder, so no page is lost. The invariants further down
+  // add that it has at most one.
+  wire [PAGES-1:0] kept_ok;
+
+  for (genvar p = 0; p < PAGES; p++) begin : g_kept
+    wire [HOLDERS-1:0] holds;
+
+    for (genvar i = 0; i < HOLDERS; i++) begin : g_holder
+      assign holds[i] = held[i] && (held_page[5*i +: 5] == p);
+    end
+
+    assign kept_ok[p] = free_map[p] || listed[p] || (holds != '0);
+  end
+
+`ifndef INDUCTION
+  always @* begin
+    if (started) begin
+      assert (property_ok);
+      assert (&kept_ok);
+    end
+  end
+`else
   // pages counted against each destination's cap
   reg [6*D-1:0] owned;
   integer dest;
@@ -425,6 +452,53 @@ module written_part (
                        && (owned[6*d +: 6] <= {1'b0, dest_count[d]});
   end
 
+  // write stage
+  // A seal alone closes its page. A page from the free map goes to a closed entry or
+  // replaces the page that the same step seals, and that step makes one seal only.
+  wire stage_ok = (!s1_valid || s1_write || s1_seal_pre)
+                  && (!s1_alloc || s1_seal_pre || !pick_open(open_q, s1_dest))
+                  && (!(s1_alloc && s1_seal_pre) || !seal_post)
+                  && (!s1_write || (s1_fill_new != 6'd0))
+                  && (!desc_write || (desc_beats != 6'd0));
+
+  // fill of the open entries and of the row in progress
+  // The row in progress must end within its page. Without that bound a fill could run on
+  // to 63 and wrap to 0, which gives a descriptor of no beats.
+  function automatic [5:0] pick_fill(input [6*D-1:0] vector, input [3:0] index);
+    integer k;
+    begin
+      pick_fill = 6'd0;
+      for (k = 0; k < D; k = k + 1) begin
+        if (index == k) begin
+          pick_fill = vector[6*k +: 6];
+        end
+      end
+    end
+  endfunction
+
+  wire [5:0] row_fill = s1_row ? s1_fill_new : pick_fill(fill_q, row_dest);
+  wire [D:0] fill_ok;
+
+  for (genvar d = 0; d < D; d++) begin : g_fill
+    assign fill_ok[d] = !open_q[d] || (fill_q[6*d +: 6] != 6'd0);
+  end
+
+  assign fill_ok[D] = !row_on || ((row_left != 4'd0) && (({1'b0, row_fill} + {3'd0, row_left}) <= 7'd32));
+
+  // A sealed page has a descriptor of one beat or more. With none, the read engine would
+  // drop the page at its grant without a release.
+  wire [PAGES-1:0] length_ok;
+
+  for (genvar p = 0; p < PAGES; p++) begin : g_length
+    wire [3:0] queued;
+
+    for (genvar i = 0; i < 4; i++) begin : g_queue
+      assign queued[i] = held[2 + D + i] && (held_page[5*(2 + D + i) +: 5] == p);
+    end
+
+    assign length_ok[p] = !(listed[p] || (queued != '0)) || (descriptors[DESC_W*p +: 6] != 6'd0);
+  end
+
   // Each check is asserted, and assumed one cycle later. Its induction step then takes
   // every check in the cycle before as given, which lets ABC prove the checks one at a
   // time. An assertion that fails is still seen in its own cycle, before its assumption
@@ -440,6 +514,10 @@ module written_part (
   written_check #(.N(HOLDERS + 1)) u_free (.clk (clk), .started (started), .ok (free_ok));
   written_check #(.N(HOLDERS)) u_distinct (.clk (clk), .started (started), .ok (distinct_ok));
   written_check #(.N(D)) u_cap (.clk (clk), .started (started), .ok (cap_ok));
+  written_check #(.N(PAGES)) u_kept (.clk (clk), .started (started), .ok (kept_ok));
+  written_check #(.N(1)) u_stage (.clk (clk), .started (started), .ok (stage_ok));
+  written_check #(.N(D + 1)) u_fill (.clk (clk), .started (started), .ok (fill_ok));
+  written_check #(.N(PAGES)) u_length (.clk (clk), .started (started), .ok (length_ok));
 `endif
 
 endmodule
