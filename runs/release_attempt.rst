@@ -2,7 +2,7 @@ make signoff from an empty build folder
 =======================================
 
 Release 1.0 needs one ``make signoff`` from a clean checkout with an empty build folder.
-This record holds three such runs; the third is the release candidate.
+This record holds four such runs. The third was the release candidate until the session's end stopped it in the top's detailed route, and the fourth repeats it on a new machine.
 
 First run
 ---------
@@ -170,3 +170,38 @@ stitch                      20 s
 clock tree and repair       841 s
 global route                1,977 s
 ==========================  ========
+
+The session's end stopped the third run in the top's detailed route.
+The machine was then replaced, and its build folder went with it.
+
+Fourth run: the release candidate on a new machine
+--------------------------------------------------
+
+We started the fourth run at 00:05 UTC on 27 December in a new clean clone of 4d97025 at /var/kedge, whose flow and constraints are those of 031b6c5.
+``build/`` was linked to a new, empty folder under /var/cache, and the command was ``HOME=/root make -j2 signoff RECORD=--release``.
+The signed-off build folder no longer exists, so each stage can be compared only with the figures of the record and with the checksums written down before.
+The partition's clock tree stage gave the database of the signed-off build (sha256 685f2f62..., 13,595 mirrored cells), so this machine's environment gives the same layout as the earlier one did under ``HOME=/root``.
+
+The partition's stages ran faster than in the third run, with the other work of the machine on its other cores.
+
+==========================  ========  ==========
+partition stage             run time  third run
+==========================  ========  ==========
+synthesis                   76 s      94 s
+floorplan to scan           38 s      59 s
+global placement            121 s     171 s
+repair                      26 s      45 s
+detailed placement          16 s      28 s
+stitch                      25 s      42 s
+clock tree and repair       333 s     430 s
+global route                2,547 s   2,965 s
+detailed route              4,534 s   7,000 s
+finish                      100 s     125 s
+GDS                         13 s      11 s
+==========================  ========  ==========
+
+The partition's scan shift (4 chains of 1,676 flops, 0 errors) and clock reports (CLOCK TREE PASS at every corner) pass.
+Its sign-off under the release bars (``signoff 1.6d``, ``signoff run signoff/kedge_part.toml --release``) ends SIGNOFF PASS with 29 checks passed.
+The ``lock`` check now compares the locked limits and passes (2 of 2), and the ``record`` check passes (16 of 16).
+The figures are those of the record: setup +9.8 ps at SS, hold +4.3 ps at FF (scan), IR drop 0.195%, 30.1 mW, mutants 90% of the draw "all" and 100% of "control", 100% of lines and branches.
+
