@@ -303,7 +303,12 @@ port               dir  width     function
 ``scan_out``       out  4         scan chains
 =================  ===  ========  ===============================================================
 
-A settings beat carries the configuration beat unchanged in ``in_data`` (opcode in bits 7:0, value in bits 47:32), with ``in_dest``, ``in_beats`` and ``in_bytes`` at zero.
+A settings beat carries the configuration beat unchanged in ``in_data`` (opcode in bits 7:0, value in bits 47:32), with ``in_dest`` at zero.
+Its ``in_beats`` and ``in_bytes`` carry the length fields of the configuration row's ``tuser``, and the partition must not depend on them.
+
+The partition's reset is synchronous, and the spine's slots and arbiter take the same reset at the same edge as the partition.
+So in the first cycle of a reset they can still drive a lane beat, grant or slot credit that they registered at the edge at which the reset was asserted.
+The partition ignores them, and from the second cycle of the reset on the spine drives none.
 
 The lane is credit based.
 The spine starts with 8 credits for each lane, spends one for each beat it sends, and gets one back for each cycle with ``in_credit`` high.

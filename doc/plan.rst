@@ -699,7 +699,7 @@ The table proofs take three things as given, and the proofs below carry them to 
 The FIFO head carries whole rows (``tests/formal/head_rows.vh``, which ``input_rows`` asserts and the other proofs assume).
 A first beat or settings beat comes only between rows, and a first beat names a destination below D with a byte count that fits its length.
 The beats after it carry the row's destination and end on the declared last beat.
-``input_rows`` proves the rule for the FIFO head on the input stage, for well-formed lane rows that are never more than 8 beats ahead of the credits.
+``input_rows`` proves the rule for the FIFO head on the input stage, for well-formed lane rows that are never more than 8 beats ahead of the credits, and for any lane input while the reset is asserted.
 Its induction closes on invariants of the FIFO that are proven with it.
 The pointers agree with the count, the credits owed equal the beats held, and the beats held, read from the head to the lane register, continue the row at the head and end in the lane's state.
 ``outputs_pages``, ``outputs_write`` and ``outputs_read`` prove that the page manager, the write scheduler and the read engine ignore table data whose valid is low.
@@ -754,7 +754,7 @@ Without that bound a fill could wrap to 0.
 Each of the 672 assertions is assumed in the cycle after it is checked, so that a check may rely on all of them in the cycle before.
 A bounded check of 3 cycles from the reset passes, and ABC's ``ind`` then proves each assertion on its own with all of them taken as given in the cycle before.
 Together that is an induction of depth 1 (the first cycle in which any assertion failed would have all of them holding before it).
-The base case takes 30 s and the whole proof 723 s (``run_proof.py desc_written``, two ABC processes side by side).
+The base case takes 52 s and the whole proof 969 s (``run_proof.py desc_written``, two ABC processes side by side, with any grant and slot credit in reset).
 Before the holder checks were added, the 594 assertions took 30 s and 595 s on the same machine.
 The same step in one yices call did not finish in 10 minutes, and ABC's PDR on the property alone was still at frame 10 after 14 minutes.
 ``run_proof.py`` builds the AIGER model with SymbiYosys's own commands, without the early assumptions, and counts a missing result, a crash or a time-out of ABC as a failure.
@@ -791,7 +791,7 @@ part 109, ``double_seal`` never set            not equivalent. A one-beat row at
                                                a threshold of 4 B is written over an open page). The bench's
                                                ``double_seal`` trials at the end of ``+test=seal`` catch it
 esp 14, gate of descriptor 17 shut in reset    equivalent at the partition's ports, for grants and slot credits      ``esp_14``;          73 s;
-                                               that keep the interface                                               ``desc_written``     723 s
+                                               that keep the interface                                               ``desc_written``     969 s
 esp 22, byte count of entry 10 resets to 512   equivalent at the partition's ports                                   ``esp_22``           134 s
 esp 100, open flag of entry 5 not reset        equivalent at the partition's ports for resets of two cycles or more  ``esp_100``          149 s
 esp 106, timer of destination 1 wraps          seen at the ports. Destination 25 holds one of the older pages in     ``make bench-long``  not rerun
@@ -801,12 +801,12 @@ esp 106, timer of destination 1 wraps          seen at the ports. Destination 25
 ==================  ===================================================================  ==========
 proof               result                                                               run time
 ==================  ===================================================================  ==========
-``input_rows``      proven (k-induction of depth 1 with the FIFO invariants)             324 s
+``input_rows``      proven (k-induction of depth 1 with the FIFO invariants)             474 s
 ``outputs_pages``   proven                                                               19 s
 ``outputs_write``   proven                                                               16 s
 ``outputs_read``    proven                                                               305 s
 ``outputs_part``    proven (k-induction of depth 2, the table cut out)                   940 s
-``desc_written``    proven (672 assertions, a bounded check of 3 cycles and an           723 s
+``desc_written``    proven (672 assertions, a bounded check of 3 cycles and an           969 s
                     induction of depth 1 for each assertion in ABC)
 ==================  ===================================================================  ==========
 

@@ -43,17 +43,15 @@
   // Rows are well formed with at most 8 lane beats uncredited. A grant names a destination
   // with a sealed page, only while the partition is idle, and slot credits return only
   // for beats sent. Ticks come at least 8 cycles apart, as one ref_clk period allows.
+  // Nothing is assumed in reset, where the spine can still drive what it registered at the
+  // edge that asserted the reset.
   always @* begin
-    if (!rst_n) begin
-      assume (!in_valid);
-      assume (!grant_valid);
-      assume (!out_credit);
-    end else begin
+    if (rst_n) begin
       if (in_valid) begin
         assume (lane_owed < 4'd8);
         if (in_cfg) begin
           assume (!lane_on && in_first && in_last);
-          assume ((in_dest == 4'd0) && (in_beats == 4'd0) && (in_bytes == 4'd0));
+          assume (in_dest == 4'd0);
         end else if (in_first) begin
           assume (!lane_on);
           assume (in_dest < D);

@@ -99,10 +99,10 @@ module rows_input (
     end
   end
 
+  // The spine may still send a beat that it registered as the reset was asserted, so
+  // nothing is assumed of the lane in reset.
   always @* begin
-    if (!rst_n) begin
-      assume (!in_valid);
-    end else if (in_valid) begin
+    if (rst_n && in_valid) begin
       assume (lane_owed < DEPTH);
       if (in_cfg) begin
         assume (!lane_on);

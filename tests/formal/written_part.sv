@@ -179,11 +179,10 @@ module written_part (
     end
   end
 
+  // The spine may still drive a grant or a slot credit that it registered as the reset was
+  // asserted, so nothing is assumed of them in reset.
   always @* begin
-    if (!rst_n) begin
-      assume (!grant_valid);
-      assume (!out_credit);
-    end else begin
+    if (rst_n) begin
       if (grant_valid) begin
         assume (grant_dest < D);
         assume ((head_valid_out & (12'd1 << grant_dest)) != 12'd0);
