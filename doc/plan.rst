@@ -767,7 +767,35 @@ There the bounded check fails at step 8 on the holder assertion.
 Page 0 is released in step 7 while a row's first beat takes page 4, and in step 8 page 0 has no holder.
 With the same patch ABC's induction step leaves all 32 holder assertions unproven (``--checks u_kept``, 1,250 s).
 
-The rules for lane rows, grants, slot credits and ticks are the spine's side of the interface (``tests/formal/part_rules.vh``), and no proof on ``kedge_esp`` shows that the spine keeps them.
+The rules for lane rows, grants, slot credits and ticks are the spine's side of the interface (``tests/formal/part_rules.vh``).
+No proof on ``kedge_esp`` shows that the spine keeps them, so ``make bench-spine`` checks them in simulation.
+It builds the bench with ``tb/kedge_spine_rules.sv`` bound to every ``kedge_part`` and runs the twelve bench runs of the design file.
+The checker watches each partition's ports in every cycle from the second cycle of the first reset on and gives every rule its own message through the bench's ``fail()``.
+Sign-off's design check refuses a bench that binds into the design (item ``bench/inside``), so sign-off's bench, coverage, mutant and gate runs do not carry the checker.
+
+Its first version found two places where the spine did not do what the Kedge-ESP interface then said.
+A settings beat carries the configuration row's length fields in ``in_beats`` and ``in_bytes`` (2,184 of 2,280 settings beats), and in the first cycle of a reset a slot or the arbiter can still drive what it registered as the reset was asserted (37 lane beats, 3 grants and 26 slot credits in four runs, none later).
+The RTL stays as it is, and the interface now describes both.
+``part_rules.vh`` assumes only ``in_dest`` at zero on a settings beat and nothing in reset, and ``input_rows`` and ``desc_written`` were run again without any assumption in reset and pass.
+The table proofs' head rule never placed a condition on a settings beat's length fields.
+
+With the checker as it now stands, all twelve runs pass (the ``make bench-spine`` run of the commit that added the checker, 1,820 s with the build).
+They checked 787,424 partition cycles (779,320 out of reset), 57,799 lane beats in 13,594 rows, 2,280 settings beats, 10,593 grants, 72,270 slot credits and 42,992 ticks, with no breach.
+Two faults planted in the spine show the checker failing a run, each in ``+test=workload`` and ``+test=stall``, and in each of those runs its message was the first error.
+These runs were made with the first version of the checker, whose grant and slot credit rules are unchanged.
+
+=========================================  =========  =========================================  =================================================
+patch in ``tests/cases/``                  run        first error (checker)                      first error of the bench's own checks
+=========================================  =========  =========================================  =================================================
+``spine_regrant_before_busy.patch``,       workload   cycle 289, ``u_part7`` "grant still open"  cycle 19,001, watchdog
+arbiter without the ``pending`` guard      stall      cycle 188, ``u_part1`` "grant still open"  cycle 16,060, stall offsets not reached
+``spine_trailer_credit_twice.patch``,      workload   cycle 319, ``u_part7`` "slot credit        cycle 1,030, tx0 header with nonzero bits 127:96
+slot returns the trailer's credit again               without a beat"
+one cycle later                            stall      cycle 222, ``u_part1`` "slot credit        cycle 267, tx0 header with nonzero bits 127:96
+                                                      without a beat"
+=========================================  =========  =========================================  =================================================
+
+Simulation covers only the bench's traffic, so a spine fault that no run provokes is not seen, and the checker never runs on a netlist.
 
 =============================================  ====================================================================  ===================  ==========
 mutant                                         result                                                                proof or test        run time

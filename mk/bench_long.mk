@@ -32,15 +32,17 @@ $(BENCH_LONG_DIR)/obj/bench: $(BENCH_LONG_RTL) $(BENCH_LONG_TB) tb/kedge_esp_tes
 	    $(addprefix $(BENCH_LONG_SOURCE)/,$(BENCH_LONG_RTL)) $(BENCH_LONG_TB) \
 	    > $(BENCH_LONG_DIR)/build.log 2>&1 || { tail -20 $(BENCH_LONG_DIR)/build.log; exit 1; }
 
-# Each run passes only with BENCH PASS as its last line and no error printed.
+# Each run passes only with BENCH PASS as its last line and no error printed. A test given as
+# NAME:SEED runs with that seed.
 bench-long: $(BENCH_LONG_DIR)/obj/bench
 	@status=0; \
 	for test in $(BENCH_LONG_TESTS); do \
+	    name=$${test%%:*}; seed=$${test#$$name}; seed=$${seed#:}; \
 	    log=$(BENCH_LONG_DIR)/$$test.log; \
 	    start=$$(date +%s); \
-	    $(BENCH_LONG_DIR)/obj/bench +test=$$test +period_ns=1.25 > $$log 2>&1; \
+	    $(BENCH_LONG_DIR)/obj/bench +test=$$name $${seed:++seed=$$seed} +period_ns=1.25 > $$log 2>&1; \
 	    echo "$$test: $$(( $$(date +%s) - start )) s" >> $$log; \
-	    grep -E "^(ERROR|BENCH|FIGURE|saturation|reset)" $$log | tail -40; \
+	    grep -E "^(ERROR|BENCH|FIGURE|saturation|reset|spine)" $$log | tail -40; \
 	    if [ "$$(grep -E '^BENCH' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "^ERROR" $$log; then \
 	        echo "bench-long $$test: PASS ($$(tail -1 $$log))"; \
 	    else \
@@ -48,3 +50,14 @@ bench-long: $(BENCH_LONG_DIR)/obj/bench
 	    fi; \
 	done; \
 	exit $$status
+
+# The spine's side of the partition interface, checked at every partition's ports in the
+# bench runs of the design file. Sign-off's bench may not bind into the design, so only this
+# build carries the checker.
+.PHONY: bench-spine
+BENCH_SPINE_TESTS ?= workload latency config seal starve stall format reset_core reset_ref reset_random:3 fair random:7
+
+bench-spine:
+	$(MAKE) --no-print-directory bench-long BENCH_LONG_DIR=$(BUILD)/bench_spine \
+	    BENCH_LONG_TB="$(BENCH_LONG_TB) tb/kedge_spine_rules.sv" BENCH_LONG_TESTS="$(BENCH_SPINE_TESTS)"
+

@@ -54,6 +54,7 @@ It also uses OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosy
 | `make model` | the two Murphi models (outside CI) |
 | `make prove-mutants` | the formal miters of the mutant survivors (outside CI, up to an hour a proof; `FORMAL_PROOFS` picks some) |
 | `make bench-long` | the bench runs too long for CI, `+test=saturation` by default (a bench build of about 20 minutes, then about 30 s); `BENCH_LONG_PATCH` applies a patch from `tests/cases/` to a copy of the RTL first |
+| `make bench-spine` | the bench runs of the design file with a checker of the spine's side of the partition interface bound to every partition (outside CI and sign-off, whose bench may not bind into the design; a build of about 30 minutes) |
 | `make latency`, `make xcheck`, `make floorplan-check`, `make part-clock` | the project's other own checks |
 
 CI runs `.ci/run`, which installs pytest and calls `make check`.
@@ -98,5 +99,5 @@ No sign-off item is open (`signoff/pending` is empty); the run records give the 
 - The tree stage inserts about 5,300 hold buffers, about 4,400 of them on shift paths that meet hold but lie inside its 10 ps margin (`runs/top_sixth_pass.rst`).
 - `make flat-timing` and `make flat-clock` stop at the first mode and corner that fails; the others are run one at a time with `FLAT_MODES` and `FLAT_CORNERS`.
 - Margins are thin: the partition's worst hold path is a scan input at +4.3 ps (scan, FF), the top's +4.7 ps at FF, and flat timing across the hierarchy reads +4.7 ps; setup at SS is met by 2.5 ps at the top and 2.3 ps flat.
-- The mutant proofs rest on the spine keeping the partition's side of the interface (lane rows, grants, slot credits and ticks), which no proof on `kedge_esp` shows, and `outputs_part` carries the table proofs to the partition's ports with the table cut out, which leaves only a short written step that joins the two. The `seal_queue` trials reach partition mutant 102's state only at fixed delays that follow the seal pipeline's latency; part 22 is caught by the bench with 2 cycles to spare, and esp 106 only by `make bench-long`, which CI does not run (Kedge-ESP plan, section "Mutant survivors").
+- The mutant proofs rest on the spine keeping the partition's side of the interface (lane rows, grants, slot credits and ticks), which no proof on `kedge_esp` shows; `make bench-spine` checks it in the bench's runs only, and `outputs_part` carries the table proofs to the partition's ports with the table cut out, which leaves only a short written step that joins the two. The `seal_queue` trials reach partition mutant 102's state only at fixed delays that follow the seal pipeline's latency; part 22 is caught by the bench with 2 cycles to spare, and esp 106 only by `make bench-long`, which CI does not run (Kedge-ESP plan, section "Mutant survivors").
 - The fakeram's Liberty view is typical only, so every SRAM timing and power figure is an estimate.
