@@ -205,3 +205,41 @@ Its sign-off under the release bars (``signoff 1.6d``, ``signoff run signoff/ked
 The ``lock`` check now compares the locked limits and passes (2 of 2), and the ``record`` check passes (16 of 16).
 The figures are those of the record: setup +9.8 ps at SS, hold +4.3 ps at FF (scan), IR drop 0.195%, 30.1 mW, mutants 90% of the draw "all" and 100% of "control", 100% of lines and branches.
 
+
+The top of the fourth run gives the figures that the sixth pass recorded at every stage where the logs can be compared.
+The global route's report reads setup +5.3 ps, hold +9.7 ps, 7 slew misses and 55,683 cells, the detailed route ends with 4 faults, which the mend stage is there to clear, and the ECO stage swaps the same 135 cells and ends at setup -11.2 ps, TNS -24.7 ps, hold +2.5 ps and 34 slew misses on the route's own extraction.
+The mend stage was running when this record was written, and the drive ECO, the finish, the top's sign-off and the checks across both levels were still to come.
+
+==========================  ========  ==========
+top stage                   run time  third run
+==========================  ========  ==========
+synthesis                   113 s     314 s
+floorplan to scan           52 s      69 s
+global placement            602 s     738 s
+repair                      262 s     230 s
+detailed placement          23 s      20 s
+stitch                      24 s      20 s
+clock tree and repair       716 s     841 s
+global route                1,918 s   1,977 s
+detailed route              5,150 s   stopped
+ECO (threshold swaps)       400 s     --
+==========================  ========  ==========
+
+In a clean clone of ce1dec3, which adds the proofs ``outputs_part`` and the holder checks of ``desc_written``, ``make prove-mutants`` passed all twelve proofs in 3,324 s, beside the fourth run.
+
+========================  ========
+proof                     run time
+========================  ========
+part 14, 15, 16           154 s, 166 s, 142 s
+esp 22, 100, 14           147 s, 133 s, 111 s
+``input_rows``            368 s
+``outputs_pages``         17 s
+``outputs_write``         12 s
+``outputs_read``          250 s
+``outputs_part``          1,026 s
+``desc_written``          826 s (base case 46 s, 672 assertions 780 s)
+========================  ========
+
+75793d6 then dropped every assumption in reset from ``input_rows`` and ``desc_written``, and those two proofs, run again alone, pass in 474 s and 969 s.
+CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed at 9769843 in 818 s.
+

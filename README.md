@@ -14,7 +14,7 @@ The top's sixth pass, rebuilt from synthesis on the egress buses grouped by spin
 The drive ECO stage then clones bus 0's final OR beside its east loads, adds repeaters and larger drivers on the long nets that broke the slew limit, splits one 102-load net, gives every test port's wire 2.5 times the usual spacing, and routes the changed nets again with no fault (top drive ECO 4, `runs/top_drive_eco.rst`).
 Its whole sign-off run (top sign-off 7, at 7ab9e6a's files) ends SIGNOFF PASS, with setup met by 2.5 ps at SS, hold by 4.7 ps at FF and the worst slew at 312.3 ps against 320 ps, and so does the run on the bench and proofs of 473ee97 (top sign-off 8), with the same figures.
 Across both levels `make flat-timing`, `make flat-clock` and `make top-scan-shift` pass on the same layouts, and `signoff/pending` is empty.
-Release 1.0 waits for one `make signoff` from a clean checkout. The release candidate, `make -j2 signoff RECORD=--release` from an empty build folder in a clean clone of 031b6c5, run in the environment of the signed-off build (`HOME=/root`), rebuilt the partition's layout exactly (the same DEF, netlist and GDS), and the partition's sign-off under the release bars ends SIGNOFF PASS with the figures below. Its top is identical to the signed-off one through the global route, and the run goes on from the top's detailed route (`runs/release_attempt.rst`). Runs under another `HOME` got two other mirrored cells in the partition's clock tree stage.
+Release 1.0 waits for one `make signoff` from a clean checkout. The release candidate, `HOME=/root make -j2 signoff RECORD=--release` from an empty build folder in a clean clone of 4d97025 on a new machine (the fourth run of `runs/release_attempt.rst`), rebuilt the partition's clock tree database of the signed-off build exactly, and the partition's sign-off under the release bars ends SIGNOFF PASS with the recorded figures, its lock and record checks passing. The top's global route gives the recorded figures (setup +5.3 ps, hold +9.7 ps, 55,683 cells), and its detailed route ends with 4 faults, as the sixth pass did before its mend stage; the run goes on from there. Runs under another `HOME` got two other mirrored cells in the partition's clock tree stage.
 The RTL is frozen; the one change since the freeze groups the egress buses by spine half (004b6c5, design review DR-21).
 Each figure below names its run in the run table (`runs/index.rst`) and the commit of that run; the run records in `runs/` tell the story of each pass.
 
