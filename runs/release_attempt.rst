@@ -208,7 +208,9 @@ The figures are those of the record: setup +9.8 ps at SS, hold +4.3 ps at FF (sc
 
 The top of the fourth run gives the figures that the sixth pass recorded at every stage where the logs can be compared.
 The global route's report reads setup +5.3 ps, hold +9.7 ps, 7 slew misses and 55,683 cells, the detailed route ends with 4 faults, which the mend stage is there to clear, and the ECO stage swaps the same 135 cells and ends at setup -11.2 ps, TNS -24.7 ps, hold +2.5 ps and 34 slew misses on the route's own extraction.
-The mend stage was running when this record was written, and the drive ECO, the finish, the top's sign-off and the checks across both levels were still to come.
+The mend stage then clears the 4 faults (``eco mend: 4 router faults before, 0 after``) and ends at setup -11.2 ps, TNS -24.6 ps, hold +2.6 ps and 34 slew misses, the figures of top mend 1.
+This is the first time make has run the mend stage end to end.
+The drive ECO had just started when this record was written, and the finish, the top's sign-off and the checks across both levels were still to come.
 
 ==========================  ========  ==========
 top stage                   run time  third run
@@ -223,6 +225,7 @@ clock tree and repair       716 s     841 s
 global route                1,918 s   1,977 s
 detailed route              5,150 s   stopped
 ECO (threshold swaps)       400 s     --
+mend                        2,512 s   --
 ==========================  ========  ==========
 
 In a clean clone of ce1dec3, which adds the proofs ``outputs_part`` and the holder checks of ``desc_written``, ``make prove-mutants`` passed all twelve proofs in 3,324 s, beside the fourth run.

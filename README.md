@@ -14,7 +14,7 @@ The top's sixth pass, rebuilt from synthesis on the egress buses grouped by spin
 The drive ECO stage then clones bus 0's final OR beside its east loads, adds repeaters and larger drivers on the long nets that broke the slew limit, splits one 102-load net, gives every test port's wire 2.5 times the usual spacing, and routes the changed nets again with no fault (top drive ECO 4, `runs/top_drive_eco.rst`).
 Its whole sign-off run (top sign-off 7, at 7ab9e6a's files) ends SIGNOFF PASS, with setup met by 2.5 ps at SS, hold by 4.7 ps at FF and the worst slew at 312.3 ps against 320 ps, and so does the run on the bench and proofs of 473ee97 (top sign-off 8), with the same figures.
 Across both levels `make flat-timing`, `make flat-clock` and `make top-scan-shift` pass on the same layouts, and `signoff/pending` is empty.
-Release 1.0 waits for one `make signoff` from a clean checkout. The release candidate, `HOME=/root make -j2 signoff RECORD=--release` from an empty build folder in a clean clone of 4d97025 on a new machine (the fourth run of `runs/release_attempt.rst`), rebuilt the partition's clock tree database of the signed-off build exactly, and the partition's sign-off under the release bars ends SIGNOFF PASS with the recorded figures, its lock and record checks passing. The top's global route gives the recorded figures (setup +5.3 ps, hold +9.7 ps, 55,683 cells), and its detailed route ends with 4 faults, as the sixth pass did before its mend stage; the run goes on from there. Runs under another `HOME` got two other mirrored cells in the partition's clock tree stage.
+Release 1.0 waits for one `make signoff` from a clean checkout. The release candidate, `HOME=/root make -j2 signoff RECORD=--release` from an empty build folder in a clean clone of 4d97025 on a new machine (the fourth run of `runs/release_attempt.rst`), rebuilt the partition's clock tree database of the signed-off build exactly, and the partition's sign-off under the release bars ends SIGNOFF PASS with the recorded figures, its lock and record checks passing. The top's global route gives the recorded figures (setup +5.3 ps, hold +9.7 ps, 55,683 cells), its detailed route ends with 4 faults, and the mend stage, run by make end to end for the first time, clears them with the figures of top mend 1; the run goes on from the drive ECO. Runs under another `HOME` got two other mirrored cells in the partition's clock tree stage.
 The RTL is frozen; the one change since the freeze groups the egress buses by spine half (004b6c5, design review DR-21).
 Each figure below names its run in the run table (`runs/index.rst`) and the commit of that run; the run records in `runs/` tell the story of each pass.
 
@@ -93,7 +93,7 @@ No sign-off item is open (`signoff/pending` is empty); the run records give the 
 - The router's last faults sat where cells are placed under the grid's via columns (the M7 straps' stacks land on M3 at every rail). The mend stage moves such cells after the route; the floorplan does not yet keep cells out from under the columns.
 - A detailed route of the top takes about 1.5 hours on 14 threads, and any incremental route after it spends 35 to 120 minutes, however few nets are open (the mend 55 minutes, the drive ECO 36 to 120). The whole flow from an empty build folder adds up to about 12 hours of stage run time on this machine (partition 3.6 hours with its sign-off, top 5.1 hours to GDS, top sign-off 1.5 hours, scan shift, flat checks and views), so `make signoff` from a clean checkout had not been run end to end; the pieces were run one by one on the same files. With `make -j2 signoff` the two levels' stages overlap; the release candidate run uses it (`runs/release_attempt.rst`).
 - The flow repeats bit for bit in the same environment, with or without address-space layout randomisation and at any checkout path tried, but OpenROAD's result follows the contents of its environment: with `HOME` changed alone, the partition's clock tree stage mirrored two other cells than the signed-off build, made with `HOME=/root`, and with a minimal fixed environment one other (`runs/release_attempt.rst`). A layout rebuilt in another environment can therefore differ from the signed-off one, and the drive ECO stage, which names the sixth pass's cells, may then stop. Running every stage in one fixed environment would give every user the same layouts, but not the signed-off ones, so it waits for a rebuild of both levels. The drive ECO's variant that finds its edits by rule (`DRIVE_ECO=eco_drive_found`) derived nearly the same edits on the signed-off mended route, and a run by hand on 6 threads routed them with no fault and read setup +3.9 ps and hold +4.7 ps on its own extraction; no sign-off has been run on it (`runs/top_drive_eco.rst`).
-- The mend stage's database in the last pass came from a trial run of the committed commands in a folder of its own; make has not run that stage end to end (`runs/top_sixth_pass.rst`, section "Mend").
+- The mend stage's database in the signed-off pass came from a trial run of the committed commands in a folder of its own; make ran the stage end to end only in the release candidate's fourth run, with the same figures (`runs/release_attempt.rst`).
 - The egress grouping took the spine's centre cut from 1,773 to 976 nets, still above the 875 that the plan's spine holds at half of the tracks (`runs/top_sixth_pass.rst`).
 - The router takes the clock trunk's nets onto M2 to M4 in places, though the block holds clock nets above the leaves to M5 to M7; why was not found.
 - The tree stage inserts about 5,300 hold buffers, about 4,400 of them on shift paths that meet hold but lie inside its 10 ps margin (`runs/top_sixth_pass.rst`).
