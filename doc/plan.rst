@@ -718,6 +718,9 @@ The miter asserts this with the rest, so it is proven too.
 The proof is a k-induction of depth 2 on yices.
 Its base case of two steps passed in 15 s, and the whole run (``run_proof.py outputs_part``) took 940 s.
 ``run_proof.py`` refuses the proof when ``kedge_part`` has no instance ``u_table``.
+The miter's connections to the table's pins are written by hand, so ``run_proof.py`` checks them against the instance in the partition as Yosys reads it, before any solver runs.
+The table's clock pin must be the partition's ``core_clk`` port, every other pin must reach both copies at its full width, and every table input must have an assertion of equality between the copies.
+It refuses a miter without the assertion on ``head_data`` and a table clocked by ``core_clk & core_rst_n`` (``tests/test_formal_compose.py``).
 
 What stays on paper is the short step that puts the table proofs and ``outputs_part`` together.
 Take a run of the mutant partition and call the sequence at the table's inputs i.

@@ -60,3 +60,33 @@ def test_partition_must_be_loop_free(tmp_path):
     log = re.search(r"yosys -q failed, see (\S+loops\.log)", result.stdout + result.stderr)
     assert log, result.stdout + result.stderr
     assert "found logic loop" in Path(log.group(1)).read_text()
+
+
+def test_miter_must_meet_every_table_pin(tmp_path):
+    # The miter's connections to the table's pins are written by hand. A miter that no longer
+    # asserts one table input equal between the copies is refused before any solver runs.
+    miter = (ROOT / "tests" / "formal" / "miter_compose.sv").read_text()
+    line = "    assert (g_t_head_data == m_t_head_data);\n"
+    assert line in miter
+    bad = tmp_path / "miter_compose.sv"
+    bad.write_text(miter.replace(line, ""))
+    result = subprocess.run([sys.executable, "tests/formal/run_proof.py", "outputs_part", "--task", "bmc",
+                             "--miter", str(bad), "--build", str(tmp_path / "build"), "--timeout", "900"],
+                            cwd=ROOT, capture_output=True, text=True, timeout=1200)
+    assert result.returncode != 0
+    assert "input u_table.head_data is not asserted equal between the copies" in result.stderr, \
+        result.stdout + result.stderr
+
+
+def test_table_clock_must_be_the_partition_clock(tmp_path):
+    # The miter gives the table no clock of its own, so the table's clock pin must be the
+    # partition's clock port. A table behind a gate of the reset is refused.
+    patch = tmp_path / "table_clock.patch"
+    source = (ROOT / "rtl" / "kedge_part.sv").read_text().split("\n")
+    index = source.index("  kedge_part_table u_table (") + 1
+    assert source[index] == "    .clk            (core_clk),"
+    patch.write_text(f"--- a/rtl/kedge_part.sv\n+++ b/rtl/kedge_part.sv\n@@ -{index + 1},1 +{index + 1},1 @@\n"
+                     f"-{source[index]}\n+    .clk            (core_clk & core_rst_n),\n")
+    result = run_proof("outputs_part", str(patch), tmp_path)
+    assert result.returncode != 0
+    assert "u_table.clk is not the partition's core_clk port" in result.stderr, result.stdout + result.stderr

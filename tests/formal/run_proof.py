@@ -124,6 +124,48 @@ def check_loops(work, side, rtl, top):
     run(["yosys", "-q", "-p", script], os.path.join(work, f"{side}_loops.log"), cwd=work)
 
 
+def miter_sources(sby):
+    # the SystemVerilog files that a proof's sby file lists, in tests/formal/
+    return [name for name in re.findall(r"^(\S+\.sv)$", open(os.path.join(HERE, sby)).read(), re.M)]
+
+
+def check_table_pins(raw, top, instance, miter):
+    # The miter's connections to the black box's pins are written by hand, so each pin of the
+    # instance is checked against them: the clock pin must be the partition's own clock port,
+    # every other pin must reach both copies at its full width, and every input of the
+    # instance (an output of the model) must be asserted equal between the copies. A pin that
+    # the miter misses would otherwise leave a difference at the table unseen.
+    module = json.load(open(raw))["modules"][top]
+    cell = module["cells"].get(instance)
+    if cell is None:
+        return [f"no instance {instance} in {top}"]
+    text = "\n".join(open(name).read() for name in miter)
+    connected = dict(re.findall(rf"\.{instance}_(\w+)\s*\(p``_(\w+)\)", text))
+    widths = {}
+    for width, names in re.findall(r"\b(?:input|wire)\s+(?:\[(\d+):0\]\s*)?(\w+(?:\s*,\s*\w+)*)", text):
+        for name in re.split(r"\s*,\s*", names):
+            widths[name] = int(width) + 1 if width else 1
+    errors = []
+    for pin, bits in sorted(cell["connections"].items()):
+        if pin == "clk":
+            if bits != module["ports"].get("core_clk", {}).get("bits"):
+                errors.append(f"{instance}.clk is not the partition's core_clk port")
+            continue
+        signal = connected.pop(pin, None)
+        if signal is None:
+            errors.append(f"{instance}.{pin} is not connected in the miter")
+            continue
+        for side in ("g", "m"):
+            if widths.get(f"{side}_{signal}") != len(bits):
+                errors.append(f"{instance}.{pin} has {len(bits)} bits, the miter's {side}_{signal} "
+                              f"{widths.get(f'{side}_{signal}')}")
+        if cell["port_directions"][pin] == "input" and \
+                not re.search(rf"^\s*assert \(g_{signal} == m_{signal}\);", text, re.M):
+            errors.append(f"input {instance}.{pin} is not asserted equal between the copies")
+    errors += [f"the miter connects {instance}_{pin}, which the instance does not have" for pin in connected]
+    return errors
+
+
 def read_model(work, side, rtl, top, blackbox=None):
     sources = " ".join(os.path.join(rtl, name) for name in SOURCES[top])
     kept = f"--blackboxed-module {blackbox[1]} " if blackbox else ""
@@ -150,9 +192,12 @@ def main():
     parser.add_argument("--patch", help="patch of the second copy instead of the proof's own")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--checks", default="", help="induction only of the assertions whose name holds this")
+    parser.add_argument("--miter", help="miter file read instead of the proof's own, as a bad input")
     args = parser.parse_args()
 
     proof = PROOFS[args.proof]
+    if args.miter and (not proof.get("blackbox") or len(miter_sources(proof["sby"])) != 1):
+        sys.exit(f"run_proof: --miter needs a proof with a black box and one miter file")
     top = proof["top"]
     patch = proof["patch"] and os.path.join(CASES if proof["patch"].startswith("mutant") else HERE, proof["patch"])
     patch = os.path.abspath(args.patch) if args.patch else patch
@@ -177,6 +222,11 @@ def main():
     blackbox = proof.get("blackbox")
     both = proof.get("both", False) and args.patch
     gold = read_model(work, "gold", patched if single or both else os.path.join(REPO, "rtl"), top, blackbox)
+    if blackbox:
+        miter = [args.miter] if args.miter else [os.path.join(HERE, name) for name in miter_sources(proof["sby"])]
+        errors = check_table_pins(os.path.join(work, "gold_raw.json"), top, blackbox[0], miter)
+        if errors:
+            sys.exit("run_proof: the miter does not meet the black box's pins:\n  " + "\n  ".join(errors))
     gate = gold if single else read_model(work, "gate", patched, top, blackbox)
     if blackbox:
         check_loops(work, "gate", patched, top)
@@ -234,6 +284,8 @@ def main():
     for name in re.findall(r"^(\S+\.(?:sv|vh))$", open(os.path.join(HERE, proof["sby"])).read(), re.M):
         if name != "proof.vh":
             shutil.copy(os.path.join(HERE, name), work)
+    if args.miter:
+        shutil.copy(args.miter, os.path.join(work, miter_sources(proof["sby"])[0]))
 
     start = time.time()
     if args.task == "prove" and "checks" in proof:
