@@ -315,4 +315,6 @@ The margins that the chip team inherits are thin, and the README's section "Know
   The test ports' nets run 146 um up a channel without rows, and they keep their slew only through the spacing rule of the drive ECO.
 * The top's port registers are clocked at a mean of 415.4 ps at SS, 175 ps before the 590 ps that the neighbours balance to (section "Insertion delay and skew").
 * Every SRAM timing and power figure rests on the fakeram's typical-only Liberty view and is an estimate.
+* With a prescaler of 0 the block makes one tick per ``ref_clk`` period, and a period a little under 8 core cycles, a toggle change that the synchroniser resolves a cycle late, or a ``ref_rst_n`` shortly after a change can bring two ticks 7 cycles apart, against the 8 that the partition interface states.
+  Each partition registers every tick and counts it, so no tick is lost, but the formal proof of the spine (``spine_rules``) holds only under clean sampling and a period of 8 cycles or more (Kedge-ESP plan, section "Mutant survivors").
 * The views are those of the signed-off layouts. OpenROAD's results follow the environment that it runs in, so ``make views`` after a rebuild under another environment can give other layouts and views (README, "Known weaknesses").

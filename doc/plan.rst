@@ -771,7 +771,79 @@ Page 0 is released in step 7 while a row's first beat takes page 4, and in step 
 With the same patch ABC's induction step leaves all 32 holder assertions unproven (``--checks u_kept``, 1,250 s).
 
 The rules for lane rows, grants, slot credits and ticks are the spine's side of the interface (``tests/formal/part_rules.vh``).
-No proof on ``kedge_esp`` shows that the spine keeps them, so ``make bench-spine`` checks them in simulation.
+``spine_rules`` proves that ``kedge_esp`` keeps them at the pins of all eight partitions.
+``run_proof.py`` reads ``kedge_esp`` with ``kedge_part`` as a black box, so every pin of every partition becomes a port of the model.
+It then writes ``part_rules.vh`` again with each ``assume`` turned into ``assert``, so the proof checks exactly the text that the partition proofs assume.
+The miter (``tests/formal/miter_spine.sv``) connects the partition pins in one macro, and ``run_proof.py`` checks that macro against the eight instances before any solver runs.
+It refuses a miter that leaves out one pin or one partition, and a top without the instance ``u_part3`` (``tests/test_formal_spine.py``).
+
+The model has one clock.
+The ``ref_clk`` registers (the toggle flop and the reset synchronizer of ``ref_rst_n``) are cut out, and the miter drives the toggle at the input of its synchronizer, which stays in the model.
+The cut takes one ``ref_clk`` period to be 8 core cycles or more, so the toggle changes at most once in any 8 cycles, and it takes the synchronizer's first flop to sample each change cleanly at the next edge.
+A reset of ``ref_clk`` alone clears the toggle flop at any time, so it is covered only where that change comes 8 cycles or more after the toggle's last change.
+The other assumptions are those of the partition proofs: ``scan_en`` is low, the core reset is asserted in the first cycle, and every reset at the pin lasts two cycles or more.
+The reset branches power up at random like every other register, so the rules are checked from the third cycle of the first reset on, when every branch has reset its unit.
+
+The partition outputs are free, except for four rules that the miter assumes while the partition is out of reset.
+A grant is open from the cycle after ``grant_valid`` until ``head_busy`` has risen and fallen, as ``part_rules.vh`` tracks it.
+
+==========================================================  ==========================================================
+assumption on every partition's outputs                     what shows that the partition keeps it
+==========================================================  ==========================================================
+``in_credit`` only while a lane beat is uncredited          ``input_rows``, which proves that the credits owed equal
+                                                            the beats held plus ``in_credit``
+``out_valid`` only while fewer than 6 beats are             the Kedge-ESP interface, section "Partition interface"
+uncredited                                                  (6 slot credits), no proof
+``head_busy`` rises only while a grant is open              the Kedge-ESP interface, section "Partition interface",
+                                                            no proof
+a ``head_valid`` bit falls only while a grant is open       the Kedge-ESP interface, section "Partition interface",
+                                                            no proof
+==========================================================  ==========================================================
+
+Each side uses the other's rules only for earlier cycles, because every signal between spine and partition leaves a register.
+So the spine's proof and the partition's proofs together hold by induction over the cycles.
+That step is written here and is not checked by a tool.
+
+The proof is a k-induction of depth 3 on smtbmc yices.
+It holds 104 rule assertions (13 rules at each of 8 partitions) and 370 invariants, which are asserted with the rules and never assumed:
+
+* the reset branches are equal, and a reset there lasts two cycles or more,
+* every map entry and map write names a local destination below 12,
+* a lane's credits, its beats in the bus and slot registers, its returning credit and its uncredited beats add up to 8,
+* a slot's FIFO fill and its returning credit add up to the uncredited egress beats, at most 6,
+* the beats on the bus and in each ingress port's row stage continue the lane's row, and the port that holds a lane has the rest of the row in its stage and parser,
+* the arbiter's registered head vector and busy flag equal what the rules see, and a partition with no pending grant has no grant open,
+* no tick comes in the first six cycles after a reset ends, because the prescaler is back at 99 and a configuration row cannot lower it before the sixth,
+* out of reset the synchronizer carries the toggle two cycles late, and the time since the last tick bounds the time since the last toggle change.
+
+With depth 1 or 2 the induction fails on the invariants that compare the synchronizer and the reset tree with the history of the toggle and the trunk.
+ABC's PDR on the rules alone, without the invariants, proved the grant and destination rules at all eight partitions (40 of the 104 assertions) within 6 minutes, and no more of them in the next 8 minutes, when we stopped it.
+
+Both planted spine faults fail the bounded check (task ``bmc``, 16 steps), each at the rule that the bench's checker names.
+The arbiter without its ``pending`` guard grants ``u_part6`` in two successive cycles before ``head_busy`` has risen.
+The slot that returns the trailer's credit twice receives a one-beat frame from ``u_part6`` and returns its credit in two successive cycles.
+
+=========================================  ======  ==========================================================  =========
+patch in ``tests/cases/``                  step    failed assertions (``spine_rules.vh``), partition           run time
+=========================================  ======  ==========================================================  =========
+``spine_regrant_before_busy.patch``        12      line 67, grant still open, and line 66, destination         21 s
+                                                   without ``head_valid``, at ``u_part6``
+``spine_trailer_credit_twice.patch``       14      line 70, slot credit without a beat, at ``u_part6``         33 s
+=========================================  ======  ==========================================================  =========
+
+With task ``prove`` the slot fault breaks the induction on the slot's credit invariant and the run ends undecided, and the arbiter fault is refused before the solver, because the patch removes the ``pending`` register that the invariants read.
+``run_proof.py`` counts both as failures.
+``tests/test_formal_spine.py`` runs both bounded checks when ``KEDGE_FORMAL_SLOW`` is set (54 s together).
+
+What stays unproven is the following.
+Three of the four assumptions on the partition's outputs rest on the interface document, and the composition with the partition proofs is the paper step above.
+The tick cut assumes clean sampling.
+With a prescaler of 0 the spine makes one tick per ``ref_clk`` period, so a period a little under 8 core cycles, or a change that the synchronizer resolves a cycle late followed by one that it resolves on time, gives two ticks 7 cycles apart, which the tick rule forbids.
+A bounded check of ``kedge_tick`` alone, with toggle changes 7 cycles apart and a prescaler of 0 written after the reset, shows ticks at steps 10 and 17.
+With the reset value of 99, or any prescaler of 1 or more, ticks are at least 15 cycles apart.
+The proof covers the design as built (D = 12, as ``part_rules.vh`` fixes it), from the first reset on, and runs on the RTL only.
+
+``make bench-spine`` also checks the rules in simulation.
 It builds the bench with ``tb/kedge_spine_rules.sv`` bound to every ``kedge_part`` and runs the twelve bench runs of the design file.
 The checker watches each partition's ports in every cycle from the second cycle of the first reset on and gives every rule its own message through the bench's ``fail()``.
 Sign-off's design check refuses a bench that binds into the design (item ``bench/inside``), so sign-off's bench, coverage, mutant and gate runs do not carry the checker.
@@ -785,7 +857,7 @@ The table proofs' head rule never placed a condition on a settings beat's length
 With the checker as it now stands, all twelve runs pass (the ``make bench-spine`` run of the commit that added the checker, 1,820 s with the build).
 They checked 787,424 partition cycles (779,320 out of reset), 57,799 lane beats in 13,594 rows, 2,280 settings beats, 10,593 grants, 72,270 slot credits and 42,992 ticks, with no breach.
 Two faults planted in the spine show the checker failing a run, each in ``+test=workload`` and ``+test=stall``, and in each of those runs its message was the first error.
-These runs were made with the first version of the checker, whose grant and slot credit rules are unchanged.
+The four runs were made first with the checker's first version and again with the committed one (``make bench-long`` with the checker added to the bench and ``BENCH_LONG_PATCH`` set, at e895bc7), and both gave the first errors in the table.
 
 =========================================  =========  =========================================  =================================================
 patch in ``tests/cases/``                  run        first error (checker)                      first error of the bench's own checks
@@ -839,6 +911,8 @@ proof               result                                                      
 ``outputs_part``    proven (k-induction of depth 2, the table cut out)                   940 s
 ``desc_written``    proven (672 assertions, a bounded check of 3 cycles and an           969 s
                     induction of depth 1 for each assertion in ABC)
+``spine_rules``     proven (k-induction of depth 3, the partitions cut out,              18 s
+                    104 rule assertions and 370 invariants)
 ==================  ===================================================================  ==========
 
 Part 102's entry is overwritten only while four sealed pages wait and the oldest still has a beat in the write buffer.

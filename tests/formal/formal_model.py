@@ -110,6 +110,25 @@ def cut_instance(net, name):
         net.add_port(f"{name}_{port}", direction, bits)
 
 
+def cut_clock(net, port):
+    # Every register on this clock leaves the model, and its output becomes an input port
+    # named after the register, so that the miter can drive what crosses into the other
+    # clock's domain.
+    if net.ports.get(port, {}).get("direction") != "input":
+        sys.exit(f"formal_model: no clock input {port}")
+    clock = net.ports[port]["bits"]
+    names = sorted(name for name, cell in net.cells.items() if cell["connections"].get("CLK") == clock)
+    if not names:
+        sys.exit(f"formal_model: no register on clock {port}")
+    for name in names:
+        cell = net.cells.pop(name)
+        for pin, bits in sorted(cell["connections"].items()):
+            if cell["port_directions"][pin] == "output":
+                register = name[len("$driver$"):] if name.startswith("$driver$") else name
+                net.add_port("clock_cut_" + re.sub(r"[^A-Za-z0-9]+", "_", register).strip("_"), "input", bits)
+    return len(names)
+
+
 def flop_names(net):
     flops = {}
     for name, cell in net.cells.items():
@@ -204,6 +223,8 @@ def main():
                         help="net whose loads are fed from a new input port cut_NAME")
     parser.add_argument("--cut-instance", action="append", default=[],
                         help="black-box instance whose pins become ports NAME_PIN")
+    parser.add_argument("--cut-clock", action="append", default=[],
+                        help="clock input whose registers leave the model, their outputs becoming ports clock_cut_NAME")
     parser.add_argument("--cone", action="append", default=[],
                         help="write the structure of the logic driving this net to a .cone file")
     args = parser.parse_args()
@@ -211,6 +232,8 @@ def main():
     design = json.load(open(args.source))
     module = design["modules"][args.top]
     net = Netlist(module)
+    for port in args.cut_clock:
+        cut_clock(net, port)
     ungate_clocks(net)
     cut_srams(net)
     for name in args.cut_instance:

@@ -24,6 +24,11 @@ SOURCES = {
     "kedge_part": ["kedge_pkg.sv", "kedge_sram.sv", "kedge_clock_gate.sv", "kedge_part.sv",
                    "kedge_part_input.sv", "kedge_part_pages.sv", "kedge_part_read.sv",
                    "kedge_part_table.sv", "kedge_part_write.sv"],
+    "kedge_esp": ["kedge_pkg.sv", "kedge_sram.sv", "kedge_clock_gate.sv", "kedge_sync.sv", "kedge_reset.sv",
+                  "kedge_tick.sv", "kedge_ingress.sv", "kedge_config.sv", "kedge_map.sv", "kedge_lane.sv",
+                  "kedge_slot.sv", "kedge_arbiter.sv", "kedge_credit_port.sv", "kedge_tx_port.sv", "kedge_esp.sv",
+                  "kedge_part.sv", "kedge_part_input.sv", "kedge_part_pages.sv", "kedge_part_read.sv",
+                  "kedge_part_table.sv", "kedge_part_write.sv"],
 }
 
 # internal nets that the miters read
@@ -46,7 +51,9 @@ PROVE_PROBES = {
 # comparison, nets that the second copy takes from the first, nets whose loads become free
 # inputs, more probes, defines, the wrapper whose assertions ABC proves one by one, the
 # verdict that counts as a pass, the instance left out as a black box, and whether a bad
-# patch goes into both copies
+# patch goes into both copies. A proof on the spine names instead the partition instances
+# left out as black boxes, the clock whose registers are cut, and the partition's rules
+# that it asserts at every partition.
 PROOFS = {
     "part_14": dict(top="kedge_part_table", sby="table.sby", patch="mutant_part_14.patch",
                     exclude=["g_entry[5].page"], defines={"ENTRY_PAGE": "5"}, expect="pass"),
@@ -104,6 +111,24 @@ PROOFS = {
                          late=[r"u_write\.g_buffer\[\d+\]\.entry_(bank|address|data)", r"u_write\.g_bank\[\d+\]\.data",
                                r"u_read\.g_desc\[\d+\]\.entry"],
                          defines={}, expect="pass", both=True),
+    "spine_rules": dict(top="kedge_esp", sby="spine.sby", patch=None, exclude=[], defines={}, expect="pass",
+                        parts=("kedge_part", [f"u_part{p}" for p in range(8)]), clock="ref_clk",
+                        rules="part_rules.vh",
+                        probes=["west_rst_n", "centre_rst_n", "tick_sync_rst_n", "east_rst_n", "slot_rst_n",
+                                "u_reset.trunk_n", "u_reset.core_sync_n", "u_reset.u_core_sync.meta", "bus_take",
+                                "u_map.entry", "u_config.map_write", "u_config.map_entry",
+                                "u_config.prescaler_write", "u_tick.count", "u_tick.prescaler", "u_tick.toggle_seen",
+                                "u_tick.toggle_sync", "u_tick.u_toggle_sync.meta", "u_arbiter.pending",
+                                "u_arbiter.busy_rose", "u_arbiter.busy_seen", "u_arbiter.head_seen"]
+                               + [f"u_ingress{n}.{name}" for n in range(2)
+                                  for name in ["open", "row_tready", "main_valid", "skid_valid", "parse_in_row",
+                                               "parse_pad", "parse_cut", "parse_left", "parse_kind", "stage_valid",
+                                               "stage_first", "stage_last", "stage_cfg", "stage_beats", "stage_dest",
+                                               "stage_want", "stage_sent", "bus_first", "bus_last", "bus_cfg",
+                                               "bus_dest", "bus_beats"]]
+                               + [f"u_slot{s}.{name}" for s in range(8)
+                                  for name in ["u_lane.credits", "u_lane.held", "u_lane.held_port", "credit_return",
+                                               "fill"]]),
 }
 
 
@@ -196,7 +221,7 @@ def main():
     args = parser.parse_args()
 
     proof = PROOFS[args.proof]
-    if args.miter and (not proof.get("blackbox") or len(miter_sources(proof["sby"])) != 1):
+    if args.miter and (not (proof.get("blackbox") or proof.get("parts")) or len(miter_sources(proof["sby"])) != 1):
         sys.exit(f"run_proof: --miter needs a proof with a black box and one miter file")
     top = proof["top"]
     patch = proof["patch"] and os.path.join(CASES if proof["patch"].startswith("mutant") else HERE, proof["patch"])
@@ -213,6 +238,8 @@ def main():
                                      stdin=source, capture_output=True, text=True)
         if applied.returncode != 0:
             sys.exit(f"run_proof: {patch} does not apply: {applied.stdout}{applied.stderr}")
+    if proof.get("parts"):
+        sys.exit(run_spine(args, proof, work))
 
     # A property of one copy is checked on the patched RTL, which is the RTL itself unless a
     # bad input is given. A proof marked "both" puts a bad input into both copies, so that
@@ -297,6 +324,93 @@ def main():
     # a patch given on the command line is a bad input, which must fail
     wanted = "FAIL" if args.patch or proof["expect"] == "fail" else "PASS"
     sys.exit(0 if verdict == wanted else 1)
+
+
+def check_part_pins(raw, top, parts, miter):
+    # The miter connects the partitions' pins by hand, in one macro used once for each
+    # partition. A pin that the macro misses would leave a partition output without its
+    # assumptions, or a partition input unchecked.
+    module = json.load(open(raw))["modules"][top]
+    text = "\n".join(open(name).read() for name in miter)
+    macro = re.search(r"^`define PART_PINS\(p\)((?:.*\\\n)*.*)$", text, re.M)
+    if macro is None:
+        return ["the miter has no macro PART_PINS(p)"]
+    named = set(re.findall(r"\.u_part``p``_(\w+)\s*\(", macro.group(1)))
+    errors = []
+    for instance in parts:
+        cell = module["cells"].get(instance)
+        if cell is None:
+            errors.append(f"no instance {instance} in {top}")
+            continue
+        if not re.search(rf"`PART_PINS\({instance[len('u_part'):]}\)", text):
+            errors.append(f"the miter does not connect {instance}")
+        errors += [f"{instance}.{pin} is not connected in the miter" for pin in sorted(set(cell["connections"]) - named)]
+    return errors
+
+
+def assert_rules(source, target):
+    # The rules that the partition proofs assume are asserted word for word.
+    text = open(source).read()
+    rules = re.sub(r"\bassume \(", "assert (", text)
+    left = [line for line in rules.split("\n") if "assume" in line.split("//")[0]]
+    if rules == text or left:
+        sys.exit(f"run_proof: {source} has no assumption to assert, or one in another form: {left}")
+    with open(target, "w") as out:
+        out.write(rules)
+
+
+def run_spine(args, proof, work):
+    # The spine with every partition cut out as a black box, so that each partition's outputs
+    # are inputs of the model, and with the registers of the second clock cut out.
+    top = proof["top"]
+    module, instances = proof["parts"]
+    rtl = os.path.join(work, "patched", "rtl")
+    sources = " ".join(os.path.join(rtl, name) for name in SOURCES[top])
+    script = (f"read_verilog -lib {os.path.join(HERE, 'cells.v')}; "
+              f"read_slang --top {top} --blackboxed-module {module} -I{rtl} {sources}; "
+              f"proc; flatten; opt_clean; write_json gold_raw.json")
+    run(["yosys", "-q", "-p", script], os.path.join(work, "gold_yosys.log"), cwd=work)
+
+    miter = [args.miter] if args.miter else [os.path.join(HERE, name) for name in miter_sources(proof["sby"])]
+    errors = check_part_pins(os.path.join(work, "gold_raw.json"), top, instances, miter)
+    if errors:
+        sys.exit("run_proof: the miter does not meet the partitions' pins:\n  " + "\n  ".join(errors))
+
+    # Only the invariants of the induction read the probes, and a bad patch may leave one
+    # of them without loads.
+    options = ["--cut-clock", proof["clock"]] + [option for name in instances for option in ("--cut-instance", name)]
+    for probe in proof.get("probes", []) if args.task == "prove" else []:
+        options += ["--probe", probe]
+    run([sys.executable, os.path.join(HERE, "formal_model.py"), "gold_raw.json", "gold.json", "--top", top,
+         "--name", "gold_" + top.replace("kedge_", "")] + options, os.path.join(work, "gold_model.log"), cwd=work)
+
+    with open(os.path.join(work, "proof.vh"), "w") as out:
+        if args.task == "prove":
+            out.write("`define INDUCTION\n")
+        for name, value in proof["defines"].items():
+            out.write(f"`define {name} {value}\n")
+    assert_rules(os.path.join(HERE, proof["rules"]), os.path.join(work, "spine_rules.vh"))
+    shutil.copy(os.path.join(HERE, proof["sby"]), work)
+    for name in miter_sources(proof["sby"]):
+        shutil.copy(os.path.join(HERE, name), work)
+    if args.miter:
+        shutil.copy(args.miter, os.path.join(work, miter_sources(proof["sby"])[0]))
+
+    start = time.time()
+    verdict, detail, log = run_sby(work, proof["sby"], args.task, args.timeout)
+
+    # every rule that failed in the last step, with its partition
+    failed = re.findall(r"summary: +failed assertion \S*?g_part\[(\d+)\]\S* \S+ at (\S+?\.(?:sv|vh)):(\d+)",
+                        open(log).read()) if verdict == "FAIL" else []
+    rules = []
+    for part, source, line in failed:
+        text = open(os.path.join(work, source)).read().split("\n")[int(line) - 1].strip()
+        rules.append(f"{source}:{line} {text} at {instances[int(part)]}")
+    if rules:
+        detail = ", " + "; ".join(dict.fromkeys(rules))
+    print(f"{args.proof} {args.task}: {verdict} in {time.time() - start:.0f} s{detail} ({log})")
+    wanted = "FAIL" if args.patch or proof["expect"] == "fail" else "PASS"
+    return 0 if verdict == wanted else 1
 
 
 # yosys commands of SymbiYosys that turn the design into an AIGER model, without the early
