@@ -53,7 +53,8 @@ PROVE_PROBES = {
 # verdict that counts as a pass, the instance left out as a black box, and whether a bad
 # patch goes into both copies. A proof on the spine names instead the partition instances
 # left out as black boxes, the clock whose registers are cut, and the partition's rules
-# that it asserts at every partition.
+# that it asserts at every partition. A proof of the partition's outputs names the spine
+# miter whose assumptions on those outputs it asserts.
 PROOFS = {
     "part_14": dict(top="kedge_part_table", sby="table.sby", patch="mutant_part_14.patch",
                     exclude=["g_entry[5].page"], defines={"ENTRY_PAGE": "5"}, expect="pass"),
@@ -129,6 +130,12 @@ PROOFS = {
                                + [f"u_slot{s}.{name}" for s in range(8)
                                   for name in ["u_lane.credits", "u_lane.held", "u_lane.held_port", "credit_return",
                                                "fill"]]),
+    "part_outputs": dict(top="kedge_part", sby="outputs.sby", patch=None, exclude=[], defines={}, expect="pass",
+                         single=True, cut=["u_read.crc_step"], outputs="miter_spine.sv",
+                         probes=["u_input.lane_valid", "u_input.head_full", "u_input.stored", "u_read.credits",
+                                 "u_read.credit_q", "u_read.stage_valid", "u_read.stage_trailer", "u_read.header_wait",
+                                 "u_read.trailer_done", "u_read.next_read", "u_read.beats", "u_read.grant_q",
+                                 "u_pages.list_count"]),
 }
 
 
@@ -309,8 +316,10 @@ def main():
 
     shutil.copy(os.path.join(HERE, proof["sby"]), work)
     for name in re.findall(r"^(\S+\.(?:sv|vh))$", open(os.path.join(HERE, proof["sby"])).read(), re.M):
-        if name != "proof.vh":
+        if name != "proof.vh" and not (proof.get("outputs") and name == "outputs_rules.vh"):
             shutil.copy(os.path.join(HERE, name), work)
+    if proof.get("outputs"):
+        assert_outputs(os.path.join(HERE, proof["outputs"]), os.path.join(work, "outputs_rules.vh"))
     if args.miter:
         shutil.copy(args.miter, os.path.join(work, miter_sources(proof["sby"])[0]))
 
@@ -355,6 +364,27 @@ def assert_rules(source, target):
     left = [line for line in rules.split("\n") if "assume" in line.split("//")[0]]
     if rules == text or left:
         sys.exit(f"run_proof: {source} has no assumption to assert, or one in another form: {left}")
+    with open(target, "w") as out:
+        out.write(rules)
+
+
+def assert_outputs(source, target):
+    # The spine proof assumes rules of each partition's outputs at the end of its module
+    # spine_check, after the include of the partition's rules. That text, from there to the
+    # end of the module, is asserted word for word, without the module's own outputs.
+    text = open(source).read()
+    start = text.find("module spine_check")
+    include = '`include "spine_rules.vh"\n'
+    start = text.find(include, start) if start >= 0 else -1
+    end = text.find("endmodule", start) if start >= 0 else -1
+    if end < 0:
+        sys.exit(f"run_proof: {source} has no module spine_check with the partition's rules in it")
+    lines = [line for line in text[start + len(include):end].split("\n") if not line.lstrip().startswith("assign ")]
+    body = re.sub(r"\n{3,}", "\n\n", "\n".join(lines))
+    rules = re.sub(r"\bassume \(", "assert (", body)
+    left = [line for line in rules.split("\n") if "assume" in line.split("//")[0]]
+    if rules == body or left:
+        sys.exit(f"run_proof: spine_check in {source} has no assumption to assert, or one in another form: {left}")
     with open(target, "w") as out:
         out.write(rules)
 
@@ -481,7 +511,35 @@ def run_checks(work, proof, timeout, pattern):
 
 
 def run_sby(work, sby, task, timeout):
-    log = os.path.join(work, "sby.log" if task in ("bmc", "prove") else f"sby_{task}.log")
+    # SymbiYosys's induction leaves out every state in which $initstate holds, and the base
+    # case of depth N checks steps 0 to N-1. With assertions gated by !$initstate, step N
+    # falls between the two, so every proof also runs a bounded check one step deeper.
+    if task != "prove":
+        return run_sby_task(work, sby, task, timeout)
+    start = time.time()
+    verdict, detail, log = run_sby_task(work, sby, "prove", timeout)
+    if verdict != "PASS":
+        return verdict, detail, log
+    text = open(os.path.join(work, sby)).read()
+    depth = re.search(r"^prove: depth (\d+)$", text, re.M)
+    if depth is None or not re.search(r"^prove: mode prove$", text, re.M):
+        sys.exit(f"run_proof: {sby} has no prove task of the form 'prove: mode prove' and 'prove: depth N'")
+    steps = int(depth.group(1)) + 1
+    text = re.sub(r"^prove: mode prove$", "prove: mode bmc", text, flags=re.M)
+    text = re.sub(r"^prove: depth \d+$", f"prove: depth {steps}", text, flags=re.M)
+    step = sby.replace(".sby", "_step.sby")
+    with open(os.path.join(work, step), "w") as out:
+        out.write(text)
+    verdict, detail, step_log = run_sby_task(work, step, "prove", timeout - (time.time() - start))
+    if verdict != "PASS":
+        return verdict, f", bounded check of {steps} steps{detail}", step_log
+    return "PASS", f", and the bounded check of {steps} steps", log
+
+
+def run_sby_task(work, sby, task, timeout):
+    name = sby[:-len(".sby")]
+    log = os.path.join(work, ("sby.log" if task in ("bmc", "prove") else f"sby_{task}.log") if "_step" not in name
+                       else f"sby_{name}.log")
     if timeout <= 0:
         return "TIMEOUT", "", log
     # sby runs in a session of its own, so that a time-out ends its solvers too
