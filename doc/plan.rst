@@ -686,6 +686,29 @@ A proof is a miter of the module against its patched copy in SymbiYosys.
 Clock gates become clock enables and the banks are cut out.
 Both copies power up in the same state and are reset in the first cycle.
 The proof is a k-induction, and its base case is the bounded part.
+SymbiYosys's induction leaves out every state in which ``$initstate`` holds, and its base case of depth N checks steps 0 to N-1.
+Most miters gate their assertions with ``!$initstate``, so step N fell between the two.
+On a small design whose register passes a bad value in step 1 (``tests/test_formal_step.py``), an induction of depth 1 passes with that gate and fails with a register in its place.
+``run_proof.py`` therefore follows every induction with a bounded check one step deeper, and a proof passes only when both do.
+The run times given further on are from runs without that step.
+``make prove-mutants`` in a clean clone of f084b3c ran every proof with it, and all fourteen passed, in 3,022 s together.
+``desc_written`` goes through ABC, whose induction keeps states in which the power-up flag is set, so it needs no extra step (on the small design above, ABC's ``ind`` leaves the property undecided and does not pass it).
+
+=====================================  ========================  ===================
+proof                                  steps of the extra check  run time
+=====================================  ========================  ===================
+``part_14``, ``part_15``, ``part_16``  4                         151 s, 160 s, 135 s
+``esp_22``, ``esp_100``                4                         150 s, 132 s
+``esp_14``                             3                         103 s
+``input_rows``                         2                         363 s
+``outputs_pages``, ``outputs_write``   3                         15 s, 10 s
+``outputs_read``                       3                         208 s
+``outputs_part``                       3                         907 s
+``spine_rules``                        4                         29 s
+``part_outputs``                       2                         7 s
+``desc_written``                       none (ABC)                672 s
+=====================================  ========================  ===================
+
 The registers outside the mutant are asserted equal, together with a few invariants on the mutated registers and on the row in progress, so that the induction closes.
 These are proven along with the ports and are not assumed.
 We compare the table's valids out of reset, and its data only while the valid is asserted and from the second reset cycle on, because the partition loads that data into registers without a reset.
@@ -790,14 +813,13 @@ A grant is open from the cycle after ``grant_valid`` until ``head_busy`` has ris
 ==========================================================  ==========================================================
 assumption on every partition's outputs                     what shows that the partition keeps it
 ==========================================================  ==========================================================
-``in_credit`` only while a lane beat is uncredited          ``input_rows``, which proves that the credits owed equal
-                                                            the beats held plus ``in_credit``
-``out_valid`` only while fewer than 6 beats are             the Kedge-ESP interface, section "Partition interface"
-uncredited                                                  (6 slot credits), no proof
-``head_busy`` rises only while a grant is open              the Kedge-ESP interface, section "Partition interface",
-                                                            no proof
-a ``head_valid`` bit falls only while a grant is open       the Kedge-ESP interface, section "Partition interface",
-                                                            no proof
+``in_credit`` only while a lane beat is uncredited          ``part_outputs``, and ``input_rows``, which proves that
+                                                            the credits owed equal the beats held plus ``in_credit``
+``out_valid`` only while fewer than 6 beats are             ``part_outputs``
+uncredited
+``head_busy`` rises only while a grant is open              ``part_outputs``
+a ``head_valid`` bit falls only while a grant is open       ``part_outputs``, with the bound of 21 pages on a sealed
+                                                            list that ``desc_written`` proves
 ==========================================================  ==========================================================
 
 Each side uses the other's rules only for earlier cycles, because every signal between spine and partition leaves a register.
@@ -835,8 +857,65 @@ With task ``prove`` the slot fault breaks the induction on the slot's credit inv
 ``run_proof.py`` counts both as failures.
 ``tests/test_formal_spine.py`` runs both bounded checks when ``KEDGE_FORMAL_SLOW`` is set (54 s together).
 
+``part_outputs`` proves the four rules on the partition.
+``run_proof.py`` takes the text of ``spine_check`` in ``tests/formal/miter_spine.sv`` from the include of the partition's rules to the end of the module, leaves out its ``assign`` lines and turns each ``assume`` into ``assert``.
+So both proofs read the same lines, with the same ``head_before`` register and the same ``lane_owed``, ``slot_held``, ``grant_open`` and ``busy_before`` from ``part_rules.vh``.
+The wrapper (``tests/formal/part_outputs.sv``) holds the whole ``kedge_part`` and includes ``part_rules.vh``, as ``part_102`` does, so the spine's rules for lane rows, grants, slot credits and ticks are assumed.
+The other assumptions are that ``scan_en`` is low, that the partition powers up in reset and that every reset lasts two cycles or more.
+Clock gates become clock enables and the banks are cut, as in the other partition proofs.
+The read engine's CRC step becomes a free input, because it feeds only ``out_data``, which no rule reads.
+
+The proof is a k-induction of depth 1 on smtbmc yices, and it closes with 22 invariants that are asserted with the rules:
+
+* the lane beats owed equal the beats in the lane register, the FIFO head and the store plus ``in_credit``, at most 8, and the store is empty while the head is,
+* the read engine's slot credits, its staged beat, the beat in its output register, the beats held at the slot and the credit on its way back add up to 6,
+* five of the read engine's frame phases that ``desc_written`` also checks, which keep a header and a staged beat from reaching the output register in the same cycle,
+* the registered grant is set only while a grant is open and ``head_busy`` was low in the cycle before,
+* each ``head_valid`` bit shows a sealed list that is not empty.
+
+The rule for ``head_valid`` needs one more fact, which the proof takes from ``desc_written``: no sealed list holds more than 21 pages.
+Without it the induction fails on a list of 31 pages that gains one more page, so that its 5-bit count wraps to 0 and the bit falls with no grant.
+The bound holds because every page has exactly one holder, and that takes the 672 assertions of ``desc_written``.
+``part_outputs`` therefore assumes the bound in its induction and asserts it in its bounded check (task ``bmc``).
+The step from ``desc_written`` to this proof is written here and not checked by a tool.
+``desc_written`` asserts the bound in every cycle after power-up, under the same grant and slot credit rules and the row rules at the FIFO head that ``input_rows`` proves.
+Its model cuts out the input stage, the write scheduler and the timers, which only adds behaviour, so the bound holds on the whole partition under ``part_rules.vh``.
+
+The flag that marks the cycles after power-up is a register, not ``!$initstate``, for the reason given at the start of this section.
+
+The whole run (``run_proof.py part_outputs``) took 4 s.
+The bounded check of 24 steps passes on the design in 948 s.
+ABC's PDR on the rules and the invariants, without the bound on the lists, had no result after 30 minutes (frame 15) and was stopped.
+
+Four bad patches in ``tests/cases/`` fail the bounded check, each at the rule that it breaks:
+
+=============================================  ======  =====================================================  ========
+patch in ``tests/cases/``                      step    failed rule                                            run time
+=============================================  ======  =====================================================  ========
+``input_credit_from_reset.patch``, the         2       ``in_credit`` with no lane beat uncredited             4 s
+input stage leaves reset with ``in_credit``
+set
+``read_busy_from_reset.patch``, the read       2       ``head_busy`` rises with no grant open                 4 s
+engine leaves reset busy
+``pages_take_without_grant.patch``, the        9       a ``head_valid`` bit falls with no grant open          6 s
+page manager takes the head of the list
+that ``grant_local`` names whenever that
+list holds a page, without ``grant_start``
+``read_credit_extra.patch``, the read          19      ``out_valid`` with 6 beats uncredited                  244 s
+engine leaves reset with 7 slot credits
+=============================================  ======  =====================================================  ========
+
+In the page manager's trace a one-beat row for destination 1 arrives in step 2 and settings beats follow in steps 3 and 6.
+The page is sealed in step 6 and linked in step 7, and ``head_valid`` shows it in step 8.
+``grant_local`` names destination 1 in that step, so the page manager takes the page at once and the bit falls in step 9 with no grant.
+In the read engine's trace the spine never returns a slot credit.
+A settings beat arrives in step 2, the first page is granted in step 8 and leaves as a frame of 3 beats in steps 10 to 12.
+A second page is granted in step 14, and the fourth beat of its frame, in step 19, is the seventh beat without a credit.
+``tests/test_formal_outputs.py`` runs the four cases and checks the line of ``outputs_rules.vh`` that fails, and the last case runs only with ``KEDGE_FORMAL_SLOW=1``.
+The same file checks that the asserted text holds exactly the four assumptions of ``spine_check``, that ``run_proof.py`` refuses a ``spine_check`` without assumptions, and that ``desc_written`` still asserts the bound that this proof assumes, on the same probe and with the same cap.
+
 What stays unproven is the following.
-Three of the four assumptions on the partition's outputs rest on the interface document, and the composition with the partition proofs is the paper step above.
+The bound of 21 pages on a sealed list, which ``part_outputs`` takes from ``desc_written``, and the composition of the spine's proof with the partition proofs are the written steps above.
 The tick cut assumes clean sampling.
 With a prescaler of 0 the spine makes one tick per ``ref_clk`` period, so a period a little under 8 core cycles, or a change that the synchronizer resolves a cycle late followed by one that it resolves on time, gives two ticks 7 cycles apart, which the tick rule forbids.
 A bounded check of ``kedge_tick`` alone, with toggle changes 7 cycles apart and a prescaler of 0 written after the reset, shows ticks at steps 10 and 17.
@@ -913,6 +992,8 @@ proof               result                                                      
                     induction of depth 1 for each assertion in ABC)
 ``spine_rules``     proven (k-induction of depth 3, the partitions cut out,              18 s
                     104 rule assertions and 370 invariants)
+``part_outputs``    proven (k-induction of depth 1, 4 rules and 22 invariants, the       4 s
+                    list bound taken from ``desc_written``)
 ==================  ===================================================================  ==========
 
 Part 102's entry is overwritten only while four sealed pages wait and the oldest still has a beat in the write buffer.

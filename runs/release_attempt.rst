@@ -210,7 +210,10 @@ The top of the fourth run gives the figures that the sixth pass recorded at ever
 The global route's report reads setup +5.3 ps, hold +9.7 ps, 7 slew misses and 55,683 cells, the detailed route ends with 4 faults, which the mend stage is there to clear, and the ECO stage swaps the same 135 cells and ends at setup -11.2 ps, TNS -24.7 ps, hold +2.5 ps and 34 slew misses on the route's own extraction.
 The mend stage then clears the 4 faults (``eco mend: 4 router faults before, 0 after``) and ends at setup -11.2 ps, TNS -24.6 ps, hold +2.6 ps and 34 slew misses, the figures of top mend 1.
 This is the first time make has run the mend stage end to end.
-The drive ECO had just started when this record was written, and the finish, the top's sign-off and the checks across both levels were still to come.
+The end of the session stopped the run in the drive ECO, 5.5 hours after its start.
+At 05:52 UTC we started the same command again in the same folder, with the build folder as the stop had left it.
+Make redid the drive ECO, whose database the stop had cut off, and the partition's sign-off, scan shift and clock reports, which it always runs, and went on from there.
+The drive ECO found every cell and net that it names, routed its 114 nets with 0 faults and ended at setup +2.5 ps, hold +4.7 ps and no slew or capacitance miss on its own extraction, the figures of top drive ECO 4.
 
 ==========================  ========  ==========
 top stage                   run time  third run
@@ -226,6 +229,9 @@ global route                1,918 s   1,977 s
 detailed route              5,150 s   stopped
 ECO (threshold swaps)       400 s     --
 mend                        2,512 s   --
+drive ECO                   4,672 s   --
+finish                      188 s     --
+GDS                         36 s      --
 ==========================  ========  ==========
 
 In a clean clone of ce1dec3, which adds the proofs ``outputs_part`` and the holder checks of ``desc_written``, ``make prove-mutants`` passed all twelve proofs in 3,324 s, beside the fourth run.

@@ -99,5 +99,5 @@ No sign-off item is open (`signoff/pending` is empty); the run records give the 
 - The tree stage inserts about 5,300 hold buffers, about 4,400 of them on shift paths that meet hold but lie inside its 10 ps margin (`runs/top_sixth_pass.rst`).
 - `make flat-timing` and `make flat-clock` stop at the first mode and corner that fails; the others are run one at a time with `FLAT_MODES` and `FLAT_CORNERS`.
 - Margins are thin: the partition's worst hold path is a scan input at +4.3 ps (scan, FF), the top's +4.7 ps at FF, and flat timing across the hierarchy reads +4.7 ps; setup at SS is met by 2.5 ps at the top and 2.3 ps flat.
-- The mutant proofs rest on the spine keeping the partition's side of the interface (lane rows, grants, slot credits and ticks). `spine_rules` proves that `kedge_esp` keeps it at all eight partitions, with the partitions cut out, but it takes three rules of the partition's outputs from the interface document without a proof (`out_valid` only within the 6 slot credits, `head_busy` rising and a `head_valid` bit falling only under an open grant), and it takes the `ref_clk` toggle to change at most once in 8 core cycles and to be sampled cleanly. With a prescaler of 0, a toggle change that the synchroniser resolves a cycle late, or a `ref_clk` reset shortly after a change, can give two ticks 7 cycles apart, which the tick rule forbids. Joining the spine's proof with the partition's, and the table proofs with `outputs_part`, are short written steps. The `seal_queue` trials reach partition mutant 102's state only at fixed delays that follow the seal pipeline's latency; part 22 is caught by the bench with 2 cycles to spare, and esp 106 only by `make bench-long`, which CI does not run (Kedge-ESP plan, section "Mutant survivors").
+- The mutant proofs rest on the spine keeping the partition's side of the interface (lane rows, grants, slot credits and ticks). `spine_rules` proves that `kedge_esp` keeps it at all eight partitions, with the partitions cut out, and `part_outputs` proves the four rules of the partition's outputs that it assumes, taking the bound on a sealed list's length from `desc_written` by a written step. The spine's proof takes the `ref_clk` toggle to change at most once in 8 core cycles and to be sampled cleanly. With a prescaler of 0, a toggle change that the synchroniser resolves a cycle late, or a `ref_clk` reset shortly after a change, can give two ticks 7 cycles apart, which the tick rule forbids. Joining the spine's proof with the partition's, and the table proofs with `outputs_part`, are short written steps. The `seal_queue` trials reach partition mutant 102's state only at fixed delays that follow the seal pipeline's latency; part 22 is caught by the bench with 2 cycles to spare, and esp 106 only by `make bench-long`, which CI does not run (Kedge-ESP plan, section "Mutant survivors").
 - The fakeram's Liberty view is typical only, so every SRAM timing and power figure is an estimate.
