@@ -82,7 +82,7 @@ top sign-off 7        7ab9e6a   GDS, whole signoff      +2.5      --          +4
 partition sign-off 8  473ee97   whole signoff, again    +9.8      0           +4.3      0         0       PASS, part 102 caught
 top sign-off 8        473ee97   GDS, whole signoff      +2.5      --          +4.7      0         0       PASS, on the bench of 473ee97
 release part 4        4d97025   whole signoff, release  +9.8      0           +4.3      0         0       PASS, record 16 of 16
-release top 4         4d97025   ECO and mend            -11.2     -24.6       +2.6      0         0       mend by make, drive ECO next
+release top 4         4d97025   GDS, whole signoff      +2.5      --          +4.7      0         0       PASS, release 1.0
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:
@@ -102,6 +102,6 @@ Records:
 * top_sixth_pass.rst, the repeated clock trunk, chains kept to one tap's tree, far clock sinks moved, and the sixth pass on the grouped egress buses, met at global route, routed to 4 faults, mended to none, and its whole sign-off runs.
 * top_eco_repair_trial.rst, trials of sizing and buffering with an incremental detailed route of the changed nets: on the fourth route, stopped with new faults in the spine's centre, and on the sixth, routed to one fault but 40.8 ps short of setup.
 * top_drive_eco.rst, the drive ECO on the mended sixth pass (a clone of bus 0's final OR, repeaters, larger drivers, a split net and spaced test port wires), its four runs and the whole sign-off runs on it.
-* release_attempt.rst, four runs of make signoff from an empty build folder, what the clock tree stage follows (the environment, not the checkout path or randomisation), and the release candidate, rebuilt on a new machine in the fourth run.
+* release_attempt.rst, four runs of make signoff from an empty build folder, what the clock tree stage follows (the environment, not the checkout path or randomisation), and the fourth run on a new machine, which is the release run of release 1.0.
 
 The partition's clock tree reads 293 ps of insertion at SS against its 340 ps share, and 65 ps of skew (scripts/clock_tree.tcl on the tree with estimated parasitics).

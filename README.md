@@ -8,31 +8,29 @@ It is built in ASAP7 from RVT and LVT cells only, at 800 MHz, as one top level (
 
 ## Status
 
-Both levels are **signed off** on the layouts that the hand-off views come from; release 1.0 is not declared yet.
-The partition ends SIGNOFF PASS in a whole `signoff` run (partition sign-off 7, at 2467144's files, and partition sign-off 8 on the bench and proofs of 473ee97).
-The top's sixth pass, rebuilt from synthesis on the egress buses grouped by spine half, with a repeated clock trunk and scan chains kept to one tap's tree, routes to 4 faults, which the mend stage clears (top mend 1).
-The drive ECO stage then clones bus 0's final OR beside its east loads, adds repeaters and larger drivers on the long nets that broke the slew limit, splits one 102-load net, gives every test port's wire 2.5 times the usual spacing, and routes the changed nets again with no fault (top drive ECO 4, `runs/top_drive_eco.rst`).
-Its whole sign-off run (top sign-off 7, at 7ab9e6a's files) ends SIGNOFF PASS, with setup met by 2.5 ps at SS, hold by 4.7 ps at FF and the worst slew at 312.3 ps against 320 ps, and so does the run on the bench and proofs of 473ee97 (top sign-off 8), with the same figures.
-Across both levels `make flat-timing`, `make flat-clock` and `make top-scan-shift` pass on the same layouts, and `signoff/pending` is empty.
-Release 1.0 waits for one `make signoff` from a clean checkout. The release candidate, `HOME=/root make -j2 signoff RECORD=--release` from an empty build folder in a clean clone of 4d97025 on a new machine (the fourth run of `runs/release_attempt.rst`), rebuilt the partition's clock tree database of the signed-off build exactly, and the partition's sign-off under the release bars ends SIGNOFF PASS with the recorded figures, its lock and record checks passing. The top's global route gives the recorded figures (setup +5.3 ps, hold +9.7 ps, 55,683 cells), its detailed route ends with 4 faults, and the mend stage, run by make end to end for the first time, clears them with the figures of top mend 1; the run goes on from the drive ECO. Runs under another `HOME` got two other mirrored cells in the partition's clock tree stage.
+**Release 1.0** is declared on commit 4d97025, and both levels are signed off.
+`HOME=/root make -j2 signoff RECORD=--release`, run from an empty build folder in a clean clone of that commit, built both levels to GDS and ended SIGNOFF PASS at both levels under the release bars, whose record check holds every figure to `runs/signoff.csv` (partition 29 checks, top 30).
+In the same command the top's scan shift (41 chains), `make flat-timing` and `make flat-clock` in both modes, and the views of both levels passed (`runs/release_attempt.rst`, fourth run, 27 December, 9.1 hours of make time over one restart).
+`signoff/pending` is empty.
+Later commits add proofs, a bench checker and documents, and change no file that the flow, sign-off or the views read.
 The RTL is frozen; the one change since the freeze groups the egress buses by spine half (004b6c5, design review DR-21).
-Each figure below names its run in the run table (`runs/index.rst`) and the commit of that run; the run records in `runs/` tell the story of each pass.
+Each figure below names its run in the run table (`runs/index.rst`); the run records in `runs/` tell the story of each pass.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| SLVT cells | 0 in every netlist and GDS | 0 in both levels' final netlists and GDS, counted per level (top's own cell 30,750 RVT and 24,941 LVT; partition 29,284 RVT and 9,880 LVT) | `make views` on top finish 6 (e50ec2f) and the partition's layout of sign-off 5 to 7 |
+| SLVT cells | 0 in every netlist and GDS | 0 in both levels' final netlists and GDS, counted per level (top's own cell 30,750 RVT and 24,941 LVT; partition 29,284 RVT and 9,880 LVT) | `make views` in the release run, 4d97025 |
 | ingress throughput, uniform workload | at least 1.8 beats per cycle | 1.83 | bench `+test=workload`, CI at fe817a8 |
 | row beat to SRAM write | at most 8 cycles | 7 | `make latency` (pytest in CI), fe817a8 |
 | credit beat to first transport beat | at most 7 cycles | 7 | bench `+test=latency`, CI at fe817a8 |
-| partition timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | setup +9.8 ps, hold +4.3 ps (scan) | partition sign-off 7, 2467144 |
-| top timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | setup +2.5 ps, hold +4.7 ps (func and scan); flat across both levels +2.3 ps and +4.7 ps | top sign-off 7, 7ab9e6a; `make flat-timing` on it |
-| clock insertion and skew, both levels | at most 590 ps and 100 ps | 419.0 to 501.6 ps, skew 82.6 ps at SS; 263.5 to 331.1 ps, skew 67.6 ps at FF | `make flat-clock` on top sign-off 7 and partition sign-off 7 |
-| static IR drop | 0.5% partition, 2.5% top | 0.195% partition; 0.82% VDD and 0.92% VSS at the top | partition sign-off 7, top sign-off 7 (7ab9e6a) |
-| DRC, LVS, routing | clean | clean at both levels (the top's deck on 408 of 2,040 windows) | partition sign-off 7, top sign-off 7 (7ab9e6a) |
+| partition timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | setup +9.8 ps, hold +4.3 ps (scan) | release part 4, 4d97025 (as partition sign-off 7) |
+| top timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | setup +2.5 ps, hold +4.7 ps (func and scan); flat across both levels +2.3 ps and +4.7 ps | release top 4 and its `make flat-timing`, 4d97025 (as top sign-off 7) |
+| clock insertion and skew, both levels | at most 590 ps and 100 ps | 419.0 to 501.6 ps, skew 82.6 ps at SS; 263.5 to 331.1 ps, skew 67.6 ps at FF | `make flat-clock` in the release run, 4d97025 |
+| static IR drop | 0.5% partition, 2.5% top | 0.195% partition; 0.82% VDD and 0.92% VSS at the top | release part 4 and release top 4, 4d97025 |
+| DRC, LVS, routing | clean | clean at both levels (the top's deck on 408 of 2,040 windows) | release part 4 and release top 4, 4d97025 |
 | partition utilization at start | 53% | 53.2% | partition placement, 5cf894d |
-| cells | about 208,000 placed | 369,035 leaf cells in the flat final netlists of both levels | `make flat-timing` on top sign-off 7 |
-| die area | at most 20,250 um² partition, 202,000 um² top | 20,202 um² and 201,957 um² (aspect 1.78) | partition sign-off 7, top sign-off 7 |
-| mutants, coverage | 85% and 70% on control, 90% | top 93.3% and 90%, partition 90% and 100%, 100% of lines and branches; survivors proven equivalent at the partition's ports under the interface's rules (part 14, 15, 16, esp 14, 22, 100) or caught only by `make bench-long` (esp 106) (Kedge-ESP plan, section "Mutant survivors") | top sign-off 8, partition sign-off 8 and `make prove-mutants` (473ee97) |
+| cells | about 208,000 placed | 369,035 leaf cells in the flat final netlists of both levels | `make flat-timing` in the release run, 4d97025 |
+| die area | at most 20,250 um² partition, 202,000 um² top | 20,202 um² and 201,957 um² (aspect 1.78) | release part 4 and release top 4, 4d97025 |
+| mutants, coverage | 85% and 70% on control, 90% | top 93.3% and 90%, partition 90% and 100%, 100% of lines and branches; survivors proven equivalent at the partition's ports under the interface's rules (part 14, 15, 16, esp 14, 22, 100) or caught only by `make bench-long` (esp 106) (Kedge-ESP plan, section "Mutant survivors") | release top 4 and release part 4 (4d97025), `make prove-mutants` at f084b3c |
 
 ## Tools
 
@@ -91,9 +89,9 @@ No sign-off item is open (`signoff/pending` is empty); the run records give the 
 - The test ports' nets run 146 um up a channel without rows, so their slew follows their coupling to the wires beside them. The drive ECO gives all 83 of them 2.5 times the usual spacing; with one net spaced, the next route pushed another to 365.7 ps (`runs/top_drive_eco.rst`). The worst slew of the top is now 312.3 ps against 320 ps.
 - The drive ECO stage names the cells and nets of the sixth pass's mended route and stops if they differ, so a new pass needs its edits written again.
 - The router's last faults sat where cells are placed under the grid's via columns (the M7 straps' stacks land on M3 at every rail). The mend stage moves such cells after the route; the floorplan does not yet keep cells out from under the columns.
-- A detailed route of the top takes about 1.5 hours on 14 threads, and any incremental route after it spends 35 to 120 minutes, however few nets are open (the mend 55 minutes, the drive ECO 36 to 120). The whole flow from an empty build folder adds up to about 12 hours of stage run time on this machine (partition 3.6 hours with its sign-off, top 5.1 hours to GDS, top sign-off 1.5 hours, scan shift, flat checks and views), so `make signoff` from a clean checkout had not been run end to end; the pieces were run one by one on the same files. With `make -j2 signoff` the two levels' stages overlap; the release candidate run uses it (`runs/release_attempt.rst`).
+- A detailed route of the top takes about 1.5 hours, and any incremental route after it spends 35 to 120 minutes, however few nets are open (the mend 42 minutes and the drive ECO 78 minutes in the release run). The whole `make -j2 signoff` from an empty build folder took 9.1 hours of make time, more than one working session here, so the release run was stopped once and resumed by the same command (`runs/release_attempt.rst`).
 - The flow repeats bit for bit in the same environment, with or without address-space layout randomisation and at any checkout path tried, but OpenROAD's result follows the contents of its environment: with `HOME` changed alone, the partition's clock tree stage mirrored two other cells than the signed-off build, made with `HOME=/root`, and with a minimal fixed environment one other (`runs/release_attempt.rst`). A layout rebuilt in another environment can therefore differ from the signed-off one, and the drive ECO stage, which names the sixth pass's cells, may then stop. Running every stage in one fixed environment would give every user the same layouts, but not the signed-off ones, so it waits for a rebuild of both levels. The drive ECO's variant that finds its edits by rule (`DRIVE_ECO=eco_drive_found`) derived nearly the same edits on the signed-off mended route, and a run by hand on 6 threads routed them with no fault and read setup +3.9 ps and hold +4.7 ps on its own extraction; no sign-off has been run on it (`runs/top_drive_eco.rst`).
-- The mend stage's database in the signed-off pass came from a trial run of the committed commands in a folder of its own; make ran the stage end to end only in the release candidate's fourth run, with the same figures (`runs/release_attempt.rst`).
+- The mend stage's database in the signed-off pass came from a trial run of the committed commands in a folder of its own; the release run then ran every stage by make, with the same figures (`runs/release_attempt.rst`).
 - The egress grouping took the spine's centre cut from 1,773 to 976 nets, still above the 875 that the plan's spine holds at half of the tracks (`runs/top_sixth_pass.rst`).
 - The router takes the clock trunk's nets onto M2 to M4 in places, though the block holds clock nets above the leaves to M5 to M7; why was not found.
 - The tree stage inserts about 5,300 hold buffers, about 4,400 of them on shift paths that meet hold but lie inside its 10 ps margin (`runs/top_sixth_pass.rst`).
