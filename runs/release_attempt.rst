@@ -288,3 +288,5 @@ esp 22, 100, 14           147 s, 133 s, 111 s
 75793d6 then dropped every assumption in reset from ``input_rows`` and ``desc_written``, and those two proofs, run again alone, pass in 474 s and 969 s.
 CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed at 9769843 in 818 s.
 
+After the release run, ``make prove-mutants`` in a clean clone of f084b3c, which adds ``spine_rules``, ``part_outputs`` and a bounded check one step past every induction, passed all fourteen proofs in 3,022 s (Kedge-ESP plan, section "Mutant survivors").
+CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed at 6734c40 in 13.5 minutes and at 2aab0e6, the commit that declares the release, in 12.8 minutes.
