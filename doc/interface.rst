@@ -81,7 +81,7 @@ Its first beat carries the key in ``tdata[63:0]`` and the sideband below.
 The declared length governs the row.
 Its byte count is 16 · (length − 1) + (valid bytes of the last beat).
 When ``tlast`` comes with beat k before the declared length L, the row is padded with L − k beats of zeros and keeps its declared byte count.
-The port holds ``tready`` low while the padding is made.
+The port holds ``tready`` low while the padding is made, at least one cycle per padding beat.
 When beat L arrives without ``tlast``, beats L + 1 onward are taken and dropped up to and including the beat with ``tlast``.
 Either way the next beat after that is the first beat of a new row.
 Row data is opaque and is stored and sent as received, invalid bytes of the last beat included.
@@ -134,11 +134,13 @@ A data row that follows a map write on ``row0`` uses the new entry, and one that
 For ``row1`` the write is applied in the second cycle after its beat is accepted on ``row0``, when ``row0`` is not stalled, and a ``row1`` row reads the map in the cycle after its first beat is accepted, when ``row1`` is not stalled.
 So, with neither port stalled, a ``row1`` row whose first beat is accepted in the same cycle as the configuration beat, or one cycle later, uses the old entry, and one accepted two or more cycles later uses the new entry.
 While either port is stalled only the order of these two internal events counts, and the outcome for rows within the stall is free.
+A port is stalled while the beat ahead of a row's first beat waits for its partition's lane, which ``tready`` need not show.
 
 Threshold and timeout writes travel to every partition in the row stream, behind every ``row0`` row accepted before them.
 Each partition applies the new value when the write leaves its input FIFO.
 From then on its seal decisions use the new value, for open pages too.
 The prescaler write takes effect at the tick unit in the cycle after it is decoded.
+The running count is kept, so a value below it ends the current tick period at the next change of the toggle, within one ``ref_clk`` period.
 
 Pages
 -----
@@ -181,6 +183,7 @@ A beat whose destination is 8·D or more is taken and dropped.
 
 Credits count pages and start at zero after reset.
 Transport must never let the credits that a destination holds, granted and not yet used, exceed 255.
+Transport may count a credit as used when it accepts the header of a frame of that destination.
 The counter is 8 bits and saturates at 255, so a beat that breaks this rule loses the excess credit.
 A credit beat and a grant that use the same counter in one cycle both take effect, and the counter becomes the smaller of count + n − 1 and 255.
 
@@ -188,6 +191,7 @@ Each frame uses one credit of its destination.
 The seal arbiter may grant a sealed page only when its destination's counter is above zero, and decrements it at the grant.
 It is round robin at two levels, over the partitions and over the destinations of each partition, and a partition's own pointer moves only when that partition is granted.
 So a destination that keeps a sealed page and a credit, in a partition that is free to read, is granted before any other destination of its partition is granted twice, and its partition is granted before any other partition is granted twice.
+A partition is free to read while it neither reads a page nor waits for one it was granted, and the port that its next frame must use (section "Frames") has fewer than two granted frames still to come.
 
 Frames
 ------
@@ -197,6 +201,7 @@ Which transport port carries a frame is free.
 Frames of one destination are accepted by transport in sequence order, and the header of a frame is accepted only after the trailer of that destination's previous frame.
 A frame is never interleaved with another on its port, and the beats of a frame follow each other with no idle cycle while ``tready`` is high.
 Until transport has accepted the trailer of a partition's last granted frame, the next frame of that partition goes to the same port, so a stall on one port can hold back another destination of the same partition.
+Grants can go to a stalled port, so a long stall on one port holds back the partitions granted to it and, once their pages are used, both row ports.
 
 Header beat:
 
@@ -225,13 +230,14 @@ These hold without contention, with both transport ports idle and ready.
 from                                               to                       cycles
 =================================================  =======================  =========
 row beat accepted (edge 0)                         SRAM write edge          at most 8
-credit beat accepted (edge 0), sealed page ready   ``txN_tvalid`` high      at most 7
+credit beat accepted (edge 0), sealed page ready   ``txN_tvalid`` first     at most 7
+                                                   sampled high
 =================================================  =======================  =========
 
 Throughput
 ----------
 
-With both ports offering rows all the time, lengths uniform over 1 to 16 beats, keys hashed uniformly, credits always available, the threshold at 512 B and the timeout off or at 2 µs or more, the block accepts at least 1.8 row beats per cycle.
+With both ports offering rows all the time, lengths uniform over 1 to 16 beats, keys hashed uniformly over a map that gives every partition 16 entries, credits always available, the threshold at 512 B and the timeout off or at 2 µs or more, the block accepts at least 1.8 row beats per cycle.
 The transport ceiling for a mean fill of f beats is 2f/(f + 2), so a threshold below about 256 B, or a timeout near 1 µs at this load, gives less.
 
 Resets
@@ -254,7 +260,7 @@ The query engine's row senders are reset by ``core_rst_n`` too, and the first be
 
 A reset of ``ref_clk`` alone holds the tick source still.
 The reset of the toggle flop may count as one change, so one tick can come early, and no tick is made while the reset is held.
-After the release the prescaler's count may be off by one ``ref_clk`` period.
+After the release the toggle changes again from the third rising edge of ``ref_clk``, so the prescaler's count may be off by two ``ref_clk`` periods.
 Pages, credits and settings are kept.
 A reset of ``core_rst_n`` alone leaves the ``ref_clk`` domain running.
 After it the first tick comes within (prescaler + 2) periods of ``ref_clk``.
@@ -267,6 +273,7 @@ The timeout counts of every open page advance together at each tick, so no tick 
 The ``ref_clk`` domain toggles one flop every ``ref_clk`` cycle.
 The ``core_clk`` domain synchronizes it, counts its changes, and makes one tick every prescaler + 1 changes.
 The tick is the only crossing between the clocks.
+``ref_clk`` may stop outside its reset, and no tick is made until it runs again.
 
 Partition interface
 -------------------

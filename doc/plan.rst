@@ -113,7 +113,7 @@ slot FIFO in the spine, passed through when empty      5     yes
 transport output register, ``txN_tvalid`` high         6
 =====================================================  ====  ========
 
-The pipeline uses 6 edges against the limit of 7.
+The output register is loaded at edge 6, so transport first samples ``txN_tvalid`` high at edge 7, the limit.
 The broadcast buses (edge 2 to 3) and the egress buses (edge 5 to 6) are the longest wires in one cycle, about 530 um from the west end to the easternmost slot and from the westernmost slot to the east end.
 
 Partition units
