@@ -159,7 +159,7 @@ DR-10 to DR-14 and DR-17 are covered by layout runs, and their results are those
        ``(* keep *)`` therefore keeps a net but does not force ABC to use it, and the four unloaded buffers are harmless.
        Slots 4 to 7 now pass through an OR4 and an OR2 where they had one OR5, so their egress paths gain a gate level.
        No file in ``flow/``, ``constraints/``, ``scripts/``, ``signoff/``, ``tb/`` or ``tests/`` names a net of ``g_bus``, and no scan cell is added.
-       The synthesized top has 47,218 cells, 782 below the size bar of 48,000 (971 before).
+       The synthesized top has 47,218 cells, 189 more than before.
      - The miter of the old and new top, with every unit instance cut out to ports, proves equal with Yosys 0.69 (``SAT proof finished - no model found: SUCCESS!``), and the cut-out modules are the committed files, unchanged.
        The same script fails on three bad copies: ``east_last`` dropped from the ``last`` bit, slot 7 dropped from ``east_part``, and ``u_tx1`` reading port 0's partition number.
        A copy that groups the slots by row instead proves equal, so the proof cannot see the grouping, and the grouping was checked on the synthesized netlist instead.

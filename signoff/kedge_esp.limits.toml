@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 16,000 cells of the top's own logic; the ceiling is twice that
-cells = 32000
+# planned 16,000 cells of the top's own logic (hand-off sheet, size estimates)
+cells = 16000
 
 [timing]
 max_delay_ns = 1.25

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 24,000 cells at 16 destinations per partition; the ceiling is twice that
-cells = 48000
+# planned 24,000 cells per partition (hand-off sheet, size estimates)
+cells = 24000
 
 [[timing.clock]]
 name = "core_clk"
