@@ -25,22 +25,51 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ref_outside [at_mean_arrival ref_clk]
 
+# Neighbours' clock
+# The query engine and transport clock their port registers at the 590 ps insertion cap at SS,
+# and at 452 and 375 ps at TT and FF, where our own mean arrival is 0.766 and 0.636 of its SS
+# figure. The core_clk budgets count from our mean arrival, so each is moved by theirs less ours,
+# and before the tree ours is taken as that of the last built tree. With several corners in one
+# session the input budgets take the largest move, which binds setup at SS, and the output hold
+# budgets the move at the fastest corner, where hold binds.
+set neighbour_arrival {SS 590 TT 452 FF 375}
+set planned_arrival {SS 415 TT 318 FF 264}
+if {[info exists ::SIGNOFF_CORNER]} {
+    set port_corners [list $::SIGNOFF_CORNER]
+} elseif {[info exists ::timing_corners]} {
+    set port_corners $::timing_corners
+} else {
+    set port_corners [sta::scenes]
+}
+foreach corner $port_corners {
+    if {![dict exists $neighbour_arrival $corner]} { error "no neighbour clock arrival for corner '$corner': set timing_corners" }
+}
+set offsets {}
+foreach corner {SS TT FF} {
+    if {$corner ni $port_corners} continue
+    set ours [mean_clock_arrival core_clk $corner]
+    if {$ours == 0} { set ours [dict get $planned_arrival $corner] }
+    lappend offsets [expr {[dict get $neighbour_arrival $corner] - $ours}]
+}
+set input_offset [tcl::mathfunc::max {*}$offsets]
+set output_offset [lindex $offsets end]
+
 # Ingress row ports
-set_input_delay {*}$core_outside -max 560 [get_ports {row0_tvalid row0_tdata* row0_tuser* row0_tlast row1_tvalid row1_tdata* row1_tuser* row1_tlast}]
+set_input_delay {*}$core_outside -max [expr {560 + $input_offset}] [get_ports {row0_tvalid row0_tdata* row0_tuser* row0_tlast row1_tvalid row1_tdata* row1_tuser* row1_tlast}]
 set_input_delay {*}$core_outside -min 0 [get_ports {row0_tvalid row0_tdata* row0_tuser* row0_tlast row1_tvalid row1_tdata* row1_tuser* row1_tlast}]
 set_output_delay {*}$core_outside -max 560 [get_ports {row0_tready row1_tready}]
-set_output_delay {*}$core_outside -min 0 [get_ports {row0_tready row1_tready}]
+set_output_delay {*}$core_outside -min [expr {-$output_offset}] [get_ports {row0_tready row1_tready}]
 
 # Credit return
-set_input_delay {*}$core_outside -max 625 [get_ports {cr_tvalid cr_tdata*}]
+set_input_delay {*}$core_outside -max [expr {625 + $input_offset}] [get_ports {cr_tvalid cr_tdata*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {cr_tvalid cr_tdata*}]
 set_output_delay {*}$core_outside -max 625 [get_ports cr_tready]
-set_output_delay {*}$core_outside -min 0 [get_ports cr_tready]
+set_output_delay {*}$core_outside -min [expr {-$output_offset}] [get_ports cr_tready]
 
 # Transport
 set_output_delay {*}$core_outside -max 500 [get_ports {tx0_tvalid tx0_tdata* tx0_tlast tx1_tvalid tx1_tdata* tx1_tlast}]
-set_output_delay {*}$core_outside -min 0 [get_ports {tx0_tvalid tx0_tdata* tx0_tlast tx1_tvalid tx1_tdata* tx1_tlast}]
-set_input_delay {*}$core_outside -max 500 [get_ports {tx0_tready tx1_tready}]
+set_output_delay {*}$core_outside -min [expr {-$output_offset}] [get_ports {tx0_tvalid tx0_tdata* tx0_tlast tx1_tvalid tx1_tdata* tx1_tlast}]
+set_input_delay {*}$core_outside -max [expr {500 + $input_offset}] [get_ports {tx0_tready tx1_tready}]
 set_input_delay {*}$core_outside -min 0 [get_ports {tx0_tready tx1_tready}]
 
 # Scan data

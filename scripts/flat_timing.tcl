@@ -134,6 +134,7 @@ if {![file exists $sdc]} {
     finish
 }
 set ::clock_tree_built 1
+set ::timing_corners [list $corner]
 # Every warning of the timer while the constraints are read is an error, as in the flow.
 rename ::sta::sta_warn ::sta::sta_warn_as_warning
 proc ::sta::sta_warn {id message} { error "STA-[format %04d $id] $message" }

@@ -17,6 +17,7 @@ read_verilog $top_dir/layout/final.v
 link_design kedge_esp
 read_spef $top_dir/parasitics/$corner.spef
 set ::clock_tree_built 1
+set ::timing_corners [list $corner]
 read_sdc $project_dir/constraints/kedge_esp.$mode.sdc
 
 # Port groups

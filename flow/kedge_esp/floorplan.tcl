@@ -8,6 +8,7 @@ read_libraries SS
 read_partition_views SS
 read_verilog $top_dir/synth.v
 link_design kedge_esp
+set ::timing_corners SS
 read_constraints $top_sdc
 
 source $flow_dir/kedge_esp/sizes.tcl

@@ -19,6 +19,7 @@ proc open_top_stage {before {corners SS}} {
     read_libraries $corners
     read_partition_views $corners
     read_db $before
+    set ::timing_corners $corners
     read_constraints $top_sdc
     source $tech_rc
     # Clock nets that drive no register or block (the trunk and the trees' upper levels) keep to

@@ -15,6 +15,7 @@ open_final $source_dir $corner
 # arc, the clock port's too (about 25 ps), and the level above times its own drivers. The SDC's
 # set_driving_cell commands are skipped while it is read, and counted.
 set ::clock_tree_built 1
+set ::timing_corners [list $corner]
 set skipped_drivers 0
 rename ::set_driving_cell ::sdc_set_driving_cell
 proc ::set_driving_cell {args} { incr ::skipped_drivers }

@@ -8,6 +8,7 @@ set sdc $env(VIEW_SDC)
 # at all of them.
 open_final $source_dir $tech_corners
 set ::clock_tree_built 1
+set ::timing_corners $tech_corners
 read_constraints $sdc
 
 # Port delays
@@ -22,6 +23,16 @@ foreach {call clock} [regexp -all -inline {\[at_mean_arrival ([^]\s]+)\]} $text]
     set pin [get_full_name [lindex $words 3]]
     set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins [list $pin]\]\]"] $text]
     puts "$clock: port delays from $pin"
+}
+
+# The neighbours' offsets are worked out from our own mean arrival as the SDC is read. The copy
+# keeps the values found here at all three corners.
+if {[info exists ::input_offset]} {
+    set pattern {\nset neighbour_arrival .*?\nset output_offset [^\n]*\n}
+    set values [format "\n# Neighbours' offsets at SS and FF on the final layout\nset input_offset %.1f\nset output_offset %.1f\n" \
+        $::input_offset $::output_offset]
+    if {[regsub $pattern $text $values text] != 1} { error "$sdc: the neighbours' offsets are not worked out in one block" }
+    puts [format "port delays moved by %.1f ps on inputs and %.1f ps on output hold" $::input_offset $::output_offset]
 }
 
 set propagated "# The clock trees are built, so the clocks are propagated.\nset_propagated_clock \[all_clocks\]"
