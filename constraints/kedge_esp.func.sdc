@@ -38,6 +38,8 @@ if {[info exists ::SIGNOFF_CORNER]} {
     set port_corners [list $::SIGNOFF_CORNER]
 } elseif {[info exists ::timing_corners]} {
     set port_corners $::timing_corners
+} elseif {[info exists ::env(TIMING_CORNERS)]} {
+    set port_corners $::env(TIMING_CORNERS)
 } else {
     set port_corners [sta::scenes]
 }

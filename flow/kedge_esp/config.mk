@@ -18,8 +18,10 @@ export SYNTH_HDL_FRONTEND = slang
 export ADDITIONAL_LEFS = $(PART_LEF)
 export ADDITIONAL_LIBS = $(PART_LIB)
 
-# Map at the slow corner, where the top has to close.
+# Map at the slow corner, where the top has to close. TIMING_CORNERS names it to the SDC, whose
+# port budgets differ by corner.
 export CORNER = WC
+export TIMING_CORNERS = SS
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
