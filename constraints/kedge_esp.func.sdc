@@ -43,18 +43,20 @@ if {[info exists ::SIGNOFF_CORNER]} {
 } else {
     set port_corners [sta::scenes]
 }
-foreach corner $port_corners {
-    if {![dict exists $neighbour_arrival $corner]} { error "no neighbour clock arrival for corner '$corner': set timing_corners" }
-}
-set offsets {}
-foreach corner {SS TT FF} {
-    if {$corner ni $port_corners} continue
-    set ours [mean_clock_arrival core_clk $corner]
-    if {$ours == 0} { set ours [dict get $planned_arrival $corner] }
-    lappend offsets [expr {[dict get $neighbour_arrival $corner] - $ours}]
-}
-set input_offset [tcl::mathfunc::max {*}$offsets]
-set output_offset [lindex $offsets end]
+# The SDC is read at the global level, so the loop keeps its names out of the caller's.
+lassign [apply {{corners neighbours planned} {
+    foreach corner $corners {
+        if {![dict exists $neighbours $corner]} { error "no neighbour clock arrival for corner '$corner': set timing_corners" }
+    }
+    set offsets {}
+    foreach corner {SS TT FF} {
+        if {$corner ni $corners} continue
+        set ours [mean_clock_arrival core_clk $corner]
+        if {$ours == 0} { set ours [dict get $planned $corner] }
+        lappend offsets [expr {[dict get $neighbours $corner] - $ours}]
+    }
+    return [list [tcl::mathfunc::max {*}$offsets] [lindex $offsets end]]
+}} $port_corners $neighbour_arrival $planned_arrival] input_offset output_offset
 
 # Ingress row ports
 set_input_delay {*}$core_outside -max [expr {560 + $input_offset}] [get_ports {row0_tvalid row0_tdata* row0_tuser* row0_tlast row1_tvalid row1_tdata* row1_tuser* row1_tlast}]

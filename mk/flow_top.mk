@@ -129,9 +129,10 @@ top_before_eco_mend = eco.odb
 top_before_eco_drive = eco_mend.odb
 top_before_finish = eco_drive.odb
 
-# The drive ECO's script: eco_drive.tcl names the sixth pass's cells and stops on any other
-# layout, and DRIVE_ECO=eco_drive_found finds the same kinds of edits on any mended route
-DRIVE_ECO ?= eco_drive
+# The drive ECO's script: eco_drive_found finds its edits on any mended route. eco_drive.tcl names
+# the cells of the layout of release 1.0 (4d97025) and stops on any other, so it runs only with
+# DRIVE_ECO=eco_drive at that commit's constraints.
+DRIVE_ECO ?= eco_drive_found
 top_script_eco_drive = $(DRIVE_ECO)
 top_script = flow/kedge_esp/$(or $(top_script_$(1)),$(1)).tcl
 

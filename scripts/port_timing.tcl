@@ -2,23 +2,37 @@
 # sta -no_splash -exit -threads 4 scripts/port_timing.tcl, with PORT_TOP_DIR (the top's sign-off
 # output folder), PORT_VIEWS (the partition's Liberty views), PORT_MODE, PORT_CORNER and
 # PORT_REPORT set. The partitions are timed through their Liberty views, as sign-off times the top.
+# With PORT_DB naming a stage database of the flow, it runs in openroad instead
+# (openroad -exit -no_init scripts/port_timing.tcl) on that database and the placement estimate of
+# its wires; PORT_TOP_DIR is then not read.
 set project_dir [file normalize [file dirname [info script]]/..]
 set tech_dir [expr {[info exists env(TECH_DIR)] ? $env(TECH_DIR) : "$project_dir/build/tech"}]
-set top_dir $env(PORT_TOP_DIR)
 set views $env(PORT_VIEWS)
 set mode $env(PORT_MODE)
 set corner $env(PORT_CORNER)
 
 source $tech_dir/tech.tcl
-suppress_msg 1212
-foreach lib $tech_libs($corner) { read_liberty $lib }
-read_liberty $views/kedge_part_$corner.lib
-read_verilog $top_dir/layout/final.v
-link_design kedge_esp
-read_spef $top_dir/parasitics/$corner.spef
 set ::clock_tree_built 1
 set ::timing_corners [list $corner]
-read_sdc $project_dir/constraints/kedge_esp.$mode.sdc
+if {[info exists env(PORT_DB)]} {
+    set source [file normalize $env(PORT_DB)]
+    suppress_message STA 1212
+    foreach lib $tech_libs($corner) { read_liberty $lib }
+    read_liberty $views/kedge_part_$corner.lib
+    read_db $source
+    read_sdc $project_dir/constraints/kedge_esp.$mode.sdc
+    source $tech_rc
+    estimate_parasitics -placement
+} else {
+    set source [file normalize $env(PORT_TOP_DIR)]
+    suppress_msg 1212
+    foreach lib $tech_libs($corner) { read_liberty $lib }
+    read_liberty $views/kedge_part_$corner.lib
+    read_verilog $source/layout/final.v
+    link_design kedge_esp
+    read_spef $source/parasitics/$corner.spef
+    read_sdc $project_dir/constraints/kedge_esp.$mode.sdc
+}
 
 # Port groups
 # name, direction, port patterns
@@ -37,7 +51,7 @@ set groups {
 }
 
 set channel [open $env(PORT_REPORT) w]
-puts $channel "kedge_esp ports, mode $mode, corner $corner, [file normalize $top_dir]"
+puts $channel "kedge_esp ports, mode $mode, corner $corner, $source"
 foreach {name direction patterns} $groups {
     set ports [get_ports $patterns]
     if {![llength $ports]} { error "port group $name matches no port" }

@@ -28,7 +28,7 @@ foreach {call clock} [regexp -all -inline {\[at_mean_arrival ([^]\s]+)\]} $text]
 # The neighbours' offsets are worked out from our own mean arrival as the SDC is read. The copy
 # keeps the values found here at all three corners.
 if {[info exists ::input_offset]} {
-    set pattern {\nset neighbour_arrival .*?\nset output_offset [^\n]*\n}
+    set pattern {\nset neighbour_arrival .*? input_offset output_offset\n}
     set values [format "\n# Neighbours' offsets at SS and FF on the final layout\nset input_offset %.1f\nset output_offset %.1f\n" \
         $::input_offset $::output_offset]
     if {[regsub $pattern $text $values text] != 1} { error "$sdc: the neighbours' offsets are not worked out in one block" }
