@@ -29,9 +29,12 @@ set ref_outside [at_mean_arrival ref_clk]
 # The query engine and transport clock their port registers at the 590 ps insertion cap at SS,
 # and at 452 and 375 ps at TT and FF, where our own mean arrival is 0.766 and 0.636 of its SS
 # figure. The core_clk budgets count from our mean arrival, so each is moved by theirs less ours,
-# and before the tree ours is taken as that of the last built tree. With several corners in one
-# session the input budgets take the largest move, which binds setup at SS, and the output hold
-# budgets the move at the fastest corner, where hold binds.
+# and before the tree ours is taken as that of the last built tree. The flow's stages set
+# planned_port_offsets and take ours as planned throughout, because their estimated wires can put
+# the mean far from the extracted one (540 ps at SS on the placement estimate of a tree stage's
+# database, where top sign-off 7 read 415.4 ps on its own tree's extracted wires). With several
+# corners in one session the input budgets take the largest move, which binds setup at SS, and the
+# output hold budgets the move at the fastest corner, where hold binds.
 set neighbour_arrival {SS 590 TT 452 FF 375}
 set planned_arrival {SS 415 TT 318 FF 264}
 if {[info exists ::SIGNOFF_CORNER]} {
@@ -44,19 +47,20 @@ if {[info exists ::SIGNOFF_CORNER]} {
     set port_corners [sta::scenes]
 }
 # The SDC is read at the global level, so the loop keeps its names out of the caller's.
-lassign [apply {{corners neighbours planned} {
+set planned_only [expr {[info exists ::planned_port_offsets] && $::planned_port_offsets}]
+lassign [apply {{corners neighbours planned planned_only} {
     foreach corner $corners {
         if {![dict exists $neighbours $corner]} { error "no neighbour clock arrival for corner '$corner': set timing_corners" }
     }
     set offsets {}
     foreach corner {SS TT FF} {
         if {$corner ni $corners} continue
-        set ours [mean_clock_arrival core_clk $corner]
+        set ours [expr {$planned_only ? 0 : [mean_clock_arrival core_clk $corner]}]
         if {$ours == 0} { set ours [dict get $planned $corner] }
         lappend offsets [expr {[dict get $neighbours $corner] - $ours}]
     }
     return [list [tcl::mathfunc::max {*}$offsets] [lindex $offsets end]]
-}} $port_corners $neighbour_arrival $planned_arrival] input_offset output_offset
+}} $port_corners $neighbour_arrival $planned_arrival $planned_only] input_offset output_offset
 
 # Ingress row ports
 set_input_delay {*}$core_outside -max [expr {560 + $input_offset}] [get_ports {row0_tvalid row0_tdata* row0_tuser* row0_tlast row1_tvalid row1_tdata* row1_tuser* row1_tlast}]

@@ -9,6 +9,7 @@ read_partition_views SS
 read_verilog $top_dir/synth.v
 link_design kedge_esp
 set ::timing_corners SS
+set ::planned_port_offsets 1
 read_constraints $top_sdc
 
 source $flow_dir/kedge_esp/sizes.tcl

@@ -20,6 +20,7 @@ proc open_top_stage {before {corners SS}} {
     read_partition_views $corners
     read_db $before
     set ::timing_corners $corners
+    set ::planned_port_offsets 1
     read_constraints $top_sdc
     source $tech_rc
     # Clock nets that drive no register or block (the trunk and the trees' upper levels) keep to
