@@ -5,11 +5,10 @@ Kedge-ESP sits between the query engine on its west side and transport on its ea
 It is handed over as one hardened block, ``kedge_esp``, of 599.8 x 336.7 um, which holds eight hardened copies of ``kedge_part`` in two rows on either side of a 48 um spine.
 The behaviour at the ports is specified in the Kedge-ESP interface, and the sizes and budgets are derived in the Kedge-ESP plan.
 
-Both levels are signed off.
-The partition's layout passed a whole sign-off run (partition sign-off 7).
-The top's hand-off views come from its sixth layout pass after the ECO stage's threshold-voltage swaps, the mend of the router's last faults and the drive ECO of clones, repeaters, larger drivers and spaced test port wires (top finish 6).
-That layout passed a whole sign-off run (top sign-off 7).
+Release 1.0 signed off both levels under its own constraints and limits.
+Its top layout is the sixth layout pass after the ECO stage's threshold-voltage swaps, the mend of the router's last faults and the drive ECO of clones, repeaters, larger drivers and spaced test port wires (top finish 6), which passed a whole sign-off run (top sign-off 7).
 Every figure of the top below is read on that layout unless it says otherwise.
+Under the present port budgets and size bar the top is not signed off (section "Open items").
 Runs are named as in the run table of Kedge-ESP runs, and the tables give times in ps.
 
 Placement and pins
@@ -82,40 +81,39 @@ largest spread of a partition port register       33.0   25.2   20.7   62.5   pa
 The partition alone, measured by ``make part-clock`` on the layout of partition sign-off 4 (the same layout as partition sign-off 5), has 197.7 to 265.3 ps of insertion at SS and 67.7 ps of skew.
 It passed at TT and FF as well, and those figures were not recorded.
 
-The port budgets assume that the registers on both sides of an interface are clocked at about the same time.
-The block's port registers are clocked at a mean of 415.4 ps at SS, 175 ps before the 590 ps cap.
-Where a neighbour's port registers are clocked at 590 ps, that neighbour loses 175 ps of its share on the block's inputs and gains it on the block's outputs, and for hold it is the other way round.
-As an example, the query engine then has 560 − 175 = 385 ps from the clock edge at its port registers to the ``row0_tdata`` pins.
+The port budgets count from the neighbours' port registers, which the query engine and transport clock at 590 ps at SS and, as the Kedge-ESP plan derives in section "Port budgets", at 452 ps at TT and 375 ps at FF.
+The block's own port registers are clocked earlier, so the SDC adds the difference to every ``core_clk`` input delay and takes it off every output's minimum delay.
+Each neighbour thereby keeps its whole share, counted from its own port registers: 560 ps to the row pins, 625 ps to the credit pins, and 500 ps from the transport pins to its registers.
+The difference is worked out from the block's mean arrival on the layout at hand, at each corner in a session of its own as sign-off runs them.
+A flow session with several corners gives the inputs the largest difference and the outputs' hold the one at its fastest corner.
 
 Port timing
 -----------
 
-Each port budget is counted from the mean clock arrival at the block's port registers, and the same budget holds in both directions of an interface.
-The table gives the SDC's maximum delay outside the block and what is left inside (1,250 − outside − 35), with the worst slack of each group on the final netlist and extracted parasitics of top sign-off 7, the partitions taken by their Liberty views as sign-off takes them (``scripts/port_timing.tcl``, one mode and corner a session).
-Every minimum delay is 0.
-The setup and hold columns are the worst of SS, TT and FF in the functional mode, and of the same corners in the scan mode for the scan ports.
+Each ``core_clk`` port budget counts from the neighbours' port registers (section "Insertion delay and skew").
+The table gives the neighbour's share outside the block, what is left inside at SS with the plan's offset of 175 ps (1,250 − outside − 35 − 175 on an input), and the shortest path that an output must keep at FF, 111 ps of offset and 8 ps of hold uncertainty.
+An output keeps its setup budget against the block's own clock, which leaves it the offset as margin, and an input keeps a minimum delay of 0 against the block's own clock.
+No layout of the top has yet passed a whole sign-off run with these budgets.
+The worst slack of each group on the layouts timed so far is in the run record "Port budgets against the neighbours' clock, and the size bar".
 
-=================  ============================================  ===  =======  ======  ==============  ===========
-interface          ports                                         dir  outside  inside  worst setup     worst hold
-=================  ============================================  ===  =======  ======  ==============  ===========
-ingress rows       ``rowN_tvalid``, ``rowN_tdata``,              in   560      655     +143.8 SS       +15.0 FF
+=================  ============================================  ====  =======  ======  ===========
+interface          ports                                         dir   outside  inside  hold at FF
+=================  ============================================  ====  =======  ======  ===========
+ingress rows       ``rowN_tvalid``, ``rowN_tdata``,              in    560      480     --
                    ``rowN_tuser``, ``rowN_tlast``
-ingress rows       ``rowN_tready``                               out  560      655     +215.5 SS       +77.3 FF
-credit return      ``cr_tvalid``, ``cr_tdata``                   in   625      590     +138.3 SS       +61.7 FF
-credit return      ``cr_tready``                                 out  625      590     +170.4 SS       +182.2 FF
-transport          ``txN_tvalid``, ``txN_tdata``, ``txN_tlast``  out  500      715     +330.4 SS       +36.5 FF
-transport          ``txN_tready``                                in   500      715     +179.1 SS       +23.0 FF
-scan shift, 10 ns  ``scan_in``                                   in   5,000    4,965   +4,537.4 SS     +28.4 FF
-scan shift, 10 ns  ``scan_out``                                  out  5,000    4,965   +4,163.0 SS     +129.0 FF
-scan shift, 10 ns  ``scan_ref_in``                               in   5,000    4,965   +4,788.2 SS     +56.0 FF
-scan shift, 10 ns  ``scan_ref_out``                              out  5,000    4,965   +4,751.9 SS     +94.8 FF
-=================  ============================================  ===  =======  ======  ==============  ===========
+ingress rows       ``rowN_tready``                               out   560      655     119
+credit return      ``cr_tvalid``, ``cr_tdata``                   in    625      415     --
+credit return      ``cr_tready``                                 out   625      590     119
+transport          ``txN_tvalid``, ``txN_tdata``, ``txN_tlast``  out   500      715     119
+transport          ``txN_tready``                                in    500      540     --
+scan shift, 10 ns  ``scan_in``, ``scan_ref_in``                  in    5,000    4,965   --
+scan shift, 10 ns  ``scan_out``, ``scan_ref_out``                out   5,000    4,965   --
+=================  ============================================  ====  =======  ======  ===========
 
-In the scan mode every functional port of ``core_clk`` has 5,000 ps outside as well.
+In the scan mode every functional port of ``core_clk`` has 5,000 ps outside as well, counted from the block's own mean arrival.
 In the functional mode the scan ports keep their 5,000 ps, and their paths are false because ``scan_en`` is held at 0.
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_R``, and every output as loaded by 4 fF.
 The reset pins are asynchronous, so each is bounded to 1,250 ps from the pin to its synchronizer, with no hold check.
-The same report reads at least +1,138.6 ps of slack on the two reset pins at SS.
 
 Reference register
 ~~~~~~~~~~~~~~~~~~
@@ -306,14 +304,17 @@ Cells that the chip team adds around the block, and any ECO inside it, must keep
 Open items
 ----------
 
-No sign-off item is open: ``signoff/pending`` is empty, and both levels end SIGNOFF PASS.
-The margins that the chip team inherits are thin, and the README's section "Known weaknesses" lists the rest.
+Two sign-off items of the top are open.
+
+* The top's own logic synthesizes to 43,655 cells, buffers and ties aside, against its bar of 24,000, 1.5 times the 16,000 cells that the hand-off sheet plans; the eight slot FIFOs take 25,480 of its 47,210 synthesized cells (``signoff/pending``).
+* No layout of the top meets the port budgets against the neighbours' clock yet. On release 1.0's flow they fail at the global route (run record "Port budgets against the neighbours' clock, and the size bar"), and the new layout has not had a sign-off run.
+
+The margins below are those of release 1.0, and the README's section "Known weaknesses" lists the rest.
 
 * Setup at SS is met by 2.5 ps at the top (``u_slot0/read_pointer[1]`` to ``u_tx1/tx_tdata[21]``), and by 2.3 ps across both levels in ``make flat-timing``.
 * Hold at FF is met by 4.7 ps at the top and across both levels, and by 4.3 ps in the partition (a scan input).
 * The worst slew is 312.3 ps at SS against 320 ps (``u_slot3/_3329_/B``).
   The test ports' nets run 146 um up a channel without rows, and they keep their slew only through the spacing rule of the drive ECO.
-* The top's port registers are clocked at a mean of 415.4 ps at SS, 175 ps before the 590 ps that the neighbours balance to (section "Insertion delay and skew").
 * Every SRAM timing and power figure rests on the fakeram's typical-only Liberty view and is an estimate.
 * With a prescaler of 0 the block makes one tick per ``ref_clk`` period, and a period a little under 8 core cycles, a toggle change that the synchroniser resolves a cycle late, or a ``ref_rst_n`` shortly after a change can bring two ticks 7 cycles apart, against the 8 that the partition interface states.
   Each partition registers every tick and counts it, so no tick is lost, but the formal proof of the spine (``spine_rules``) holds only under clean sampling and a period of 8 cycles or more (Kedge-ESP plan, section "Mutant survivors").

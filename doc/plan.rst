@@ -466,20 +466,29 @@ derate on the fakeram (typical view only)   10%
 Port budgets
 ~~~~~~~~~~~~
 
-The port budgets count from the mean clock arrival at the port registers, and the same budget holds in both directions of each interface.
+The port budgets count from the neighbours' port registers.
+The query engine and transport balance their trees to the 590 ps cap, so their port registers are clocked at 590 ps at SS.
+At TT and FF we take them at 452 and 375 ps, the same fractions of the SS figure (0.766 and 0.636) as the block's own mean arrival at its port registers in top sign-off 7.
+The block's own port registers are clocked earlier, at a mean of about 415 ps at SS, 318 ps at TT and 264 ps at FF.
+So an input has 175 ps less inside the block at SS than the period leaves after the neighbour's share, and an output must hold 111 ps longer at FF than against its own clock.
+The SDC works out these offsets from the block's mean arrival on the layout at hand, and before the clock tree from the figures above.
+An output keeps its setup budget against the block's own clock, which leaves it the offset as margin.
 Every input is driven by a ``BUFx4``, and every output drives 4 fF.
 
-=============================  =============  =====================  ====================================
-interface                      ports          outside the block      inside, period − outside − 35
-=============================  =============  =====================  ====================================
-ingress rows                   ``row*``       560 ps                 655 ps
-credit return                  ``cr_*``       625 ps                 590 ps
-transport                      ``tx*``        500 ps                 715 ps
-scan shift (10 ns)             all            5,000 ps               4,965 ps
-=============================  =============  =====================  ====================================
+=============================  ===========  ====  =================  =========================================
+interface                      ports        dir   outside the block  inside at SS
+=============================  ===========  ====  =================  =========================================
+ingress rows                   ``row*``     in    560 ps             480 ps (1,250 − 560 − 35 − 175)
+ingress rows                   ``row*``     out   560 ps             655 ps, and a hold of 111 + 8 ps at FF
+credit return                  ``cr_*``     in    625 ps             415 ps
+credit return                  ``cr_*``     out   625 ps             590 ps, and a hold of 111 + 8 ps at FF
+transport                      ``tx*``      out   500 ps             715 ps, and a hold of 111 + 8 ps at FF
+transport                      ``tx*``      in    500 ps             540 ps
+scan shift (10 ns)             all          both  5,000 ps           4,965 ps
+=============================  ===========  ====  =================  =========================================
 
 The ingress port registers sit at the west end of the spine and the transport port registers at the east end, next to their pins, so the inside budget covers the port buffer, a short wire and the register.
-The credit-return port sits at the centre beside the arbiter, because its beat register fans out to every credit counter; its inputs then cross half the spine from the east pins inside their 590 ps, which met at placement.
+The credit-return port sits at the centre beside the arbiter, because its beat register fans out to every credit counter; its inputs then cross half the spine from the east pins inside their 415 ps.
 
 SRAM read path
 ~~~~~~~~~~~~~~

@@ -83,6 +83,10 @@ partition sign-off 8  473ee97   whole signoff, again    +9.8      0           +4
 top sign-off 8        473ee97   GDS, whole signoff      +2.5      --          +4.7      0         0       PASS, on the bench of 473ee97
 release part 4        4d97025   whole signoff, release  +9.8      0           +4.3      0         0       PASS, record 16 of 16
 release top 4         4d97025   GDS, whole signoff      +2.5      --          +4.7      0         0       PASS, release 1.0
+partition sign-off 9  6c1408c   GDS, whole signoff      +3.6      0           +4.1      0         0       PASS, rebuilt, 13,596 mirrored
+top global route 8    4766ba4   global route, repaired  +5.5      0           +9.8      0         --      old budgets; new: -30.0 ports
+top clock tree 7      c704f83   clock tree, repaired    +10.1     0           +7.1      --        --      4,653 hold buffers, new budgets
+top global route 9    c704f83   global route, repaired  +5.0      0           +7.2      0         --      57,478 cells, ports met (est.)
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:
@@ -103,5 +107,6 @@ Records:
 * top_eco_repair_trial.rst, trials of sizing and buffering with an incremental detailed route of the changed nets: on the fourth route, stopped with new faults in the spine's centre, and on the sixth, routed to one fault but 40.8 ps short of setup.
 * top_drive_eco.rst, the drive ECO on the mended sixth pass (a clone of bus 0's final OR, repeaters, larger drivers, a split net and spaced test port wires), its four runs and the whole sign-off runs on it.
 * release_attempt.rst, four runs of make signoff from an empty build folder, what the clock tree stage follows (the environment, not the checkout path or randomisation), and the fourth run on a new machine, which is the release run of release 1.0.
+* top_port_budgets.rst, the size bar at the planned cells, the port budgets counted from the neighbours' clock, the rebuild of both levels on a new machine, the release flow's global route against the new budgets, and the new top.
 
 The partition's clock tree reads 293 ps of insertion at SS against its 340 ps share, and 65 ps of skew (scripts/clock_tree.tcl on the tree with estimated parasitics).

@@ -1,0 +1,132 @@
+Port budgets against the neighbours' clock, and the size bar
+=============================================================
+
+Two checks had been weaker than the hand-off sheet.
+The functional SDC counted every port budget from the block's own mean clock arrival, which top sign-off 7 read at 415.4 ps at SS, 175 ps before the 590 ps at which the query engine and transport clock their port registers.
+And the locked limits planned twice the sheet's cells, so the top's size bar stood at 48,000 cells.
+This record covers the new constraints and limits, the rebuild of both levels on a new machine, and the new top up to the stage that this record names.
+
+Size bar
+--------
+
+The locked limits now plan 16,000 cells for the top's own logic and 24,000 for the partition, so the bars are 24,000 and 36,000 cells.
+``signoff run ... --only size`` on the netlists of ``make top-synth`` and ``make part-synth`` at da015d4:
+
+.. code-block:: text
+
+   kedge_esp  fail cells: 43655 cells (at most 24000), buffers and ties aside; 16000 planned
+   kedge_part PASS size  2 of 2 items passed   (synth_cells=28360)
+
+The top's synthesized cells by unit (``synth_stat.txt``, 47,218 with the eight partition instances):
+
+==========================  =======
+unit                        cells
+==========================  =======
+eight slots (slot FIFOs)    25,480
+arbiter                     9,564
+map                         4,541
+two ingress ports           3,439
+two transport ports         2,964
+top level and decoder       1,239
+==========================  =======
+
+Each slot holds a FIFO of 6 beats of 129 bits, 3,183 to 3,186 cells, and the sheet's estimate of 16,000 cells leaves these FIFOs out (run record "Trial synthesis and the choice of D").
+The RTL is not changed, so the miss stands in ``signoff/pending`` with its figure and cause.
+Moving the slot FIFOs into the partitions would leave the top about 21,700 synthesized cells and the partition about 31,500, by the sums of this table; that is not done.
+
+Neighbours' clock
+-----------------
+
+The SDC now counts each ``core_clk`` port budget from the neighbours' port registers at 590 ps at SS, 452 ps at TT and 375 ps at FF (Kedge-ESP plan, section "Port budgets").
+It adds the difference from the block's own mean arrival to every input's maximum delay and takes it off every output's minimum delay.
+Sign-off and the project's checks on extracted parasitics measure the mean on the layout; the flow's stages take the plan's figures (415, 318 and 264 ps), so the offsets there are 175 ps at SS and 111 ps at FF.
+
+Two faults of the first version were found before any layout used it, and are mended in the committed SDC.
+Its corner loop ran at the global level, where the SDC is read, and left ``corner`` set to FF, so a view or a report of another corner would have taken the wrong name (seen in ``scripts/port_timing.tcl``'s header).
+And on a stage database the mean that the SDC measures depends on the wires that the session has estimated by then: 228.7 ps at SS with none, and 540.6 ps on the placement estimate of the first tree stage's database, against the 415.4 ps that top sign-off 7 read on extracted wires.
+
+Rebuild on a new machine
+------------------------
+
+The build folder of the release run did not survive onto this machine, so both levels were rebuilt from an empty folder with ``HOME=/root make -j2 part-back top-views top-synth``.
+The partition's inputs are those of release 1.0.
+Its clock tree stage mirrored 13,596 cells (sha256 7569871f...), against 13,595 (685f2f62...) in the signed-off build, so on this machine the partition's layout differs from the signed-off one from the tree on, as the release record found for other environments.
+
+==========================  ========
+partition stage             run time
+==========================  ========
+synthesis                   50 s
+floorplan to stitch         172 s
+clock tree and repair       252 s
+global route                1,528 s
+detailed route              2,714 s
+finish and GDS              57 s
+==========================  ========
+
+The rebuilt partition's scan shift (``SCAN SHIFT PASS``) and clock reports (``CLOCK TREE PASS``) pass, and its whole sign-off run (partition sign-off 9, ``signoff run signoff/kedge_part.toml`` at 6c1408c, whose partition inputs are those of 4d97025) ends ``SIGNOFF PASS kedge_part: 29 passed``, with the record check passing 16 of 16 against ``runs/signoff.csv``.
+
+==========================  =====================  =====================
+partition figure            rebuilt (this record)  partition sign-off 7
+==========================  =====================  =====================
+setup at SS, func           +3.6 ps                +9.8 ps
+hold, worst (scan, FF)      +4.1 ps                +4.3 ps
+IR drop                     0.194%                 0.195%
+power, workload             30.10 mW               30.1 mW
+mutants, all and control    90% and 100%           90% and 100%
+==========================  =====================  =====================
+
+The current layout against the new budgets
+-------------------------------------------
+
+The flow of 4766ba4, the last commit before the new budgets, was run on the rebuilt partition to the top's global route (``make top-route`` in a clone, 0 overflow, setup +5.5 ps and hold +9.8 ps on its own estimate, 55,865 cells).
+``scripts/port_timing.tcl`` with ``PORT_DB`` on that database, with the new SDC and the placement estimate, one corner a session:
+
+=================  ===========  ==================  ==================
+port group         dir          SS setup, hold      FF setup, hold
+=================  ===========  ==================  ==================
+rows               in           -14.0, +37.7        +303.2, -30.8
+rows               out          +181.8, -24.5       +331.1, -33.0
+credit return      in           -30.0, +104.4       +207.3, +55.7
+credit return      out          +146.1, +200.1      +336.6, +96.6
+transport          out          +270.6, -80.1       +426.8, -59.4
+transport          in           -12.1, +71.0        +324.4, +2.5
+=================  ===========  ==================  ==================
+
+So the layout that the old budgets gave fails the new ones at its global route: row, credit and ``txN_tready`` inputs miss setup at SS, and the transport and ``rowN_tready`` outputs miss hold at both corners.
+The row inputs' hold miss at FF comes from the placement estimate on a database that the global route's own repair had met, so it is not taken as a finding.
+The same layout's final database was not rebuilt here.
+
+The new top
+-----------
+
+``HOME=/root make -j2 top-gds`` at c704f83, on the rebuilt partition.
+The tree stage inserted 4,653 hold buffers (5,319 in the flow of 4766ba4) and ended at setup +10.1 ps and hold +7.1 ps on its own estimate.
+The port groups on its database, as above:
+
+=================  ===========  ==================  ==================
+port group         dir          SS setup, hold      FF setup, hold
+=================  ===========  ==================  ==================
+rows               in           +30.7, +38.9        +285.3, +1.6
+rows               out          +104.7, +97.6       +325.4, +3.7
+credit return      in           +27.9, +95.7        +204.7, +74.2
+credit return      out          +133.2, +205.8      +360.0, +79.6
+transport          out          +228.1, +77.4       +436.5, -1.2
+transport          in           +17.3, +39.9        +311.6, +8.2
+=================  ===========  ==================  ==================
+
+The global route ends with zero overflow (``Total ... 0 / 0 / 0``) and, after its repair, at setup +5.0 ps, hold +7.2 ps and no slew or capacitance miss on its own estimate, with 740 more hold buffers and 57,478 cells (1,033 s).
+Its congestion map is ``runs/kedge_esp_congestion_ports.png`` (reduced in size), with the spine's centre the most used part as in the sixth pass.
+The port groups on its database:
+
+=================  ===========  ==================  ==================
+port group         dir          SS setup, hold      FF setup, hold
+=================  ===========  ==================  ==================
+rows               in           +39.3, +33.7        +283.5, -1.9
+rows               out          +100.6, +99.1       +325.7, +1.4
+credit return      in           +24.7, +89.3        +200.0, +69.7
+credit return      out          +133.7, +205.6      +363.8, +76.6
+transport          out          +228.3, +96.4       +440.2, +3.8
+transport          in           +43.5, +41.9        +315.0, +11.5
+=================  ===========  ==================  ==================
+
+So the new layout meets the new budgets at its global route on the placement estimate, except a row input's hold at FF by 1.9 ps, where the stage's own estimate on the global route reads no hold miss.

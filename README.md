@@ -8,13 +8,17 @@ It is built in ASAP7 from RVT and LVT cells only, at 800 MHz, as one top level (
 
 ## Status
 
-**Release 1.0** is declared on commit 4d97025, and both levels are signed off.
-`HOME=/root make -j2 signoff RECORD=--release`, run from an empty build folder in a clean clone of that commit, built both levels to GDS and ended SIGNOFF PASS at both levels under the release bars, whose record check holds every figure to `runs/signoff.csv` (partition 29 checks, top 30).
-In the same command the top's scan shift (41 chains), `make flat-timing` and `make flat-clock` in both modes, and the views of both levels passed (`runs/release_attempt.rst`, fourth run, 27 December, 9.1 hours of make time over one restart).
-`signoff/pending` is empty.
-Later commits add proofs, a bench checker and documents, and change no file that the flow, sign-off or the views read.
+**Release 1.0** is declared on commit 4d97025, and both levels were signed off there under that commit's locked limits and port budgets (`runs/release_attempt.rst`, fourth run).
+Main is not signed off at the top since then, for two reasons that `runs/top_port_budgets.rst` records:
+
+- The locked limits plan the hand-off sheet's 16,000 cells for the top's own logic and 24,000 for the partition. The top's size check fails with 43,655 cells, buffers and ties aside, against its bar of 24,000, and stands open in `signoff/pending`: its eight slot FIFOs alone take 25,480 of its 47,210 synthesized cells, and the sheet's estimate leaves them out. The partition passes (28,360 cells against 36,000).
+- The functional SDC counts the port budgets from the neighbours' port registers, clocked at 590 ps at SS, instead of from the block's own mean arrival, which top sign-off 7 read 175 ps earlier. The flow of 4766ba4, rebuilt here to the top's global route, fails the new budgets there (row and credit inputs at SS, transport and `rowN_tready` outputs' hold). The top is laid out again with them: its global route (top global route 9, c704f83) meets them on the placement estimate, with the worst input at +24.7 ps of setup at SS and the worst output at +1.4 ps of hold at FF, and ends at setup +5.0 ps and hold +7.2 ps on its own estimate with zero overflow. That layout has not been routed in detail or signed off, so the top's timing, the flat checks and the views are not signed off with the present budgets.
+
+The build folder of the release run was lost with its machine, so both levels were rebuilt here from an empty folder.
+On this machine the partition's clock tree stage gives another layout than the signed-off one (13,596 mirrored cells against 13,595), and that rebuilt partition passes its whole sign-off run (SIGNOFF PASS, 29 checks, record 16 of 16; setup +3.6 ps, hold +4.1 ps).
 The RTL is frozen; the one change since the freeze groups the egress buses by spine half (004b6c5, design review DR-21).
 Each figure below names its run in the run table (`runs/index.rst`); the run records in `runs/` tell the story of each pass.
+The rows of release 1.0 hold under the constraints and limits of 4d97025 only.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -22,8 +26,10 @@ Each figure below names its run in the run table (`runs/index.rst`); the run rec
 | ingress throughput, uniform workload | at least 1.8 beats per cycle | 1.83 | bench `+test=workload`, CI at fe817a8 |
 | row beat to SRAM write | at most 8 cycles | 7 | `make latency` (pytest in CI), fe817a8 |
 | credit beat to first transport beat | at most 7 cycles | 7 | bench `+test=latency`, CI at fe817a8 |
-| partition timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | setup +9.8 ps, hold +4.3 ps (scan) | release part 4, 4d97025 (as partition sign-off 7) |
-| top timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | setup +2.5 ps, hold +4.7 ps (func and scan); flat across both levels +2.3 ps and +4.7 ps | release top 4 and its `make flat-timing`, 4d97025 (as top sign-off 7) |
+| partition timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | setup +3.6 ps, hold +4.1 ps (scan) on the partition rebuilt here; +9.8 ps and +4.3 ps in release 1.0 | partition sign-off 9, 6c1408c; release part 4, 4d97025 |
+| top timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | not signed off with the present port budgets; in release 1.0, against the block's own clock, setup +2.5 ps, hold +4.7 ps (func and scan), flat across both levels +2.3 ps and +4.7 ps | release top 4 and its `make flat-timing`, 4d97025 (as top sign-off 7) |
+| port budgets | 560 ps (rows), 625 ps (credits) and 500 ps (transport) outside the block, counted from the neighbours' port registers at 590 ps at SS | missed by the flow of 4766ba4 at its global route: inputs' setup -30.0 ps at SS (credits), outputs' hold -80.1 ps at SS and -59.4 ps at FF (transport), placement estimate; met by the new layout at its global route on the placement estimate (worst input +24.7 ps of setup at SS, worst output +1.4 ps of hold at FF), not signed off | top global route 8 (4766ba4) and top global route 9 (c704f83), `scripts/port_timing.tcl` with `PORT_DB` |
+| top's own logic | at most 24,000 cells, 1.5 times the planned 16,000, buffers and ties aside | 43,655 (47,210 synthesized): open | `signoff run --only size` on `make top-synth`, da015d4 |
 | clock insertion and skew, both levels | at most 590 ps and 100 ps | 419.0 to 501.6 ps, skew 82.6 ps at SS; 263.5 to 331.1 ps, skew 67.6 ps at FF | `make flat-clock` in the release run, 4d97025 |
 | static IR drop | 0.5% partition, 2.5% top | 0.195% partition; 0.82% VDD and 0.92% VSS at the top | release part 4 and release top 4, 4d97025 |
 | DRC, LVS, routing | clean | clean at both levels (the top's deck on 408 of 2,040 windows) | release part 4 and release top 4, 4d97025 |
@@ -45,7 +51,7 @@ It also uses OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosy
 | `make signoff` | both levels from a clean checkout to GDS, the whole `signoff` run of each, and the project's own checks across the hierarchy (outside CI, several hours); `make -j2 signoff` overlaps the two levels' stages; `RECORD=--record` renews `runs/signoff.csv` from the two sign-off runs, and `RECORD=--release` applies the release bars, which compare the figures with that record |
 | `make part-place`, `make top-place` | the partition's and the top's flow through detailed placement (the top's reads the routed partition's views, so it routes the partition first) |
 | `make part-gds`, `make part-signoff` | the partition's back end to GDS, and its whole sign-off run |
-| `make top-gds`, `make top-signoff` | the top's back end to GDS against the routed partition's views (detailed route, the ECO stage of threshold-voltage swaps on the routed database, the mend of the router's last faults, the drive ECO of clones, repeaters and larger drivers with a route of the changed nets, then the finish), and its whole sign-off run; `DRIVE_ECO=eco_drive_found` lets the drive ECO find its edits on a rebuilt layout instead of naming the sixth pass's cells |
+| `make top-gds`, `make top-signoff` | the top's back end to GDS against the routed partition's views (detailed route, the ECO stage of threshold-voltage swaps on the routed database, the mend of the router's last faults, the drive ECO of clones, repeaters and larger drivers that it finds on the mended route, with a route of the changed nets, then the finish), and its whole sign-off run; `DRIVE_ECO=eco_drive` at 4d97025 runs the drive ECO of release 1.0, which names that layout's cells |
 | `make views` | the hand-off views of both levels in `build/views/` (see below) |
 | `make flat-timing`, `make flat-clock` | timing, clock insertion and skew across both levels' final netlists and SPEF |
 | `make part-scan-shift`, `make top-scan-shift` | scan shift simulation through every chain of the final netlists |
@@ -84,13 +90,14 @@ A view is redone only when the content of one of its inputs changes, and `make v
 
 ## Known weaknesses
 
-No sign-off item is open (`signoff/pending` is empty); the run records give the detail of what follows.
+Two sign-off items of the top are open, the size check (`signoff/pending`) and the port budgets against the neighbours' clock (section "Status"); the run records give the detail of what follows.
 
 - The test ports' nets run 146 um up a channel without rows, so their slew follows their coupling to the wires beside them. The drive ECO gives all 83 of them 2.5 times the usual spacing; with one net spaced, the next route pushed another to 365.7 ps (`runs/top_drive_eco.rst`). The worst slew of the top is now 312.3 ps against 320 ps.
-- The drive ECO stage names the cells and nets of the sixth pass's mended route and stops if they differ, so a new pass needs its edits written again.
+- The drive ECO stage finds its edits by rule (`flow/kedge_esp/eco_drive_found.tcl`), which has had no sign-off run on any layout. `flow/kedge_esp/eco_drive.tcl`, the drive ECO of release 1.0, names that layout's cells and runs only at 4d97025 (`DRIVE_ECO=eco_drive`).
+- The flow's stages take the neighbours' offsets from the plan's mean arrival (415, 318 and 264 ps at SS, TT and FF), not from the layout at hand, because their estimated wires put the measured mean far from the extracted one (`runs/top_port_budgets.rst`). Where the built tree's mean differs, the flow over- or under-constrains the inputs and the outputs' hold by the difference, and only sign-off, which measures it, times them exactly. A flow session with both corners gives the outputs' hold the FF offset (111 ps) at SS too, where sign-off applies 175 ps.
 - The router's last faults sat where cells are placed under the grid's via columns (the M7 straps' stacks land on M3 at every rail). The mend stage moves such cells after the route; the floorplan does not yet keep cells out from under the columns.
 - A detailed route of the top takes about 1.5 hours, and any incremental route after it spends 35 to 120 minutes, however few nets are open (the mend 42 minutes and the drive ECO 78 minutes in the release run). The whole `make -j2 signoff` from an empty build folder took 9.1 hours of make time, more than one working session here, so the release run was stopped once and resumed by the same command (`runs/release_attempt.rst`).
-- The flow repeats bit for bit in the same environment, with or without address-space layout randomisation and at any checkout path tried, but OpenROAD's result follows the contents of its environment: with `HOME` changed alone, the partition's clock tree stage mirrored two other cells than the signed-off build, made with `HOME=/root`, and with a minimal fixed environment one other (`runs/release_attempt.rst`). A layout rebuilt in another environment can therefore differ from the signed-off one, and the drive ECO stage, which names the sixth pass's cells, may then stop. Running every stage in one fixed environment would give every user the same layouts, but not the signed-off ones, so it waits for a rebuild of both levels. The drive ECO's variant that finds its edits by rule (`DRIVE_ECO=eco_drive_found`) derived nearly the same edits on the signed-off mended route, and a run by hand on 6 threads routed them with no fault and read setup +3.9 ps and hold +4.7 ps on its own extraction; no sign-off has been run on it (`runs/top_drive_eco.rst`).
+- The flow repeats bit for bit in the same environment, with or without address-space layout randomisation and at any checkout path tried, but OpenROAD's result follows the contents of its environment: with `HOME` changed alone, the partition's clock tree stage mirrored two other cells than the signed-off build, made with `HOME=/root`, and with a minimal fixed environment one other (`runs/release_attempt.rst`). A layout rebuilt in another environment can therefore differ from the signed-off one. On the machine that replaced the release run's, with `HOME=/root`, the partition's clock tree stage mirrored 13,596 cells, so the partition was rebuilt as another layout, which passed its own whole sign-off run (`runs/top_port_budgets.rst`). Running every stage in one fixed environment would give every user the same layouts; the rebuild here still runs in the caller's environment. The drive ECO that finds its edits by rule, now the stage's default, derived nearly the same edits on release 1.0's mended route, and a run by hand on 6 threads routed them with no fault and read setup +3.9 ps and hold +4.7 ps on its own extraction; no sign-off has been run on it (`runs/top_drive_eco.rst`).
 - The mend stage's database in the signed-off pass came from a trial run of the committed commands in a folder of its own; the release run then ran every stage by make, with the same figures (`runs/release_attempt.rst`).
 - The egress grouping took the spine's centre cut from 1,773 to 976 nets, still above the 875 that the plan's spine holds at half of the tracks (`runs/top_sixth_pass.rst`).
 - The router takes the clock trunk's nets onto M2 to M4 in places, though the block holds clock nets above the leaves to M5 to M7; why was not found.
