@@ -87,6 +87,8 @@ partition sign-off 9  6c1408c   GDS, whole signoff      +3.6      0           +4
 top global route 8    4766ba4   global route, repaired  +5.5      0           +9.8      0         --      old budgets; new: -30.0 ports
 top clock tree 7      c704f83   clock tree, repaired    +10.1     0           +7.1      --        --      4,653 hold buffers, new budgets
 top global route 9    c704f83   global route, repaired  +5.0      0           +7.2      0         --      57,478 cells, ports met (est.)
+top detailed route 7  c704f83   route, 12 iterations    -39.2     -1,037.6    +3.9      0         3       extracted (own), 3,267 s
+top ECO 4             c704f83   ECO, Vt swaps           -3.2      -4.9        +3.9      0         3       116 swaps, ports met (own)
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:

@@ -130,3 +130,24 @@ transport          in           +43.5, +41.9        +315.0, +11.5
 =================  ===========  ==================  ==================
 
 So the new layout meets the new budgets at its global route on the placement estimate, except a row input's hold at FF by 1.9 ps, where the stage's own estimate on the global route reads no hold miss.
+
+The detailed route ends with 3 faults after its 12 iterations (3,267 s), which the mend stage is there to clear.
+On the route's extraction the ECO stage reads setup -39.2 ps, TNS -1,037.6 ps, hold +3.9 ps and 16 slew misses, and its 116 threshold swaps bring setup to -3.2 ps and TNS to -4.9 ps, with no cell swapped for hold (185 s).
+The mend stage then moves 2 cells at the faults and routes 11 nets again.
+
+With the route's extracted parasitics read first (``PORT_SPEF``), the SDC measures the block's mean arrival on the ECO stage's database at 426.7 ps at SS and 274.0 ps at FF, so the offsets are 163.3 and 101.0 ps, and the flow's planned 175 and 111 ps were the larger.
+The port groups on that database and extraction:
+
+=================  ===========  ==================  ==================
+port group         dir          SS setup, hold      FF setup, hold
+=================  ===========  ==================  ==================
+rows               in           +37.5, +73.8        +314.5, +18.2
+rows               out          +156.7, +99.1       +349.0, +23.1
+credit return      in           +49.6, +92.4        +254.5, +49.7
+credit return      out          +144.2, +215.8      +344.3, +102.3
+transport          out          +260.5, +107.2      +449.0, +29.8
+transport          in           +63.2, +58.7        +360.1, +6.8
+=================  ===========  ==================  ==================
+
+Every port group meets the new budgets there at SS and FF.
+TT was not timed, and these are the flow's own extraction and sessions, not sign-off's.

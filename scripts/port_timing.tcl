@@ -4,8 +4,8 @@
 # PORT_REPORT set. The partitions are timed through their Liberty views, as sign-off times the top.
 # With PORT_DB naming a stage database of the flow, it runs in openroad instead
 # (openroad -exit -no_init scripts/port_timing.tcl) on that database and the placement estimate of
-# its wires, with the neighbours' offsets of the plan as the flow takes them; PORT_TOP_DIR is then
-# not read.
+# its wires, with the neighbours' offsets of the plan as the flow takes them, or on PORT_SPEF, the
+# stage's extracted parasitics, with the offsets measured on them; PORT_TOP_DIR is then not read.
 set project_dir [file normalize [file dirname [info script]]/..]
 set tech_dir [expr {[info exists env(TECH_DIR)] ? $env(TECH_DIR) : "$project_dir/build/tech"}]
 set views $env(PORT_VIEWS)
@@ -21,10 +21,15 @@ if {[info exists env(PORT_DB)]} {
     foreach lib $tech_libs($corner) { read_liberty $lib }
     read_liberty $views/kedge_part_$corner.lib
     read_db $source
-    set ::planned_port_offsets 1
-    read_sdc $project_dir/constraints/kedge_esp.$mode.sdc
-    source $tech_rc
-    estimate_parasitics -placement
+    if {[info exists env(PORT_SPEF)]} {
+        read_spef $env(PORT_SPEF)
+        read_sdc $project_dir/constraints/kedge_esp.$mode.sdc
+    } else {
+        set ::planned_port_offsets 1
+        read_sdc $project_dir/constraints/kedge_esp.$mode.sdc
+        source $tech_rc
+        estimate_parasitics -placement
+    }
 } else {
     set source [file normalize $env(PORT_TOP_DIR)]
     suppress_msg 1212
@@ -54,6 +59,9 @@ set groups {
 
 set channel [open $env(PORT_REPORT) w]
 puts $channel "kedge_esp ports, mode $mode, corner $corner, $source"
+if {[info exists ::input_offset]} {
+    puts $channel [format "neighbours' offsets: %.1f ps on inputs, %.1f ps on output hold" $::input_offset $::output_offset]
+}
 foreach {name direction patterns} $groups {
     set ports [get_ports $patterns]
     if {![llength $ports]} { error "port group $name matches no port" }
