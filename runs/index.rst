@@ -89,6 +89,7 @@ top clock tree 7      c704f83   clock tree, repaired    +10.1     0           +7
 top global route 9    c704f83   global route, repaired  +5.0      0           +7.2      0         --      57,478 cells, ports met (est.)
 top detailed route 7  c704f83   route, 12 iterations    -39.2     -1,037.6    +3.9      0         3       extracted (own), 3,267 s
 top ECO 4             c704f83   ECO, Vt swaps           -3.2      -4.9        +3.9      0         3       116 swaps, ports met (own)
+top mend 2            c704f83   mend of route faults    -3.2      -4.9        +3.9      0         0       2 cells moved, 11 nets routed
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:

@@ -133,7 +133,8 @@ So the new layout meets the new budgets at its global route on the placement est
 
 The detailed route ends with 3 faults after its 12 iterations (3,267 s), which the mend stage is there to clear.
 On the route's extraction the ECO stage reads setup -39.2 ps, TNS -1,037.6 ps, hold +3.9 ps and 16 slew misses, and its 116 threshold swaps bring setup to -3.2 ps and TNS to -4.9 ps, with no cell swapped for hold (185 s).
-The mend stage then moves 2 cells at the faults and routes 11 nets again.
+The mend stage then moves 2 cells at the faults and routes 11 nets again, and ends with ``eco mend: 3 router faults before, 0 after`` at setup -3.2 ps, TNS -4.9 ps, hold +3.9 ps and 16 slew misses (1,412 s).
+The drive ECO, which now finds its edits by rule on the mended route, lists two setup misses on one arbiter net and slew misses on ``grant_dest[3]``, ``grant_dest[1]``, ``scan_en``'s buffer, three transport bus nets, one output buffer's net and two slot nets, and answers them with 8 edits (three repeaters, three larger OR2 cells and two load splits) besides spacing the 83 test port nets.
 
 With the route's extracted parasitics read first (``PORT_SPEF``), the SDC measures the block's mean arrival on the ECO stage's database at 426.7 ps at SS and 274.0 ps at FF, so the offsets are 163.3 and 101.0 ps, and the flow's planned 175 and 111 ps were the larger.
 The port groups on that database and extraction:
