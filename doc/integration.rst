@@ -124,6 +124,7 @@ It need not be a port register.
 In top sign-off 7 the pick was ``u_arbiter/g_credit[54].count[3]`` at SS (mean 415.4 ps), ``u_slot4/g_entry[2].last`` at TT (318.2 ps) and ``u_map/g_entry[14].value[2]`` at FF (264.3 ps).
 
 The hand-off SDCs must read in any timer without that procedure, so ``make views`` picks one register on the final layout, nearest the mean at all three corners at once, names it, and sets the clocks propagated.
+The top's functional SDC keeps the neighbours' offsets that it finds in that session as two numbers, ``input_offset`` (the SS figure) and ``output_offset`` (the FF figure), since one set of port delays serves all corners in a timer with several.
 The current hand-off SDCs name these registers:
 
 ==============  ======  ============  ==================================================  ======================
