@@ -90,6 +90,8 @@ top global route 9    c704f83   global route, repaired  +5.0      0           +7
 top detailed route 7  c704f83   route, 12 iterations    -39.2     -1,037.6    +3.9      0         3       extracted (own), 3,267 s
 top ECO 4             c704f83   ECO, Vt swaps           -3.2      -4.9        +3.9      0         3       116 swaps, ports met (own)
 top mend 2            c704f83   mend of route faults    -3.2      -4.9        +3.9      0         0       2 cells moved, 11 nets routed
+top drive ECO 5       c704f83   drive ECO, by rule      -7.0      -12.7       +4.0      --        0       8 edits, 0 slew, 104 nets
+top finish 7          c704f83   GDS, extracted (own)    -7.0      -12.7       +1.4      0         0       0 slew, see top_port_budgets.rst
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:

@@ -152,3 +152,8 @@ transport          in           +63.2, +58.7        +360.1, +6.8
 
 Every port group meets the new budgets there at SS and FF.
 TT was not timed, and these are the flow's own extraction and sessions, not sign-off's.
+
+The drive ECO routed its 104 changed nets to 0 faults (3,006 s) and ended with no slew or capacitance miss and hold +4.0 ps on its own extraction, but at setup -7.0 ps and TNS -12.7 ps, against -3.2 ps before its edits.
+The worst path ends at ``u_arbiter/g_credit[29].count[4]``, the endpoint whose net the stage's first repeater was put on, so that edit did not help the path that it was made for.
+Finish (106 s) and GDS (21 s) then ran (picture ``runs/kedge_esp_routed_ports.png``, reduced in size), and the finish's own extraction reads setup -7.0 ps, TNS -12.7 ps, hold +1.4 ps and no slew miss.
+The top's whole sign-off run, the flat checks, the top scan shift and the views were not run on this layout.

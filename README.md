@@ -12,7 +12,7 @@ It is built in ASAP7 from RVT and LVT cells only, at 800 MHz, as one top level (
 Main is not signed off at the top since then, for two reasons that `runs/top_port_budgets.rst` records:
 
 - The locked limits plan the hand-off sheet's 16,000 cells for the top's own logic and 24,000 for the partition. The top's size check fails with 43,655 cells, buffers and ties aside, against its bar of 24,000, and stands open in `signoff/pending`: its eight slot FIFOs alone take 25,480 of its 47,210 synthesized cells, and the sheet's estimate leaves them out. The partition passes (28,360 cells against 36,000).
-- The functional SDC counts the port budgets from the neighbours' port registers, clocked at 590 ps at SS, instead of from the block's own mean arrival, which top sign-off 7 read 175 ps earlier. The flow of 4766ba4, rebuilt here to the top's global route, fails the new budgets there (row and credit inputs at SS, transport and `rowN_tready` outputs' hold). The top is laid out again with them (c704f83). Its global route ends with zero overflow, its detailed route with 3 faults, and after the ECO stage's threshold swaps the route's own extraction reads setup -3.2 ps, hold +3.9 ps and 16 slew misses, with every port group meeting the new budgets at SS and FF (worst input +37.5 ps of setup at SS, worst output +23.1 ps of hold at FF; top ECO 4). The mend clears the route's 3 faults (top mend 2); the drive ECO, the finish and the whole sign-off run of that layout have not been run to their end, so the top's timing, the flat checks, the scan shift and the views are not signed off with the present budgets.
+- The functional SDC counts the port budgets from the neighbours' port registers, clocked at 590 ps at SS, instead of from the block's own mean arrival, which top sign-off 7 read 175 ps earlier. The flow of 4766ba4, rebuilt here to the top's global route, fails the new budgets there (row and credit inputs at SS, transport and `rowN_tready` outputs' hold). The top is laid out again with them (c704f83). Its global route ends with zero overflow, its detailed route with 3 faults, and after the ECO stage's threshold swaps the route's own extraction reads setup -3.2 ps, hold +3.9 ps and 16 slew misses, with every port group meeting the new budgets at SS and FF (worst input +37.5 ps of setup at SS, worst output +23.1 ps of hold at FF; top ECO 4). The mend clears the route's 3 faults (top mend 2). The drive ECO that finds its edits by rule leaves no slew miss and no router fault, but ends at setup -7.0 ps on its extraction, worse than the -3.2 ps before its edits, at an arbiter credit counter that one of its repeaters was meant to help (top drive ECO 5, top finish 7, picture `runs/kedge_esp_routed_ports.png`). That layout has had no whole sign-off run, so the top's timing, the flat checks, the scan shift and the views are not signed off with the present budgets.
 
 The build folder of the release run was lost with its machine, so both levels were rebuilt here from an empty folder.
 On this machine the partition's clock tree stage gives another layout than the signed-off one (13,596 mirrored cells against 13,595), and that rebuilt partition passes its whole sign-off run (SIGNOFF PASS, 29 checks, record 16 of 16; setup +3.6 ps, hold +4.1 ps).
