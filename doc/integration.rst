@@ -308,7 +308,7 @@ Open items
 Two sign-off items of the top are open.
 
 * The top's own logic synthesizes to 43,655 cells, buffers and ties aside, against its bar of 24,000, 1.5 times the 16,000 cells that the hand-off sheet plans; the eight slot FIFOs take 25,480 of its 47,210 synthesized cells (``signoff/pending``).
-* No layout of the top meets the port budgets against the neighbours' clock yet. On release 1.0's flow they fail at the global route (run record "Port budgets against the neighbours' clock, and the size bar"), and the new layout has not had a sign-off run.
+* No layout of the top is signed off with the port budgets against the neighbours' clock. On release 1.0's flow they fail at the global route, and the new layout meets them in a partial sign-off run (top sign-off 9) that fails setup by 7.0 ps at an arbiter credit counter (run record "Port budgets against the neighbours' clock, and the size bar").
 
 The margins below are those of release 1.0, and the README's section "Known weaknesses" lists the rest.
 

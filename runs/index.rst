@@ -92,6 +92,7 @@ top ECO 4             c704f83   ECO, Vt swaps           -3.2      -4.9        +3
 top mend 2            c704f83   mend of route faults    -3.2      -4.9        +3.9      0         0       2 cells moved, 11 nets routed
 top drive ECO 5       c704f83   drive ECO, by rule      -7.0      -12.7       +4.0      --        0       8 edits, 0 slew, 104 nets
 top finish 7          c704f83   GDS, extracted (own)    -7.0      -12.7       +1.4      0         0       0 slew, see top_port_budgets.rst
+top sign-off 9        1f37349   slack, clocks, electr.  -7.0      -12.7       +4.0      --        --      FAIL: setup only, ports met
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:

@@ -156,4 +156,20 @@ TT was not timed, and these are the flow's own extraction and sessions, not sign
 The drive ECO routed its 104 changed nets to 0 faults (3,006 s) and ended with no slew or capacitance miss and hold +4.0 ps on its own extraction, but at setup -7.0 ps and TNS -12.7 ps, against -3.2 ps before its edits.
 The worst path ends at ``u_arbiter/g_credit[29].count[4]``, the endpoint whose net the stage's first repeater was put on, so that edit did not help the path that it was made for.
 Finish (106 s) and GDS (21 s) then ran (picture ``runs/kedge_esp_routed_ports.png``, reduced in size), and the finish's own extraction reads setup -7.0 ps, TNS -12.7 ps, hold +1.4 ps and no slew miss.
+A partial sign-off run on the final layout, ``signoff run signoff/kedge_esp.toml --only slack,clocks,electrical,sdc,constrained`` at 1f37349 (top sign-off 9), ends SIGNOFF FAIL on one item:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        41 of 42 items passed
+         fail setup/func/SS: -0.006963 ns (at least 0), u_credit_port.beat[0]$_DFF_P_/QN to
+         u_arbiter/g_credit[29].count[4]$_SDFF_PN0_/D; 3 of 26109 endpoints miss, by 0.01265 ns in all
+   PASS  clocks       13 of 13 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+
+Every other slack item passes, the port groups' among them at SS, TT and FF, and hold is met by +4.0 ps at FF.
+Sign-off reads the mean arrival at 426.7, 328.6 and 274.0 ps at SS, TT and FF, so its offsets are 163.3, 123.4 and 101.0 ps.
+The setup miss starts at the credit beat register.
+That register now has 175 ps less for its inputs from the east pins, and it may have moved east from the arbiter, which would lengthen the path that misses; its placement was not compared with the sixth pass's.
 The top's whole sign-off run, the flat checks, the top scan shift and the views were not run on this layout.

@@ -12,7 +12,7 @@ It is built in ASAP7 from RVT and LVT cells only, at 800 MHz, as one top level (
 Main is not signed off at the top since then, for two reasons that `runs/top_port_budgets.rst` records:
 
 - The locked limits plan the hand-off sheet's 16,000 cells for the top's own logic and 24,000 for the partition. The top's size check fails with 43,655 cells, buffers and ties aside, against its bar of 24,000, and stands open in `signoff/pending`: its eight slot FIFOs alone take 25,480 of its 47,210 synthesized cells, and the sheet's estimate leaves them out. The partition passes (28,360 cells against 36,000).
-- The functional SDC counts the port budgets from the neighbours' port registers, clocked at 590 ps at SS, instead of from the block's own mean arrival, which top sign-off 7 read 175 ps earlier. The flow of 4766ba4, rebuilt here to the top's global route, fails the new budgets there (row and credit inputs at SS, transport and `rowN_tready` outputs' hold). The top is laid out again with them (c704f83). Its global route ends with zero overflow, its detailed route with 3 faults, and after the ECO stage's threshold swaps the route's own extraction reads setup -3.2 ps, hold +3.9 ps and 16 slew misses, with every port group meeting the new budgets at SS and FF (worst input +37.5 ps of setup at SS, worst output +23.1 ps of hold at FF; top ECO 4). The mend clears the route's 3 faults (top mend 2). The drive ECO that finds its edits by rule leaves no slew miss and no router fault, but ends at setup -7.0 ps on its extraction, worse than the -3.2 ps before its edits, at an arbiter credit counter that one of its repeaters was meant to help (top drive ECO 5, top finish 7, picture `runs/kedge_esp_routed_ports.png`). That layout has had no whole sign-off run, so the top's timing, the flat checks, the scan shift and the views are not signed off with the present budgets.
+- The functional SDC counts the port budgets from the neighbours' port registers, clocked at 590 ps at SS, instead of from the block's own mean arrival, which top sign-off 7 read 175 ps earlier. The flow of 4766ba4, rebuilt here to the top's global route, fails the new budgets there (row and credit inputs at SS, transport and `rowN_tready` outputs' hold). The top is laid out again with them (c704f83). Its global route ends with zero overflow, its detailed route with 3 faults, and after the ECO stage's threshold swaps the route's own extraction reads setup -3.2 ps, hold +3.9 ps and 16 slew misses, with every port group meeting the new budgets at SS and FF (worst input +37.5 ps of setup at SS, worst output +23.1 ps of hold at FF; top ECO 4). The mend clears the route's 3 faults (top mend 2). The drive ECO that finds its edits by rule leaves no slew miss and no router fault, but ends at setup -7.0 ps on its extraction, worse than the -3.2 ps before its edits, at an arbiter credit counter that one of its repeaters was meant to help (top drive ECO 5, top finish 7, picture `runs/kedge_esp_routed_ports.png`). A partial sign-off run on it (top sign-off 9) passes every port group at SS, TT and FF, hold (+4.0 ps), the electrical limits and the clocks, and fails setup by 7.0 ps at SS on 3 endpoints of that counter. That layout has had no whole sign-off run, so the top's timing, the flat checks, the scan shift and the views are not signed off with the present budgets.
 
 The build folder of the release run was lost with its machine, so both levels were rebuilt here from an empty folder.
 On this machine the partition's clock tree stage gives another layout than the signed-off one (13,596 mirrored cells against 13,595), and that rebuilt partition passes its whole sign-off run (SIGNOFF PASS, 29 checks, record 16 of 16; setup +3.6 ps, hold +4.1 ps).
@@ -28,7 +28,7 @@ The rows of release 1.0 hold under the constraints and limits of 4d97025 only.
 | credit beat to first transport beat | at most 7 cycles | 7 | bench `+test=latency`, CI at fe817a8 |
 | partition timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | setup +3.6 ps, hold +4.1 ps (scan) on the partition rebuilt here; +9.8 ps and +4.3 ps in release 1.0 | partition sign-off 9, 6c1408c; release part 4, 4d97025 |
 | top timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | not signed off with the present port budgets; in release 1.0, against the block's own clock, setup +2.5 ps, hold +4.7 ps (func and scan), flat across both levels +2.3 ps and +4.7 ps | release top 4 and its `make flat-timing`, 4d97025 (as top sign-off 7) |
-| port budgets | 560 ps (rows), 625 ps (credits) and 500 ps (transport) outside the block, counted from the neighbours' port registers at 590 ps at SS | missed by the flow of 4766ba4 at its global route: inputs' setup -30.0 ps at SS (credits), outputs' hold -80.1 ps at SS and -59.4 ps at FF (transport), placement estimate; met by the new layout after its detailed route and ECO stage, on the flow's own extraction (worst input +37.5 ps of setup at SS, worst output +23.1 ps of hold at FF), not signed off | top global route 8 (4766ba4) and top ECO 4 (c704f83), `scripts/port_timing.tcl` with `PORT_DB` and `PORT_SPEF` |
+| port budgets | 560 ps (rows), 625 ps (credits) and 500 ps (transport) outside the block, counted from the neighbours' port registers at 590 ps at SS | missed by the flow of 4766ba4 at its global route: inputs' setup -30.0 ps at SS (credits), outputs' hold -80.1 ps at SS and -59.4 ps at FF (transport), placement estimate; met by the new layout after its detailed route and ECO stage, on the flow's own extraction (worst input +37.5 ps of setup at SS, worst output +23.1 ps of hold at FF), and by its final layout in a partial sign-off run, whose setup fails elsewhere by 7.0 ps | top global route 8 (4766ba4) and top ECO 4 (c704f83), `scripts/port_timing.tcl` with `PORT_DB` and `PORT_SPEF`; top sign-off 9 (1f37349) |
 | top's own logic | at most 24,000 cells, 1.5 times the planned 16,000, buffers and ties aside | 43,655 (47,210 synthesized): open | `signoff run --only size` on `make top-synth`, da015d4 |
 | clock insertion and skew, both levels | at most 590 ps and 100 ps | 419.0 to 501.6 ps, skew 82.6 ps at SS; 263.5 to 331.1 ps, skew 67.6 ps at FF | `make flat-clock` in the release run, 4d97025 |
 | static IR drop | 0.5% partition, 2.5% top | 0.195% partition; 0.82% VDD and 0.92% VSS at the top | release part 4 and release top 4, 4d97025 |
