@@ -109,7 +109,7 @@ top-synth: $(TOP_DIR)/synth.v
 TOP_COMMON = $(wildcard flow/common/*.tcl) flow/kedge_esp/session.tcl flow/kedge_esp/sizes.tcl \
              constraints/kedge_esp.func.sdc $(TECH_DIR)/tech.tcl
 TOP_PLACED_STAGES = floorplan partitions pins pdn taps scan global_place repair detail_place stitch
-TOP_FINAL_STAGES = cts global_route route eco eco_mend eco_drive finish
+TOP_FINAL_STAGES = cts global_route route eco eco_mend eco_drive eco_skew finish
 
 top_before_floorplan = synth.v
 top_before_partitions = floorplan.odb
@@ -127,7 +127,8 @@ top_before_route = global_route.odb
 top_before_eco = route.odb
 top_before_eco_mend = eco.odb
 top_before_eco_drive = eco_mend.odb
-top_before_finish = eco_drive.odb
+top_before_eco_skew = eco_drive.odb
+top_before_finish = eco_skew.odb
 
 # The drive ECO's script: eco_drive_found finds its edits on any mended route. eco_drive.tcl names
 # the cells of the layout of release 1.0 (4d97025) and stops on any other, so it runs only with
@@ -154,7 +155,7 @@ $(foreach stage,$(TOP_PLACED_STAGES),$(eval $(call top_stage,$(stage),$(FINAL_VI
 $(foreach stage,$(TOP_FINAL_STAGES),$(eval $(call top_stage,$(stage),$(FINAL_VIEWS))))
 $(TOP_DIR)/global_route.stamp: flow/kedge_esp/congestion_image.tcl
 $(TOP_DIR)/cts.stamp $(TOP_DIR)/global_route.stamp: flow/kedge_esp/clock_groups.tcl
-$(TOP_DIR)/route.stamp $(TOP_DIR)/eco.stamp $(TOP_DIR)/eco_mend.stamp $(TOP_DIR)/eco_drive.stamp $(TOP_DIR)/finish.stamp: flow/kedge_esp/names.tcl
+$(TOP_DIR)/route.stamp $(TOP_DIR)/eco.stamp $(TOP_DIR)/eco_mend.stamp $(TOP_DIR)/eco_drive.stamp $(TOP_DIR)/eco_skew.stamp $(TOP_DIR)/finish.stamp: flow/kedge_esp/names.tcl
 # The route stage writes the extracted parasitics of its database for the ECO stage.
 $(TOP_DIR)/route.spef: $(TOP_DIR)/route.odb
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.spef flow/kedge_esp/eco_checks.tcl flow/kedge_esp/eco_apply.tcl
@@ -165,6 +166,9 @@ $(TOP_DIR)/eco_mend.stamp: $(TOP_DIR)/reports/route_drc.rpt flow/kedge_esp/eco_r
 # it reads the mend's extracted parasitics for its report of the state before.
 $(TOP_DIR)/eco_mend.spef: $(TOP_DIR)/eco_mend.odb
 $(TOP_DIR)/eco_drive.stamp: $(TOP_DIR)/eco_mend.spef flow/kedge_esp/eco_route.tcl
+# The clock gate ECO swaps gates on the drive ECO's route and judges them on its extraction.
+$(TOP_DIR)/eco_drive.spef: $(TOP_DIR)/eco_drive.odb
+$(TOP_DIR)/eco_skew.stamp: $(TOP_DIR)/eco_drive.spef flow/kedge_esp/eco_checks.tcl
 
 top-floorplan: $(TOP_DIR)/taps.odb
 top-place: $(TOP_DIR)/detail_place.odb $(TOP_DIR)/placed.png

@@ -6,13 +6,14 @@ source $flow_dir/common/report.tcl
 source $flow_dir/common/finish.tcl
 source $flow_dir/kedge_esp/names.tcl
 set ::clock_tree_built 1
-# The finish reads the drive ECO's database. Its route may carry the router's faults
-# (reports/eco_drive.faults); they are named here again, and sign-off judges them.
+# The finish reads the clock gate ECO's database, whose wires are the drive ECO's route. That
+# route may carry the router's faults (reports/eco_drive.faults); they are named here again, and
+# sign-off judges them.
 set channel [open $top_dir/reports/eco_drive.faults]
 set route_faults [string trim [read $channel]]
 close $channel
 if {$route_faults > 0} { puts "WARNING: the route carries $route_faults faults of the detailed router" }
-set route_db $top_dir/eco_drive.odb
+set route_db $top_dir/eco_skew.odb
 open_top_stage $route_db {SS FF}
 
 check_antenna_rules $top_dir/reports/antenna.rpt
