@@ -93,12 +93,12 @@ DR-10 to DR-14 and DR-17 are covered by layout runs, and their results are those
      - A partition tree from its clock pin to the back-edge SRAM clock pins, with two buffer levels and a clock gate, comes to about 300 to 357 ps derated against a 250 ps share.
      - medium
      - 240 ps for the top and 340 ps inside a partition, with ``ICGx4`` or larger as leaf drivers and no buffer behind a gate.
-     - On the partition's extracted final layout the insertion is 198.3 to 264.8 ps at SS, within its 340 ps share (``make part-clock``). The top's tree, estimated at placement, reaches the partition pins at about 339 ps, over the 240 ps share, and its registers are balanced to the partitions' at 553 to 573 ps (``runs/top_first_route.rst``). On the first routed top, ``make flat-clock`` in the functional mode at SS reads the top's tree up to 285.2 ps at the partition clock pins (264.1 to 285.2 ps), over its 240 ps share, and the partitions' trees 169.2 to 239.6 ps after them, within their 340 ps; insertion is 435.8 to 542.8 ps, within 590 ps, but skew is 107.0 ps, over the 100 ps limit, between a partition's register and the arbiter's (``runs/top_third_route.rst``). On the fourth routed top the top's tree reaches the west partitions' pins at 266.7 to 268.6 ps and the east ones' at 302.1 to 310.8 ps; insertion is 437.7 to 570.6 ps and skew 132.8 ps at SS, over the limit, and 90.3 ps at FF (``runs/top_fourth_route.rst``). In the fifth pass's global route the trunk's root net takes M2 to M4 east of the centre, though the clock nets above the leaves are held to M5 to M7, and the east taps come 49 ps after the west ones at SS on that estimate (``runs/top_fifth_route.rst``). With a repeater on each leg of the root net and the top's groups balanced to the middle of the partitions' window, the sixth pass's global route reaches the eight partition pins at 294.0 to 303.7 ps at SS, before repair, with the groups' means within 20.4 ps (``runs/top_sixth_pass.rst``). Routed, mended and after the drive ECO, the sixth pass passes ``make flat-clock`` in both modes at SS and FF: insertion 419.0 to 501.6 ps and skew 82.6 ps at SS, 263.5 to 331.1 ps and 67.6 ps at FF, with the eight partition pins at 254.9 to 263.4 ps at SS, over the top's 240 ps share by up to 23.4 ps, and the partitions' trees up to 238.8 ps (``runs/top_drive_eco.rst``).
+     - On the partition's extracted final layout the insertion is 198.3 to 264.8 ps at SS, within its 340 ps share (``make part-clock``). The top's tree, estimated at placement, reaches the partition pins at about 339 ps, over the 240 ps share, and its registers are balanced to the partitions' at 553 to 573 ps (``runs/top_first_route.rst``). On the first routed top, ``make flat-clock`` in the functional mode at SS reads the top's tree up to 285.2 ps at the partition clock pins (264.1 to 285.2 ps), over its 240 ps share, and the partitions' trees 169.2 to 239.6 ps after them, within their 340 ps; insertion is 435.8 to 542.8 ps, within 590 ps, but skew is 107.0 ps, over the 100 ps limit, between a partition's register and the arbiter's (``runs/top_third_route.rst``). On the fourth routed top the top's tree reaches the west partitions' pins at 266.7 to 268.6 ps and the east ones' at 302.1 to 310.8 ps; insertion is 437.7 to 570.6 ps and skew 132.8 ps at SS, over the limit, and 90.3 ps at FF (``runs/top_fourth_route.rst``). In the fifth pass's global route the trunk's root net takes M2 to M4 east of the centre, though the clock nets above the leaves are held to M5 to M7, and the east taps come 49 ps after the west ones at SS on that estimate (``runs/top_fifth_route.rst``). With a repeater on each leg of the root net and the top's groups balanced to the middle of the partitions' window, the sixth pass's global route reaches the eight partition pins at 294.0 to 303.7 ps at SS, before repair, with the groups' means within 20.4 ps (``runs/top_sixth_pass.rst``). Routed, mended and after the drive ECO, the sixth pass passes ``make flat-clock`` in both modes at SS and FF: insertion 419.0 to 501.6 ps and skew 82.6 ps at SS, 263.5 to 331.1 ps and 67.6 ps at FF, with the eight partition pins at 254.9 to 263.4 ps at SS, over the top's 240 ps share by up to 23.4 ps, and the partitions' trees up to 238.8 ps (``runs/top_drive_eco.rst``). The present top, laid out against the neighbours' clock and signed off in top sign-off 10 but for its size check, passes ``make flat-clock`` in both modes at SS and FF: insertion 430.4 to 521.3 ps and skew 90.9 ps at SS, 276.5 to 347.3 ps and 70.8 ps at FF, with the partition pins at 268.1 to 283.7 ps at SS, over the top's share by up to 43.7 ps (``runs/top_port_budgets.rst``).
    * - DR-13
      - Kit figures give about 0.2% of static drop inside a block and 2.3% to 2.7% at a top fed at one point per bump, against shares of 1% and 2%.
      - low
      - 0.5% inside a partition and 2.5% at the top, with the top fed at pad areas.
-     - Partition: 0.194% (1.36 mV) with 4 mW added for each SRAM (``runs/part_second_signoff.rst``). Top, first whole sign-off run on the routed top: 0.80% on VDD (5.61 mV) and 0.87% on VSS (6.08 mV), fed at the 495 VDD and 510 VSS points of the planned bump pads (``signoff/kedge_esp.pads.toml``), within 2.5% (``runs/top_third_route.rst``). The fourth routed top, with the mended grid, reads 0.77% on VDD (5.36 mV) and 0.87% on VSS (6.08 mV) (``runs/top_fourth_route.rst``). The sixth pass after the drive ECO reads 0.82% on VDD (5.71 mV) and 0.92% on VSS (6.42 mV) in top sign-off 6, and the same in top sign-off 7 after the test port wires were spaced (``runs/top_drive_eco.rst``).
+     - Partition: 0.194% (1.36 mV) with 4 mW added for each SRAM (``runs/part_second_signoff.rst``). Top, first whole sign-off run on the routed top: 0.80% on VDD (5.61 mV) and 0.87% on VSS (6.08 mV), fed at the 495 VDD and 510 VSS points of the planned bump pads (``signoff/kedge_esp.pads.toml``), within 2.5% (``runs/top_third_route.rst``). The fourth routed top, with the mended grid, reads 0.77% on VDD (5.36 mV) and 0.87% on VSS (6.08 mV) (``runs/top_fourth_route.rst``). The sixth pass after the drive ECO reads 0.82% on VDD (5.71 mV) and 0.92% on VSS (6.42 mV) in top sign-off 6, and the same in top sign-off 7 after the test port wires were spaced (``runs/top_drive_eco.rst``). The present top reads 0.944% on VDD (6.61 mV) and 0.943% on VSS (6.60 mV) in top sign-off 10 (``runs/top_port_budgets.rst``).
    * - DR-14
      - Four banks with 18 um channels need 138.9 um of the 140 um partition, while the block ring needs about 1.7 um a side.
      - low

@@ -6,9 +6,10 @@ It is handed over as one hardened block, ``kedge_esp``, of 599.8 x 336.7 um, whi
 The behaviour at the ports is specified in the Kedge-ESP interface, and the sizes and budgets are derived in the Kedge-ESP plan.
 
 Release 1.0 signed off both levels under its own constraints and limits.
-Its top layout is the sixth layout pass after the ECO stage's threshold-voltage swaps, the mend of the router's last faults and the drive ECO of clones, repeaters, larger drivers and spaced test port wires (top finish 6), which passed a whole sign-off run (top sign-off 7).
-Every figure of the top below is read on that layout unless it says otherwise.
-Under the present port budgets and size bar the top is not signed off (section "Open items").
+The present top layout is laid out against the port budgets counted from the neighbours' clock, through the ECO stage's threshold-voltage swaps, the mend of the router's last faults, the drive ECO of repeaters, larger drivers, load splits and spaced test port wires, and the clock gate ECO (top finish 8).
+Its whole sign-off run (top sign-off 10) passes every check but the size check, which is open (section "Open items"), so the top is not signed off.
+The present partition layout is the rebuild of release 1.0's flow on this machine, which passed its whole sign-off run (partition sign-off 9).
+Every figure below is read on these layouts unless it says otherwise.
 Runs are named as in the run table of Kedge-ESP runs, and the tables give times in ps.
 
 Placement and pins
@@ -46,23 +47,23 @@ Insertion delay and skew
 
 The insertion delay from the block's clock pin to any flop or SRAM clock pin, across both levels, must stay within 590 ps, and the skew within 100 ps.
 The query engine and transport balance their trees to the same 590 ps.
-We measure both with ``make flat-clock`` on the final netlists and extracted parasitics of top sign-off 7 and partition sign-off 7.
+We measure both with ``make flat-clock`` on the final netlists and extracted parasitics of top sign-off 10 and partition sign-off 9.
 It was run at SS and FF in both modes and passes in each, and the figures across both levels at TT were not measured.
 
 =========================================  ==============  ============  ==============  =======
 ``core_clk``, flat across both levels      SS              TT            FF              limit
 =========================================  ==============  ============  ==============  =======
-insertion, every flop and SRAM clock pin   419.0 to 501.6  not measured  263.5 to 331.1  590
-skew                                       82.6            not measured  67.6            100
-SRAM clock pins                            467.4 to 498.8  not measured  305.2 to 327.8  --
-top's own registers                        419.0 to 466.1  not measured  263.5 to 297.9  --
-top's tree to the partition clock pins     254.9 to 263.4  not measured  172.3 to 181.3  240 planned
-partition trees, clock pin to sinks        169.2 to 238.8  not measured  109.3 to 150.8  340 planned
+insertion, every flop and SRAM clock pin   430.4 to 521.3  not measured  276.5 to 347.3  590
+skew                                       90.9            not measured  70.8            100
+SRAM clock pins                            479.4 to 520.6  not measured  317.2 to 345.5  --
+top's own registers                        430.4 to 481.6  not measured  276.5 to 310.9  --
+top's tree to the partition clock pins     268.1 to 283.7  not measured  185.0 to 197.4  240 planned
+partition trees, clock pin to sinks        169.1 to 237.5  not measured  109.3 to 149.9  340 planned
 =========================================  ==============  ============  ==============  =======
 
-The latest sinks are inside the partitions (``u_part7/u_pages.g_list[9].count[4]`` at 501.6 ps at SS), and the earliest are the top's slot registers (``u_slot2/in_dest[1]`` at 419.0 ps).
-The repeated trunk brings the eight partition clock pins within 8.5 ps of each other at SS.
-``ref_clk`` has three sinks, reached at 109.5 to 109.8 ps at SS and 69.4 to 69.6 ps at FF in the same run.
+The latest sinks are inside the partitions (``u_part7/u_pages.g_list[9].count[4]`` at 521.3 ps at SS), and the earliest is a top register (``u_reset.part_rst_n[4]`` at 430.4 ps).
+The repeated trunk brings the eight partition clock pins within 15.6 ps of each other at SS, and the top's tree reaches them up to 43.7 ps after its planned 240 ps share, which the partitions' trees make up within the 590 ps.
+``ref_clk`` has three sinks, reached at 125.4 to 126.0 ps at SS and 82.1 to 82.7 ps at FF in the same run.
 
 The sign-off command times each level by itself, with the partitions of the top taken by their Liberty views.
 It reads the mean clock arrival at the port registers, which is what the port budgets count from, at every corner.
@@ -72,14 +73,13 @@ The limit on each port register's spread from that mean is the sign-off command'
 ================================================  =====  =====  =====  =====  =====================
 figure                                            SS     TT     FF     limit  run
 ================================================  =====  =====  =====  =====  =====================
-mean arrival at the top's port registers          415.4  318.2  264.3  --     top sign-off 7
-largest spread of a top port register from it     14.5   12.3   11.1   62.5   top sign-off 7
-mean arrival at the partition's port registers    229.0  169.3  136.6  --     partition sign-off 5
-largest spread of a partition port register       33.0   25.2   20.7   62.5   partition sign-off 5
+mean arrival at the top's port registers          426.8  328.6  274.1  --     top sign-off 10
+largest spread of a top port register from it     13.8   13.6   13.4   62.5   top sign-off 10
+mean arrival at the partition's port registers    228.8  169.2  136.5  --     partition sign-off 9
+largest spread of a partition port register       33.2   25.3   20.8   62.5   partition sign-off 9
 ================================================  =====  =====  =====  =====  =====================
 
-The partition alone, measured by ``make part-clock`` on the layout of partition sign-off 4 (the same layout as partition sign-off 5), has 197.7 to 265.3 ps of insertion at SS and 67.7 ps of skew.
-It passed at TT and FF as well, and those figures were not recorded.
+The partition alone, measured by ``make part-clock`` on the final layout of partition sign-off 9, has 197.5 to 264.1 ps of insertion and 66.6 ps of skew at SS, 147.4 to 196.7 ps and 49.3 ps at TT, and 120.5 to 160.2 ps and 39.7 ps at FF.
 
 The port budgets count from the neighbours' port registers, which the query engine and transport clock at 590 ps at SS and, as the Kedge-ESP plan derives in section "Port budgets", at 452 ps at TT and 375 ps at FF.
 The block's own port registers are clocked earlier, so the SDC adds the difference to every ``core_clk`` input delay and takes it off every output's minimum delay.
@@ -93,8 +93,8 @@ Port timing
 Each ``core_clk`` port budget counts from the neighbours' port registers (section "Insertion delay and skew").
 The table gives the neighbour's share outside the block, what is left inside at SS with the plan's offset of 175 ps (1,250 − outside − 35 − 175 on an input), and the shortest path that an output must keep at FF, 111 ps of offset and 8 ps of hold uncertainty.
 An output keeps its setup budget against the block's own clock, which leaves it the offset as margin, and an input keeps a minimum delay of 0 against the block's own clock.
-No layout of the top has yet passed a whole sign-off run with these budgets.
-The worst slack of each group on the layouts timed so far is in the run record "Port budgets against the neighbours' clock, and the size bar".
+Top sign-off 10 meets these budgets at SS, TT and FF.
+On its extraction the worst input has +37.5 ps of setup at SS (rows) and the worst output +23.3 ps of hold at FF (``rowN_tready``; sign-off reads +23.1 ps); the worst slack of each group is in the run record "Port budgets against the neighbours' clock, and the size bar".
 
 =================  ============================================  ====  =======  ======  ===========
 interface          ports                                         dir   outside  inside  hold at FF
@@ -121,21 +121,22 @@ Reference register
 The project's SDCs take their reference register from ``at_mean_arrival``, a procedure of the sign-off command, while they are read.
 Before the clock tree that is the ideal clock, and after it the register whose clock arrival is nearest the mean arrival at the port registers, named as a ``-reference_pin`` and picked at each corner.
 It need not be a port register.
-In top sign-off 7 the pick was ``u_arbiter/g_credit[54].count[3]`` at SS (mean 415.4 ps), ``u_slot4/g_entry[2].last`` at TT (318.2 ps) and ``u_map/g_entry[14].value[2]`` at FF (264.3 ps).
+In top sign-off 10 the pick was ``u_slot0/g_entry[1].data[30]`` at SS (mean 426.8 ps), ``u_map/g_entry[95].value[6]`` at TT (328.6 ps) and ``u_ingress1/main_data[84]`` at FF (274.1 ps), in the functional mode.
 
 The hand-off SDCs must read in any timer without that procedure, so ``make views`` picks one register on the final layout, nearest the mean at all three corners at once, names it, and sets the clocks propagated.
 The top's functional SDC keeps the neighbours' offsets that it finds in that session as two numbers, ``input_offset`` (the SS figure) and ``output_offset`` (the FF figure), since one set of port delays serves all corners in a timer with several.
+On the present layout they are 163.2 and 100.9 ps (``make views`` at 5eb4bd4).
 The current hand-off SDCs name these registers:
 
 ==============  ======  ============  ==================================================  ======================
 level           mode    clock         reference pin in the hand-off SDC                   layout
 ==============  ======  ============  ==================================================  ======================
-``kedge_esp``   func    ``core_clk``  ``u_slot1/g_entry[2].data[25]$_DFF_P_/CLK``         top finish 6
-``kedge_esp``   func    ``ref_clk``   ``u_tick.toggle$_SDFF_PN0_/CLK``                    top finish 6
-``kedge_esp``   scan    ``core_clk``  ``u_arbiter/head_seen[31]$_SDFF_PN0_/CLK``          top finish 6
-``kedge_esp``   scan    ``ref_clk``   ``u_tick.toggle$_SDFF_PN0_/CLK``                    top finish 6
-``kedge_part``  func    ``core_clk``  ``u_read.g_desc[26].entry[52]$_DFF_P_/CLK``         partition sign-off 5
-``kedge_part``  scan    ``core_clk``  ``u_read.grant_q$_SDFF_PN0_/CLK``                   partition sign-off 5
+``kedge_esp``   func    ``core_clk``  ``u_slot3/in_data[110]$_DFF_P_/CLK``                top finish 8
+``kedge_esp``   func    ``ref_clk``   ``u_reset.u_ref_sync.q$_DFF_PN0_/CLK``              top finish 8
+``kedge_esp``   scan    ``core_clk``  ``u_slot2/waiting[1]$_SDFFE_PN0P_/CLK``             top finish 8
+``kedge_esp``   scan    ``ref_clk``   ``u_reset.u_ref_sync.q$_DFF_PN0_/CLK``              top finish 8
+``kedge_part``  func    ``core_clk``  ``u_read.g_desc[26].entry[50]$_DFF_P_/CLK``         partition sign-off 9
+``kedge_part``  scan    ``core_clk``  ``u_table.seal_dest[0]$_SDFF_PN0_/CLK``             partition sign-off 9
 ==============  ======  ============  ==================================================  ======================
 
 The name belongs to one layout and changes whenever the layout is rebuilt, and ``make views`` then writes it again.
@@ -226,14 +227,14 @@ The static drop limit of 3% per rail is split between the levels, because their 
 ==============  =====  ================  ================  ===============================================  ======================
 level           limit  VDD               VSS               load                                             run
 ==============  =====  ================  ================  ===============================================  ======================
-``kedge_part``  0.5%   0.161%, 1.13 mV   0.195%, 1.36 mV   30.1 mW on the workload, 4 mW added per SRAM     partition sign-off 6
-``kedge_esp``   2.5%   0.82%, 5.71 mV    0.92%, 6.42 mV    255.0 mW, each partition at its run's 30.1 mW    top sign-off 7
-both, added     3%     0.98%             1.11%             --                                               --
+``kedge_part``  0.5%   0.161%, 1.13 mV   0.194%, 1.36 mV   30.1 mW on the workload, 4 mW added per SRAM     partition sign-off 9
+``kedge_esp``   2.5%   0.944%, 6.61 mV   0.943%, 6.60 mV   255.3 mW, each partition at its run's 30.1 mW    top sign-off 10
+both, added     3%     1.11%             1.14%             --                                               --
 ==============  =====  ================  ================  ===============================================  ======================
 
 Both runs are static at TT (0.7 V) with ideal supplies at the feed points, so the bumps and the package are not counted.
 The partition's power holds 25.2 mW of SRAM power from the fakeram's typical-only view, so the power figures and the drops are estimates.
-The top's worst VDD drop is at ``u_ingress1`` near the west end of the spine, and its worst VSS drop inside ``u_part3``.
+The top's worst VDD drop is at a clock buffer in the middle of the spine (``clkbuf_0_core_clk_gates1``, at 229.6, 168.8 um), and its worst VSS drop at a clock buffer at the spine's west end (``clkbuf_leaf_5_core_clk_gates0``, at 7.0, 171.7 um).
 
 Credits and the query engine
 ----------------------------
@@ -305,18 +306,18 @@ Cells that the chip team adds around the block, and any ECO inside it, must keep
 Open items
 ----------
 
-Two sign-off items of the top are open.
+One sign-off item of the top is open.
 
 * The top's own logic synthesizes to 43,655 cells, buffers and ties aside, against its bar of 24,000, 1.5 times the 16,000 cells that the hand-off sheet plans; the eight slot FIFOs take 25,480 of its 47,210 synthesized cells (``signoff/pending``).
-* No layout of the top is signed off with the port budgets against the neighbours' clock. On release 1.0's flow they fail at the global route, and the new layout meets them in a partial sign-off run (top sign-off 9) that fails setup by 7.0 ps at an arbiter credit counter (run record "Port budgets against the neighbours' clock, and the size bar").
 
-The margins below are those of release 1.0, and the README's section "Known weaknesses" lists the rest.
+The margins below are those of the present layouts, and the README's section "Known weaknesses" lists the rest.
 
-* Setup at SS is met by 2.5 ps at the top (``u_slot0/read_pointer[1]`` to ``u_tx1/tx_tdata[21]``), and by 2.3 ps across both levels in ``make flat-timing``.
-* Hold at FF is met by 4.7 ps at the top and across both levels, and by 4.3 ps in the partition (a scan input).
-* The worst slew is 312.3 ps at SS against 320 ps (``u_slot3/_3329_/B``).
+* Setup at SS is met by 4.5 ps at the top (``u_credit_port.beat[0]`` to ``u_arbiter/g_credit[29].count[4]``), and by 3.8 ps on the same path across both levels in ``make flat-timing``.
+* Hold at FF is met by 4.8 ps at the top (a scan input of ``u_arbiter/g_credit[29].count[5]``), by 4.4 ps on the same path across both levels, and by 4.1 ps in the partition (partition sign-off 9).
+* The worst output hold at FF is +23.1 ps (``row0_tready``), against a neighbour clocked at 375 ps.
+* The worst slew is 313.6 ps at SS against 320 ps (``input385/Y``, an input port's buffer).
   The test ports' nets run 146 um up a channel without rows, and they keep their slew only through the spacing rule of the drive ECO.
 * Every SRAM timing and power figure rests on the fakeram's typical-only Liberty view and is an estimate.
 * With a prescaler of 0 the block makes one tick per ``ref_clk`` period, and a period a little under 8 core cycles, a toggle change that the synchroniser resolves a cycle late, or a ``ref_rst_n`` shortly after a change can bring two ticks 7 cycles apart, against the 8 that the partition interface states.
   Each partition registers every tick and counts it, so no tick is lost, but the formal proof of the spine (``spine_rules``) holds only under clean sampling and a period of 8 cycles or more (Kedge-ESP plan, section "Mutant survivors").
-* The views are those of the signed-off layouts. OpenROAD's results follow the environment that it runs in, so ``make views`` after a rebuild under another environment can give other layouts and views (README, "Known weaknesses").
+* The views are those of the present layouts, whose top is not signed off while the size check is open. OpenROAD's results follow the environment that it runs in, so ``make views`` after a rebuild under another environment can give other layouts and views (README, "Known weaknesses").

@@ -93,6 +93,9 @@ top mend 2            c704f83   mend of route faults    -3.2      -4.9        +3
 top drive ECO 5       c704f83   drive ECO, by rule      -7.0      -12.7       +4.0      --        0       8 edits, 0 slew, 104 nets
 top finish 7          c704f83   GDS, extracted (own)    -7.0      -12.7       +1.4      0         0       0 slew, see top_port_budgets.rst
 top sign-off 9        1f37349   slack, clocks, electr.  -7.0      -12.7       +4.0      --        --      FAIL: setup only, ports met
+top clock gate ECO 1  5eb4bd4   clock gate ECO          +4.5      0           +4.8      --        0       15 gates to RVT, no wire moved
+top finish 8          5eb4bd4   GDS, extracted (own)    +4.5      0           +1.7      0         0       0 slew, see top_port_budgets.rst
+top sign-off 10       5eb4bd4   GDS, whole signoff      +4.5      0           +4.8      0         0       OPEN: 28 pass, size open
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:
@@ -113,6 +116,6 @@ Records:
 * top_eco_repair_trial.rst, trials of sizing and buffering with an incremental detailed route of the changed nets: on the fourth route, stopped with new faults in the spine's centre, and on the sixth, routed to one fault but 40.8 ps short of setup.
 * top_drive_eco.rst, the drive ECO on the mended sixth pass (a clone of bus 0's final OR, repeaters, larger drivers, a split net and spaced test port wires), its four runs and the whole sign-off runs on it.
 * release_attempt.rst, four runs of make signoff from an empty build folder, what the clock tree stage follows (the environment, not the checkout path or randomisation), and the fourth run on a new machine, which is the release run of release 1.0.
-* top_port_budgets.rst, the size bar at the planned cells, the port budgets counted from the neighbours' clock, the rebuild of both levels on a new machine, the release flow's global route against the new budgets, and the new top.
+* top_port_budgets.rst, the size bar at the planned cells, the port budgets counted from the neighbours' clock, the rebuild of both levels on a new machine, the release flow's global route against the new budgets, and the new top through its clock gate ECO, its whole sign-off run and the checks across both levels.
 
 The partition's clock tree reads 293 ps of insertion at SS against its 340 ps share, and 65 ps of skew (scripts/clock_tree.tcl on the tree with estimated parasitics).

@@ -4,7 +4,7 @@ Port budgets against the neighbours' clock, and the size bar
 Two checks had been weaker than the hand-off sheet.
 The functional SDC counted every port budget from the block's own mean clock arrival, which top sign-off 7 read at 415.4 ps at SS, 175 ps before the 590 ps at which the query engine and transport clock their port registers.
 And the locked limits planned twice the sheet's cells, so the top's size bar stood at 48,000 cells.
-This record covers the new constraints and limits, the rebuild of both levels on a new machine, and the new top up to the stage that this record names.
+This record covers the new constraints and limits, the rebuild of both levels on a new machine, and the new top through its clock gate ECO and its whole sign-off run.
 
 Size bar
 --------
@@ -172,4 +172,88 @@ Every other slack item passes, the port groups' among them at SS, TT and FF, and
 Sign-off reads the mean arrival at 426.7, 328.6 and 274.0 ps at SS, TT and FF, so its offsets are 163.3, 123.4 and 101.0 ps.
 The setup miss starts at the credit beat register.
 That register now has 175 ps less for its inputs from the east pins, and it may have moved east from the arbiter, which would lengthen the path that misses; its placement was not compared with the sixth pass's.
-The top's whole sign-off run, the flat checks, the top scan shift and the views were not run on this layout.
+
+Clock gate ECO
+--------------
+
+Every cell on the missing path is LVT already (the beat register, the inverter and buffers of its fanout, and the counter's next-state logic), so no threshold swap of the data path is left, and sizing or buffering on the routed top costs another incremental route of about an hour, as the drive ECO's did.
+Each credit counter is clocked through a clock gate of its own with 8 registers, which the tree stage made the LVT ``ICGx4``.
+Its RVT twin has the same footprint and pins, so swapping it moves no wire; the counter is then clocked later, which its own data paths gain and the paths that it launches and the hold at its inputs lose.
+
+The clock gate ECO stage (``flow/kedge_esp/eco_skew.tcl``, between the drive ECO and the finish) reads the drive ECO's database and extraction, takes every endpoint under 5 ps of setup at SS, worst first, and tries the clock gate that clocks it.
+A swap is kept only if the worst setup slack over the gate's enable and its registers' inputs and outputs grows, the worst hold slack at their inputs (``scan_en`` free) stays at 2 ps or above (or at its value before, if lower), and the block's worst setup slack does not fall.
+It ran by make at 5eb4bd4 (752 s on 8 threads) and kept all 15 gates that it tried, all of arbiter credit counters; none was undone, so the stage's undo has not acted on a layout yet.
+
+=========  ===================  ==================  =================
+counter    endpoint before, ps  its setup, ps       its hold, ps
+=========  ===================  ==================  =================
+29         -7.0                 -7.0 to +4.7        +10.7 to +4.6
+28         -5.4                 -5.5 to +6.5        +15.5 to +9.3
+85         -0.3                 -0.3 to +9.8        +17.8 to +13.1
+10         +1.4                 +1.3 to +12.1       +17.7 to +12.7
+45         +1.6                 +1.6 to +12.3       +21.1 to +20.0
+7          +2.2                 +2.2 to +12.6       +17.5 to +12.7
+46         +2.4                 +2.3 to +13.0       +16.1 to +11.0
+44         +2.6                 +2.6 to +11.7       +18.3 to +14.1
+42         +2.6                 +2.6 to +13.3       +14.8 to +9.5
+11         +3.5                 +3.4 to +14.2       +15.8 to +10.7
+66         +3.5                 +3.6 to +14.2       +15.5 to +10.4
+65         +4.0                 +4.0 to +14.8       +11.6 to +6.2
+33         +4.1                 +4.0 to +14.6       +16.7 to +11.8
+17         +4.3                 +4.3 to +14.8       +17.3 to +12.2
+20         +4.3                 +4.3 to +14.8       +12.5 to +7.4
+=========  ===================  ==================  =================
+
+"Its setup" and "its hold" are the worst over the gate's registers and enable, judged on the stage's extraction after each swap in turn.
+With the drive ECO's extraction read again after the swaps, the stage ends at setup +4.5 ps, TNS 0 and hold +4.8 ps (``scan_en`` free); one endpoint is left under 5 ps, whose gate had been tried.
+The finish (117 s) and GDS (20 s) ran again, and the finish's own extraction reads setup +4.5 ps, hold +1.7 ps and no slew or capacitance miss.
+The routed picture is unchanged in ``runs/kedge_esp_routed_ports.png``: the picture made from the new finish, reduced in the same way, is the same image.
+
+Top sign-off 10
+---------------
+
+``signoff run signoff/kedge_esp.toml --out build/kedge_esp/signoff_full --record`` (``make top-signoff-only RECORD=--record``) at 5eb4bd4, on that layout and the rebuilt partition's whole sign-off run (partition sign-off 9):
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 26 s
+   PASS  slack        42 of 42 items passed, 464 s
+   PASS  drc          3 of 3 items passed, 2271 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN kedge_esp (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+The one open check is the size bar in ``signoff/pending``; every other check passes or is not applicable.
+
+* Setup +4.5 ps at SS (``u_credit_port.beat[0]`` to ``u_arbiter/g_credit[29].count[4]``, the path that missed), +178.9 ps at TT and +250.9 ps at FF.
+* Hold +4.8 ps at FF, +10.3 ps at TT and +17.7 ps at SS, in both modes, from ``u_arbiter/dest_mask[18]`` to ``u_arbiter/g_credit[29].count[5]``'s scan input, a register behind a swapped gate.
+* Output hold +23.1 ps at FF (``row0_tready``), and sign-off's mean arrival 426.8, 328.6 and 274.1 ps at SS, TT and FF.
+* IR drop 0.944% on VDD and 0.943% on VSS; power 255.3 mW; the deck ran on 408 of the 2,040 windows with no violation; mutants 93.3%, and 90% on control.
+
+The port groups on that run's extraction (``scripts/port_timing.tcl`` with ``PORT_TOP_DIR=build/kedge_esp/signoff_full``, functional mode):
+
+=================  ===========  ==================  ==================  ==================
+port group         dir          SS setup, hold      TT setup, hold      FF setup, hold
+=================  ===========  ==================  ==================  ==================
+rows               in           +37.5, +73.7        +214.3, +40.7       +314.2, +17.9
+rows               out          +156.8, +99.1       +275.0, +50.9       +349.2, +23.3
+credit return      in           +45.4, +92.4        +178.9, +66.6       +250.7, +49.5
+credit return      out          +147.6, +213.1      +275.4, +144.8      +346.9, +100.6
+transport          out          +260.5, +107.4      +380.2, +58.4       +449.4, +30.1
+transport          in           +63.2, +58.6        +254.5, +24.2       +359.8, +6.5
+=================  ===========  ==================  ==================  ==================
+
+The script prints the offsets as 163.3, 123.4 and 101.0 ps; its output hold of ``rowN_tready`` at FF, +23.3 ps, is 0.2 ps above sign-off's.
+
+Checks across both levels
+-------------------------
+
+On the outputs of top sign-off 10 and partition sign-off 9, at 5eb4bd4:
+
+* ``make top-scan-shift``: SCAN SHIFT PASS, 41 chains (32 of the partitions, 8 of the top and the ``ref_clk`` chain), 0 errors (1,924 s).
+* ``make flat-timing`` over 370,828 leaf cells: FLAT TIMING PASS in both modes at SS and FF. Setup is met by 3.8 ps in the functional mode at SS, on the path that sign-off reads at +4.5 ps, and hold by 4.4 ps at FF in both modes, on the scan input of ``u_arbiter/g_credit[29].count[5]`` that sign-off reads at +4.8 ps.
+* ``make flat-clock``: FLAT CLOCK PASS in both modes at SS and FF. Insertion is 430.4 to 521.3 ps and skew 90.9 ps at SS, 276.5 to 347.3 ps and 70.8 ps at FF. The top's tree reaches the eight partition clock pins at 268.1 to 283.7 ps at SS, up to 43.7 ps over its planned 240 ps share, and the partitions' trees take up to 237.5 ps more.
+* ``make part-clock`` on the partition's final layout: 197.5 to 264.1 ps of insertion and 66.6 ps of skew at SS.
+* ``make views``: both levels' hand-off views, each checked as it is written, and VT MIX PASS at both levels: the top's own cell holds 32,480 RVT and 25,004 LVT cells and no SLVT, the partition 29,284 RVT and 9,880 LVT. The top's hand-off functional SDC keeps the offsets as 163.2 ps on inputs and 100.9 ps on output hold.
+
+Skew across both levels grew from 82.6 ps in release 1.0 to 90.9 ps at SS, against the limit of 100 ps; the swapped clock gates are not at either end of it (the latest sink is in ``u_part7``, the earliest ``u_reset.part_rst_n[4]``).

@@ -4,15 +4,16 @@ Kedge-ESP is the exchange sender packer of a 200G query-offload SmartNIC.
 It takes rows from two AXI4-Stream ports of the query engine, hashes each row's 64-bit key to one of 96 destinations, packs the rows into 512-byte pages, and sends each sealed page to transport as a frame with a header and a CRC-32C trailer once its destination holds a credit.
 It is built in ASAP7 from RVT and LVT cells only, at 800 MHz, as one top level (`kedge_esp`, 599.8 x 336.7 um) holding eight copies of one hardened partition (`kedge_part`, 140 x 144.3 um, four 256x128 SRAM banks each, 32 in all).
 
-![routed top, sixth pass after the drive ECO: eight partitions around the spine](runs/kedge_esp_routed_pass6.png)
+![routed top, present layout after the clock gate ECO: eight partitions around the spine](runs/kedge_esp_routed_ports.png)
 
 ## Status
 
 **Release 1.0** is declared on commit 4d97025, and both levels were signed off there under that commit's locked limits and port budgets (`runs/release_attempt.rst`, fourth run).
-Main is not signed off at the top since then, for two reasons that `runs/top_port_budgets.rst` records:
+Main is not signed off at the top since then, because of one open check.
+The top's whole sign-off run on the present layout ends SIGNOFF OPEN: every check passes but the size check, which stands open in `signoff/pending` (top sign-off 10 at 5eb4bd4; `runs/top_port_budgets.rst` records both items):
 
-- The locked limits plan the hand-off sheet's 16,000 cells for the top's own logic and 24,000 for the partition. The top's size check fails with 43,655 cells, buffers and ties aside, against its bar of 24,000, and stands open in `signoff/pending`: its eight slot FIFOs alone take 25,480 of its 47,210 synthesized cells, and the sheet's estimate leaves them out. The partition passes (28,360 cells against 36,000).
-- The functional SDC counts the port budgets from the neighbours' port registers, clocked at 590 ps at SS, instead of from the block's own mean arrival, which top sign-off 7 read 175 ps earlier. The flow of 4766ba4, rebuilt here to the top's global route, fails the new budgets there (row and credit inputs at SS, transport and `rowN_tready` outputs' hold). The top is laid out again with them (c704f83). Its global route ends with zero overflow, its detailed route with 3 faults, and after the ECO stage's threshold swaps the route's own extraction reads setup -3.2 ps, hold +3.9 ps and 16 slew misses, with every port group meeting the new budgets at SS and FF (worst input +37.5 ps of setup at SS, worst output +23.1 ps of hold at FF; top ECO 4). The mend clears the route's 3 faults (top mend 2). The drive ECO that finds its edits by rule leaves no slew miss and no router fault, but ends at setup -7.0 ps on its extraction, worse than the -3.2 ps before its edits, at an arbiter credit counter that one of its repeaters was meant to help (top drive ECO 5, top finish 7, picture `runs/kedge_esp_routed_ports.png`). A partial sign-off run on it (top sign-off 9) passes every port group at SS, TT and FF, hold (+4.0 ps), the electrical limits and the clocks, and fails setup by 7.0 ps at SS on 3 endpoints of that counter. That layout has had no whole sign-off run, so the top's timing, the flat checks, the scan shift and the views are not signed off with the present budgets.
+- The locked limits plan the hand-off sheet's 16,000 cells for the top's own logic and 24,000 for the partition. The top's size check fails with 43,655 cells, buffers and ties aside, against its bar of 24,000: its eight slot FIFOs alone take 25,480 of its 47,210 synthesized cells, and the sheet's estimate leaves them out. The partition passes (28,360 cells against 36,000).
+- The functional SDC counts the port budgets from the neighbours' port registers, clocked at 590 ps at SS, instead of from the block's own mean arrival, which top sign-off 7 read 175 ps earlier. The flow of 4766ba4, rebuilt here to the top's global route, fails the new budgets there (row and credit inputs at SS, transport and `rowN_tready` outputs' hold). The top is laid out again with them (c704f83), through the ECO stage's threshold swaps, the mend of the route's 3 faults and the drive ECO by rule, which left setup at -7.0 ps on three arbiter credit counters. The clock gate ECO (5eb4bd4) swaps the clock gates of 15 credit counters for their RVT twins, which moves no wire and clocks those counters later, and takes setup to +4.5 ps. Top sign-off 10 passes every timing check on that layout: setup +4.5 ps at SS, hold +4.8 ps at FF and output hold +23.1 ps at FF (`row0_tready`); on its extraction `scripts/port_timing.tcl` reads the worst input at +37.5 ps of setup at SS (rows).
 
 The build folder of the release run was lost with its machine, so both levels were rebuilt here from an empty folder.
 On this machine the partition's clock tree stage gives another layout than the signed-off one (13,596 mirrored cells against 13,595), and that rebuilt partition passes its whole sign-off run (SIGNOFF PASS, 29 checks, record 16 of 16; setup +3.6 ps, hold +4.1 ps).
@@ -22,21 +23,21 @@ The rows of release 1.0 hold under the constraints and limits of 4d97025 only.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| SLVT cells | 0 in every netlist and GDS | 0 in both levels' final netlists and GDS, counted per level (top's own cell 30,750 RVT and 24,941 LVT; partition 29,284 RVT and 9,880 LVT) | `make views` in the release run, 4d97025 |
+| SLVT cells | 0 in every netlist and GDS | 0 in both levels' final netlists and GDS, counted per level (top's own cell 32,480 RVT and 25,004 LVT; partition 29,284 RVT and 9,880 LVT) | `make views` at 5eb4bd4 |
 | ingress throughput, uniform workload | at least 1.8 beats per cycle | 1.83 | bench `+test=workload`, CI at fe817a8 |
 | row beat to SRAM write | at most 8 cycles | 7 | `make latency` (pytest in CI), fe817a8 |
 | credit beat to first transport beat | at most 7 cycles | 7 | bench `+test=latency`, CI at fe817a8 |
 | partition timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | setup +3.6 ps, hold +4.1 ps (scan) on the partition rebuilt here; +9.8 ps and +4.3 ps in release 1.0 | partition sign-off 9, 6c1408c; release part 4, 4d97025 |
-| top timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | not signed off with the present port budgets; in release 1.0, against the block's own clock, setup +2.5 ps, hold +4.7 ps (func and scan), flat across both levels +2.3 ps and +4.7 ps | release top 4 and its `make flat-timing`, 4d97025 (as top sign-off 7) |
-| port budgets | 560 ps (rows), 625 ps (credits) and 500 ps (transport) outside the block, counted from the neighbours' port registers at 590 ps at SS | missed by the flow of 4766ba4 at its global route: inputs' setup -30.0 ps at SS (credits), outputs' hold -80.1 ps at SS and -59.4 ps at FF (transport), placement estimate; met by the new layout after its detailed route and ECO stage, on the flow's own extraction (worst input +37.5 ps of setup at SS, worst output +23.1 ps of hold at FF), and by its final layout in a partial sign-off run, whose setup fails elsewhere by 7.0 ps | top global route 8 (4766ba4) and top ECO 4 (c704f83), `scripts/port_timing.tcl` with `PORT_DB` and `PORT_SPEF`; top sign-off 9 (1f37349) |
+| top timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | setup +4.5 ps, hold +4.8 ps (func and scan), flat across both levels +3.8 ps and +4.4 ps; in release 1.0, against the block's own clock, setup +2.5 ps, hold +4.7 ps | top sign-off 10 and its `make flat-timing`, 5eb4bd4; release top 4, 4d97025 |
+| port budgets | 560 ps (rows), 625 ps (credits) and 500 ps (transport) outside the block, counted from the neighbours' port registers at 590 ps at SS | met at SS, TT and FF: worst input +37.5 ps of setup at SS (rows), worst output +23.1 ps of hold at FF (`row0_tready`); missed by the flow of 4766ba4 at its global route (inputs' setup -30.0 ps at SS, outputs' hold -80.1 ps at SS and -59.4 ps at FF, placement estimate) | top sign-off 10 and `scripts/port_timing.tcl` on its extraction, 5eb4bd4; top global route 8, 4766ba4 |
 | top's own logic | at most 24,000 cells, 1.5 times the planned 16,000, buffers and ties aside | 43,655 (47,210 synthesized): open | `signoff run --only size` on `make top-synth`, da015d4 |
-| clock insertion and skew, both levels | at most 590 ps and 100 ps | 419.0 to 501.6 ps, skew 82.6 ps at SS; 263.5 to 331.1 ps, skew 67.6 ps at FF | `make flat-clock` in the release run, 4d97025 |
-| static IR drop | 0.5% partition, 2.5% top | 0.195% partition; 0.82% VDD and 0.92% VSS at the top | release part 4 and release top 4, 4d97025 |
-| DRC, LVS, routing | clean | clean at both levels (the top's deck on 408 of 2,040 windows) | release part 4 and release top 4, 4d97025 |
+| clock insertion and skew, both levels | at most 590 ps and 100 ps | 430.4 to 521.3 ps, skew 90.9 ps at SS; 276.5 to 347.3 ps, skew 70.8 ps at FF | `make flat-clock` on top sign-off 10 and partition sign-off 9, 5eb4bd4 |
+| static IR drop | 0.5% partition, 2.5% top | 0.194% partition; 0.944% VDD and 0.943% VSS at the top | partition sign-off 9 (6c1408c) and top sign-off 10 (5eb4bd4) |
+| DRC, LVS, routing | clean | clean at both levels (the deck on 42 of the partition's 210 windows and 408 of the top's 2,040) | partition sign-off 9 (6c1408c) and top sign-off 10 (5eb4bd4) |
 | partition utilization at start | 53% | 53.2% | partition placement, 5cf894d |
-| cells | about 208,000 placed | 369,035 leaf cells in the flat final netlists of both levels | `make flat-timing` in the release run, 4d97025 |
-| die area | at most 20,250 um² partition, 202,000 um² top | 20,202 um² and 201,957 um² (aspect 1.78) | release part 4 and release top 4, 4d97025 |
-| mutants, coverage | 85% and 70% on control, 90% | top 93.3% and 90%, partition 90% and 100%, 100% of lines and branches; survivors proven equivalent at the partition's ports under the interface's rules (part 14, 15, 16, esp 14, 22, 100) or caught only by `make bench-long` (esp 106) (Kedge-ESP plan, section "Mutant survivors") | release top 4 and release part 4 (4d97025), `make prove-mutants` at f084b3c |
+| cells | about 208,000 placed | 370,828 leaf cells in the flat final netlists of both levels | `make flat-timing` at 5eb4bd4 |
+| die area | at most 20,250 um² partition, 202,000 um² top | 20,202 um² and 201,957 um² (aspect 1.78) | partition sign-off 9 (6c1408c) and top sign-off 10 (5eb4bd4) |
+| mutants, coverage | 85% and 70% on control, 90% | top 93.3% and 90%, partition 90% and 100%, 100% of lines and branches; survivors proven equivalent at the partition's ports under the interface's rules (part 14, 15, 16, esp 14, 22, 100) or caught only by `make bench-long` (esp 106) (Kedge-ESP plan, section "Mutant survivors") | top sign-off 10 and partition sign-off 9, `make prove-mutants` at f084b3c |
 
 ## Tools
 
@@ -51,7 +52,7 @@ It also uses OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosy
 | `make signoff` | both levels from a clean checkout to GDS, the whole `signoff` run of each, and the project's own checks across the hierarchy (outside CI, several hours); `make -j2 signoff` overlaps the two levels' stages; `RECORD=--record` renews `runs/signoff.csv` from the two sign-off runs, and `RECORD=--release` applies the release bars, which compare the figures with that record |
 | `make part-place`, `make top-place` | the partition's and the top's flow through detailed placement (the top's reads the routed partition's views, so it routes the partition first) |
 | `make part-gds`, `make part-signoff` | the partition's back end to GDS, and its whole sign-off run |
-| `make top-gds`, `make top-signoff` | the top's back end to GDS against the routed partition's views (detailed route, the ECO stage of threshold-voltage swaps on the routed database, the mend of the router's last faults, the drive ECO of clones, repeaters and larger drivers that it finds on the mended route, with a route of the changed nets, then the finish), and its whole sign-off run; `DRIVE_ECO=eco_drive` at 4d97025 runs the drive ECO of release 1.0, which names that layout's cells |
+| `make top-gds`, `make top-signoff` | the top's back end to GDS against the routed partition's views (detailed route, the ECO stage of threshold-voltage swaps on the routed database, the mend of the router's last faults, the drive ECO of clones, repeaters and larger drivers that it finds on the mended route, with a route of the changed nets, the clock gate ECO, which swaps the clock gates of registers still short of setup for their RVT twins without moving a wire, then the finish), and its whole sign-off run; `DRIVE_ECO=eco_drive` at 4d97025 runs the drive ECO of release 1.0, which names that layout's cells |
 | `make views` | the hand-off views of both levels in `build/views/` (see below) |
 | `make flat-timing`, `make flat-clock` | timing, clock insertion and skew across both levels' final netlists and SPEF |
 | `make part-scan-shift`, `make top-scan-shift` | scan shift simulation through every chain of the final netlists |
@@ -90,10 +91,12 @@ A view is redone only when the content of one of its inputs changes, and `make v
 
 ## Known weaknesses
 
-Two sign-off items of the top are open, the size check (`signoff/pending`) and the port budgets against the neighbours' clock (section "Status"); the run records give the detail of what follows.
+One sign-off item of the top is open, the size check (`signoff/pending`, section "Status"); the run records give the detail of what follows.
 
 - The test ports' nets run 146 um up a channel without rows, so their slew follows their coupling to the wires beside them. The drive ECO gives all 83 of them 2.5 times the usual spacing; with one net spaced, the next route pushed another to 365.7 ps (`runs/top_drive_eco.rst`). The worst slew of the top is now 312.3 ps against 320 ps.
-- The drive ECO stage finds its edits by rule (`flow/kedge_esp/eco_drive_found.tcl`), which has had no sign-off run on any layout. `flow/kedge_esp/eco_drive.tcl`, the drive ECO of release 1.0, names that layout's cells and runs only at 4d97025 (`DRIVE_ECO=eco_drive`).
+- The drive ECO stage finds its edits by rule (`flow/kedge_esp/eco_drive_found.tcl`). On the present top its setup rule put a repeater on the net of the path that it was made for, and that path lost 3.8 ps (top drive ECO 5); the clock gate ECO after it mended the path. `flow/kedge_esp/eco_drive.tcl`, the drive ECO of release 1.0, names that layout's cells and runs only at 4d97025 (`DRIVE_ECO=eco_drive`).
+- The clock gate ECO (`flow/kedge_esp/eco_skew.tcl`) kept all 15 swaps that it tried, so its undo of a swap that costs setup or hold has not acted on a layout, and no test shows it. Each swap clocks 8 counter registers later: the worst hold of the top, +4.8 ps at FF, is a scan input of one of them.
+- The ECO stage's hold swaps (`flow/kedge_esp/eco.tcl`) keep a driver only while its own setup slack stays above 30 ps, but the script scales that slack to ps twice, so the floor acts as 0 ps; the round's undo on the worst setup slack still holds. On the present top the stage found no hold miss and swapped nothing for hold, so the fault did not act.
 - The flow's stages take the neighbours' offsets from the plan's mean arrival (415, 318 and 264 ps at SS, TT and FF), not from the layout at hand, because their estimated wires put the measured mean far from the extracted one (`runs/top_port_budgets.rst`). Where the built tree's mean differs, the flow over- or under-constrains the inputs and the outputs' hold by the difference, and only sign-off, which measures it, times them exactly. A flow session with both corners gives the outputs' hold the FF offset (111 ps) at SS too, where sign-off applies 175 ps.
 - The router's last faults sat where cells are placed under the grid's via columns (the M7 straps' stacks land on M3 at every rail). The mend stage moves such cells after the route; the floorplan does not yet keep cells out from under the columns.
 - A detailed route of the top takes about 1.5 hours, and any incremental route after it spends 35 to 120 minutes, however few nets are open (the mend 42 minutes and the drive ECO 78 minutes in the release run). The whole `make -j2 signoff` from an empty build folder took 9.1 hours of make time, more than one working session here, so the release run was stopped once and resumed by the same command (`runs/release_attempt.rst`).
@@ -103,6 +106,6 @@ Two sign-off items of the top are open, the size check (`signoff/pending`) and t
 - The router takes the clock trunk's nets onto M2 to M4 in places, though the block holds clock nets above the leaves to M5 to M7; why was not found.
 - The tree stage inserts about 5,300 hold buffers, about 4,400 of them on shift paths that meet hold but lie inside its 10 ps margin (`runs/top_sixth_pass.rst`).
 - `make flat-timing` and `make flat-clock` stop at the first mode and corner that fails; the others are run one at a time with `FLAT_MODES` and `FLAT_CORNERS`.
-- Margins are thin: the partition's worst hold path is a scan input at +4.3 ps (scan, FF), the top's +4.7 ps at FF, and flat timing across the hierarchy reads +4.7 ps; setup at SS is met by 2.5 ps at the top and 2.3 ps flat.
+- Margins are thin: the partition's worst hold path is a scan input at +4.1 ps (partition sign-off 9), the top's +4.8 ps at FF (top sign-off 10), and flat timing across the hierarchy reads +4.4 ps on the same path; setup at SS is met by 4.5 ps at the top and 3.8 ps flat (`make flat-timing` at 5eb4bd4).
 - The mutant proofs rest on the spine keeping the partition's side of the interface (lane rows, grants, slot credits and ticks). `spine_rules` proves that `kedge_esp` keeps it at all eight partitions, with the partitions cut out, and `part_outputs` proves the four rules of the partition's outputs that it assumes, taking the bound on a sealed list's length from `desc_written` by a written step. The spine's proof takes the `ref_clk` toggle to change at most once in 8 core cycles and to be sampled cleanly. With a prescaler of 0, a toggle change that the synchroniser resolves a cycle late, or a `ref_clk` reset shortly after a change, can give two ticks 7 cycles apart, which the tick rule forbids. Joining the spine's proof with the partition's, and the table proofs with `outputs_part`, are short written steps. The `seal_queue` trials reach partition mutant 102's state only at fixed delays that follow the seal pipeline's latency; part 22 is caught by the bench with 2 cycles to spare, and esp 106 only by `make bench-long`, which CI does not run (Kedge-ESP plan, section "Mutant survivors").
 - The fakeram's Liberty view is typical only, so every SRAM timing and power figure is an estimate.
