@@ -168,7 +168,7 @@ $(TOP_DIR)/eco_mend.spef: $(TOP_DIR)/eco_mend.odb
 $(TOP_DIR)/eco_drive.stamp: $(TOP_DIR)/eco_mend.spef flow/kedge_esp/eco_route.tcl
 # The clock gate ECO swaps gates on the drive ECO's route and judges them on its extraction.
 $(TOP_DIR)/eco_drive.spef: $(TOP_DIR)/eco_drive.odb
-$(TOP_DIR)/eco_skew.stamp: $(TOP_DIR)/eco_drive.spef flow/kedge_esp/eco_checks.tcl
+$(TOP_DIR)/eco_skew.stamp: $(TOP_DIR)/eco_drive.spef flow/kedge_esp/eco_checks.tcl flow/kedge_esp/eco_skew_checks.tcl
 
 top-floorplan: $(TOP_DIR)/taps.odb
 top-place: $(TOP_DIR)/detail_place.odb $(TOP_DIR)/placed.png

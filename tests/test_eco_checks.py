@@ -1,4 +1,5 @@
-"""The ECO stage's guard passes threshold-voltage swaps and fails on any change of a footprint."""
+"""The ECO stages' guards: the footprint guard passes threshold-voltage swaps and fails on any change of a
+footprint, and the clock gate ECO's guard passes a swapped clock gate and fails on any other swap."""
 
 import os
 import subprocess
@@ -66,3 +67,44 @@ def test_guard_fails_on_a_new_footprint(tech_dir, tmp_path, case, message):
     assert result.returncode != 0
     assert "GUARD PASS" not in result.stdout
     assert message in result.stdout + result.stderr
+
+
+# The clock gate ECO's guard (flow/kedge_esp/eco_skew_checks.tcl) after one swap
+GATE_EDITS = {
+    "gate_swap": "swap bank_gate ICGx4_ASAP7_75t_L\n",
+    "other_swap": "swap bank_gate ICGx4_ASAP7_75t_L\nswap lane_inv INVx1_ASAP7_75t_L\n",
+}
+
+
+def run_gate_guard(tech_dir, folder, edit):
+    folder.mkdir()
+    script = folder / "gate_guard.tcl"
+    script.write_text(
+        "source flow/common/session.tcl\n"
+        "foreach lef $tech_lefs { read_lef $lef }\n"
+        f"read_verilog {NETLIST}\n"
+        "link_design small_part\n"
+        "source flow/kedge_esp/eco_checks.tcl\n"
+        "source flow/kedge_esp/eco_skew_checks.tcl\n"
+        "proc swap {name master} {\n"
+        "    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]\n"
+        "}\n"
+        "set before [master_state]\n"
+        f"{edit}"
+        "puts \"GATE GUARD PASS [check_only_gates_swapped $before]\"\n")
+    environment = dict(os.environ, TECH_DIR=str(tech_dir))
+    command = ["openroad", "-exit", "-no_init", "-threads", "2", str(script)]
+    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=environment, timeout=600)
+
+
+def test_gate_guard_passes_a_clock_gate_swap(tech_dir, tmp_path):
+    result = run_gate_guard(tech_dir, tmp_path / "gate_swap", GATE_EDITS["gate_swap"])
+    assert result.returncode == 0, result.stdout[-2000:] + result.stderr[-2000:]
+    assert "GATE GUARD PASS {bank_gate ICGx4_ASAP7_75t_L}" in result.stdout
+
+
+def test_gate_guard_fails_on_another_swap(tech_dir, tmp_path):
+    result = run_gate_guard(tech_dir, tmp_path / "other_swap", GATE_EDITS["other_swap"])
+    assert result.returncode != 0
+    assert "GATE GUARD PASS" not in result.stdout
+    assert "lane_inv became INVx1_ASAP7_75t_L, which is no clock gate" in result.stdout + result.stderr

@@ -6,6 +6,7 @@ set_thread_count 8
 source $flow_dir/common/report.tcl
 source $flow_dir/kedge_esp/names.tcl
 source $flow_dir/kedge_esp/eco_checks.tcl
+source $flow_dir/kedge_esp/eco_skew_checks.tcl
 set ::clock_tree_built 1
 open_top_stage $top_dir/eco_drive.odb {SS FF}
 set block [ord::get_db_block]
@@ -103,6 +104,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     puts [format "eco skew round %d: %d endpoints under %.1f ps at SS, setup WNS %.1f ps, hold WNS %.1f ps" \
         $round [llength $end_names] $setup_margin [worst_setup] [worst_hold]]
+    set tried_before [dict size $tried]
     foreach item $end_names {
         lassign $item name slack
         set register [get_cells -of_objects [get_pins $name]]
@@ -154,18 +156,16 @@ for {set round 1} {$round <= 3} {incr round} {
             puts "eco skew: undone $line"
         }
     }
-    if {![llength $end_names]} break
+    # A round that tries no gate ends them: the endpoints left are at gates tried already, or at
+    # none that the rule can swap.
+    if {![llength $end_names] || [dict size $tried] == $tried_before} break
 }
 
 # The stage's guards: nothing moved or grew, every route is kept, and only clock gates changed
 check_footprints_kept $footprints_before
 if {![design_is_routed -verbose]} { error "eco skew: nets lost their routes in the swaps" }
 set channel [open $top_dir/reports/eco_skew_swaps.txt.tmp w]
-dict for {name master} [master_state] {
-    if {[dict get $masters_before $name] eq $master} continue
-    if {![string match ICG* $master]} { error "eco skew: $name became $master" }
-    puts $channel "$name $master"
-}
+foreach item [check_only_gates_swapped $masters_before] { puts $channel [join $item] }
 close $channel
 file rename -force $top_dir/reports/eco_skew_swaps.txt.tmp $top_dir/reports/eco_skew_swaps.txt
 puts "eco skew: [llength $kept] clock gates swapped to RVT"

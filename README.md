@@ -95,7 +95,7 @@ One sign-off item of the top is open, the size check (`signoff/pending`, section
 
 - The test ports' nets run 146 um up a channel without rows, so their slew follows their coupling to the wires beside them. The drive ECO gives all 83 of them 2.5 times the usual spacing; with one net spaced, the next route pushed another to 365.7 ps (`runs/top_drive_eco.rst`). The worst slew of the top is now 312.3 ps against 320 ps.
 - The drive ECO stage finds its edits by rule (`flow/kedge_esp/eco_drive_found.tcl`). On the present top its setup rule put a repeater on the net of the path that it was made for, and that path lost 3.8 ps (top drive ECO 5); the clock gate ECO after it mended the path. `flow/kedge_esp/eco_drive.tcl`, the drive ECO of release 1.0, names that layout's cells and runs only at 4d97025 (`DRIVE_ECO=eco_drive`). `flow/kedge_esp/eco_repair.tcl`, the sizing and buffering ECO of the trials in `runs/top_eco_repair_trial.rst`, is in no make target and no stage reads its database.
-- The clock gate ECO (`flow/kedge_esp/eco_skew.tcl`) kept all 15 swaps that it tried, so its undo of a swap that costs setup or hold has not acted on a layout, and no test shows it. Each swap clocks 8 counter registers later: the worst hold of the top, +4.8 ps at FF, is a scan input of one of them.
+- The clock gate ECO (`flow/kedge_esp/eco_skew.tcl`) kept all 15 swaps that it tried, so its undo of a swap that costs setup or hold has not acted on a layout, and no test shows it; `tests/test_eco_checks.py` shows only its guard, that no cell but a clock gate changed, failing on another swap. Each swap clocks 8 counter registers later: the worst hold of the top, +4.8 ps at FF, is a scan input of one of them.
 - The ECO stage's hold swaps (`flow/kedge_esp/eco.tcl`) keep a driver only while its own setup slack stays above 30 ps, but the script scales that slack to ps twice, so the floor acts as 0 ps; the round's undo on the worst setup slack still holds. On the present top the stage found no hold miss and swapped nothing for hold, so the fault did not act.
 - The flow's stages take the neighbours' offsets from the plan's mean arrival (415, 318 and 264 ps at SS, TT and FF), not from the layout at hand, because their estimated wires put the measured mean far from the extracted one (`runs/top_port_budgets.rst`). Where the built tree's mean differs, the flow over- or under-constrains the inputs and the outputs' hold by the difference, and only sign-off, which measures it, times them exactly. A flow session with both corners gives the outputs' hold the FF offset (111 ps) at SS too, where sign-off applies 175 ps.
 - The router's last faults sat where cells are placed under the grid's via columns (the M7 straps' stacks land on M3 at every rail). The mend stage moves such cells after the route; the floorplan does not yet keep cells out from under the columns.
