@@ -22,32 +22,42 @@ EDITS = {
 }
 
 
-def run_guard(tech_dir, folder, edit):
+# The small netlist in a session of its own, with the ECO guards sourced and a swap procedure,
+# then the given lines
+SESSION = (
+    "source flow/common/session.tcl\n"
+    "foreach lef $tech_lefs { read_lef $lef }\n"
+    f"read_verilog {NETLIST}\n"
+    "link_design small_part\n"
+    "set block [ord::get_db_block]\n"
+    "source flow/kedge_esp/eco_checks.tcl\n"
+    "source flow/kedge_esp/eco_skew_checks.tcl\n"
+    "proc swap {name master} {\n"
+    "    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]\n"
+    "}\n")
+
+
+def run_session(tech_dir, folder, lines):
     folder.mkdir()
-    script = folder / "guard.tcl"
-    script.write_text(
-        "source flow/common/session.tcl\n"
-        "foreach lef $tech_lefs { read_lef $lef }\n"
-        f"read_verilog {NETLIST}\n"
-        "link_design small_part\n"
-        "set block [ord::get_db_block]\n"
+    script = folder / "session.tcl"
+    script.write_text(SESSION + lines)
+    environment = dict(os.environ, TECH_DIR=str(tech_dir))
+    command = ["openroad", "-exit", "-no_init", "-threads", "2", str(script)]
+    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=environment, timeout=600)
+
+
+def run_guard(tech_dir, folder, edit):
+    return run_session(tech_dir, folder,
         "set x 0\n"
         "foreach inst [$block getInsts] {\n"
         "    $inst setLocation $x 0\n"
         "    $inst setPlacementStatus PLACED\n"
         "    incr x 5000\n"
         "}\n"
-        "source flow/kedge_esp/eco_checks.tcl\n"
-        "proc swap {name master} {\n"
-        "    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]\n"
-        "}\n"
         "set before [footprint_state]\n"
         f"{edit}"
         "check_footprints_kept $before\n"
         "puts \"GUARD PASS\"\n")
-    environment = dict(os.environ, TECH_DIR=str(tech_dir))
-    command = ["openroad", "-exit", "-no_init", "-threads", "2", str(script)]
-    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=environment, timeout=600)
 
 
 @pytest.mark.parametrize("case", ["unchanged", "vt_swap"])
@@ -77,24 +87,10 @@ GATE_EDITS = {
 
 
 def run_gate_guard(tech_dir, folder, edit):
-    folder.mkdir()
-    script = folder / "gate_guard.tcl"
-    script.write_text(
-        "source flow/common/session.tcl\n"
-        "foreach lef $tech_lefs { read_lef $lef }\n"
-        f"read_verilog {NETLIST}\n"
-        "link_design small_part\n"
-        "source flow/kedge_esp/eco_checks.tcl\n"
-        "source flow/kedge_esp/eco_skew_checks.tcl\n"
-        "proc swap {name master} {\n"
-        "    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]\n"
-        "}\n"
+    return run_session(tech_dir, folder,
         "set before [master_state]\n"
         f"{edit}"
         "puts \"GATE GUARD PASS [check_only_gates_swapped $before]\"\n")
-    environment = dict(os.environ, TECH_DIR=str(tech_dir))
-    command = ["openroad", "-exit", "-no_init", "-threads", "2", str(script)]
-    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=environment, timeout=600)
 
 
 def test_gate_guard_passes_a_clock_gate_swap(tech_dir, tmp_path):
