@@ -75,7 +75,7 @@ $(HANDOFF_DIR)/work/$(1)/sdc_$(2).stamp: $(VIEW_SOURCE_$(1))/final.odb $(VIEW_SO
         $(VIEW_SOURCE_$(1))/final.v constraints/$(1).$(2).sdc \
         $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(block)/$(notdir $(block)).lef \
             $(foreach corner,$(HANDOFF_CORNERS),$(block)/$(notdir $(block))_$(corner).lib)) \
-        flow/views/sdc.tcl flow/views/sdc_check.tcl $(HANDOFF_SESSION) FORCE
+        flow/views/sdc.tcl flow/views/sdc_offsets.tcl flow/views/sdc_check.tcl $(HANDOFF_SESSION) FORCE
 	$$(content_stamp)
 
 $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: $(HANDOFF_DIR)/work/$(1)/sdc_$(2).stamp

@@ -208,6 +208,7 @@ counter    endpoint before, ps  its setup, ps       its hold, ps
 With the drive ECO's extraction read again after the swaps, the stage ends at setup +4.5 ps, TNS 0 and hold +4.8 ps (``scan_en`` free); one endpoint is left under 5 ps, whose gate had been tried.
 The finish (117 s) and GDS (20 s) ran again, and the finish's own extraction reads setup +4.5 ps, hold +1.7 ps and no slew or capacitance miss.
 The routed picture is unchanged in ``runs/kedge_esp_routed_ports.png``: the picture made from the new finish, reduced in the same way, is the same image.
+At b0cc8ae the stage's guard, that no cell but a clock gate changed, became a procedure of its own with a test, and its rounds end once a round tries no new gate; run again by make (888 s), it ended after two rounds with the same 15 swaps and wrote a database identical byte for byte, so the finish was not redone.
 
 Top sign-off 10
 ---------------

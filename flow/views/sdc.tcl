@@ -27,11 +27,10 @@ foreach {call clock} [regexp -all -inline {\[at_mean_arrival ([^]\s]+)\]} $text]
 
 # The neighbours' offsets are worked out from our own mean arrival as the SDC is read. The copy
 # keeps the values found here at all three corners.
+source [file dirname [info script]]/sdc_offsets.tcl
 if {[info exists ::input_offset]} {
-    set pattern {\nset neighbour_arrival .*? input_offset output_offset\n}
-    set values [format "\n# Neighbours' offsets at SS and FF on the final layout\nset input_offset %.1f\nset output_offset %.1f\n" \
-        $::input_offset $::output_offset]
-    if {[regsub $pattern $text $values text] != 1} { error "$sdc: the neighbours' offsets are not worked out in one block" }
+    if {[catch {offsets_as_numbers $text $::input_offset $::output_offset} result]} { error "$sdc: $result" }
+    set text $result
     puts [format "port delays moved by %.1f ps on inputs and %.1f ps on output hold" $::input_offset $::output_offset]
 }
 

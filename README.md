@@ -73,6 +73,7 @@ Each set holds the GDS, the LEF abstract, Liberty at SS, TT and FF, the netlist,
 How each view is written and what the chip team needs besides (clocks, port budgets, resets, scan, supplies) is in the Kedge-ESP integration notes, section "Hand-off views".
 Every view is written under a temporary name and kept only when its check passes: each Liberty file must hold exactly the netlist's ports with their directions, the LEF every port as a pin with a shape and the die size of the database, each SDC must read on the netlist without a warning, and any SLVT cell or unreadable GDS fails the Vt mix.
 `tests/test_views.py` and `tests/test_vt_mix_gds.py` show these checks failing on bad inputs.
+The top's functional SDC keeps the neighbours' offsets in its hand-off copy as two numbers; `tests/test_sdc_offsets.py` runs the SDC's rule for the offsets on stand-in mean arrivals and the substitution on the SDC's text, and shows each failing on a bad input (an unknown corner, no block or two).
 A view is redone only when the content of one of its inputs changes, and `make views` first brings the final files up to date, which can start the flow.
 
 ## Layout of the repository
