@@ -255,6 +255,6 @@ On the outputs of top sign-off 10 and partition sign-off 9, at 5eb4bd4:
 * ``make flat-timing`` over 370,828 leaf cells: FLAT TIMING PASS in both modes at SS and FF. Setup is met by 3.8 ps in the functional mode at SS, on the path that sign-off reads at +4.5 ps, and hold by 4.4 ps at FF in both modes, on the scan input of ``u_arbiter/g_credit[29].count[5]`` that sign-off reads at +4.8 ps.
 * ``make flat-clock``: FLAT CLOCK PASS in both modes at SS and FF. Insertion is 430.4 to 521.3 ps and skew 90.9 ps at SS, 276.5 to 347.3 ps and 70.8 ps at FF. The top's tree reaches the eight partition clock pins at 268.1 to 283.7 ps at SS, up to 43.7 ps over its planned 240 ps share, and the partitions' trees take up to 237.5 ps more.
 * ``make part-clock`` on the partition's final layout: 197.5 to 264.1 ps of insertion and 66.6 ps of skew at SS.
-* ``make views``: both levels' hand-off views, each checked as it is written, and VT MIX PASS at both levels: the top's own cell holds 32,480 RVT and 25,004 LVT cells and no SLVT, the partition 29,284 RVT and 9,880 LVT. The top's hand-off functional SDC keeps the offsets as 163.2 ps on inputs and 100.9 ps on output hold.
+* ``make views``: both levels' hand-off views, each checked as it is written, and VT MIX PASS at both levels: the top's own cell holds 32,480 RVT and 25,004 LVT cells and no SLVT, the partition 29,284 RVT and 9,880 LVT. The top's hand-off functional SDC keeps the offsets as 163.2 ps on inputs and 100.9 ps on output hold. At 7911f6f, with the substitution made a procedure, ``make views`` wrote the four hand-off SDCs again with the same bytes.
 
 Skew across both levels grew from 82.6 ps in release 1.0 to 90.9 ps at SS, against the limit of 100 ps; the swapped clock gates are not at either end of it (the latest sink is in ``u_part7``, the earliest ``u_reset.part_rst_n[4]``).
