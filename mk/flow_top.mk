@@ -161,7 +161,7 @@ $(TOP_DIR)/route.spef: $(TOP_DIR)/route.odb
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.spef flow/kedge_esp/eco_checks.tcl flow/kedge_esp/eco_apply.tcl
 # The mend moves the cells at the route's faults and routes their nets again.
 $(TOP_DIR)/reports/route_drc.rpt: $(TOP_DIR)/route.odb
-$(TOP_DIR)/eco_mend.stamp: $(TOP_DIR)/reports/route_drc.rpt flow/kedge_esp/eco_route.tcl
+$(TOP_DIR)/eco_mend.stamp: $(TOP_DIR)/reports/route_drc.rpt flow/kedge_esp/eco_route.tcl flow/kedge_esp/eco_mend_steps.tcl
 # The drive ECO sizes, clones and buffers on the mended route and routes the changed nets again;
 # it reads the mend's extracted parasitics for its report of the state before.
 $(TOP_DIR)/eco_mend.spef: $(TOP_DIR)/eco_mend.odb
