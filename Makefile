@@ -8,10 +8,12 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 # Every OpenROAD run starts with address-space layout randomisation off (setarch -R), so that no
-# result can follow a random heap base. The one stage seen to differ between runs, the partition's
-# clock tree, gave the same database with and without it; its result followed the environment
-# that OpenROAD ran in (the value of HOME), not the checkout's path (runs/release_attempt.rst).
-OPENROAD ?= setarch -R openroad
+# result can follow a random heap base, and in one fixed environment (scripts/fixed_env.sh). The
+# one stage seen to differ between runs, the partition's clock tree, gave the same database with
+# and without randomisation; its result followed the environment that OpenROAD ran in (the value
+# of HOME), not the checkout's path or the machine (runs/release_attempt.rst,
+# runs/top_mend_rounds.rst).
+OPENROAD ?= scripts/fixed_env.sh setarch -R openroad
 export FLOW_HOME ?= /opt/orfs/flow
 
 include $(wildcard mk/*.mk)

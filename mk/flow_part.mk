@@ -61,7 +61,7 @@ part-synth: $(PART_DIR)/synth.v
 # Own stages
 # Each stage reads the database of the one before and writes its own. A stage is redone when
 # its script, the shared Tcl, the constraints, the set-up or the database before it changes.
-PART_COMMON = $(wildcard flow/common/*.tcl) constraints/kedge_part.func.sdc $(TECH_DIR)/tech.tcl
+PART_COMMON = $(wildcard flow/common/*.tcl) constraints/kedge_part.func.sdc $(TECH_DIR)/tech.tcl scripts/fixed_env.sh
 PART_STAGES = floorplan macros pins taps pdn scan global_place repair detail_place
 PART_OPENROAD = $(OPENROAD) -exit -no_init -threads $(PART_THREADS)
 

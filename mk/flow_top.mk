@@ -36,7 +36,8 @@ FINAL_VIEWS := $(TOP_DIR)/part_views_final
 
 # $(1) view folder, $(2) partition database, $(3) its SPEF or nothing
 define view_set
-$(1)/abstract.stamp: $(2) flow/part_views/abstract.tcl flow/common/session.tcl $(TECH_DIR)/tech.tcl FORCE
+$(1)/abstract.stamp: $(2) flow/part_views/abstract.tcl flow/common/session.tcl $(TECH_DIR)/tech.tcl \
+        scripts/fixed_env.sh FORCE
 	$$(top_stamp)
 
 $(1)/kedge_part.lef: $(1)/abstract.stamp
@@ -50,7 +51,7 @@ endef
 # $(1) view folder, $(2) partition database, $(3) its SPEF or nothing, $(4) corner
 define view_corner
 $(1)/timing_$(4).stamp: $(2) $(3) flow/part_views/timing_model.tcl flow/common/session.tcl \
-        constraints/kedge_part.func.sdc $(TECH_DIR)/tech.tcl FORCE
+        constraints/kedge_part.func.sdc $(TECH_DIR)/tech.tcl scripts/fixed_env.sh FORCE
 	$$(top_stamp)
 
 $(1)/kedge_part_$(4).lib: $(1)/timing_$(4).stamp
@@ -107,7 +108,7 @@ top-synth: $(TOP_DIR)/synth.v
 # its script, the shared Tcl, the constraints, the set-up, its partition views or the database
 # before it changes.
 TOP_COMMON = $(wildcard flow/common/*.tcl) flow/kedge_esp/session.tcl flow/kedge_esp/sizes.tcl \
-             constraints/kedge_esp.func.sdc $(TECH_DIR)/tech.tcl
+             constraints/kedge_esp.func.sdc $(TECH_DIR)/tech.tcl scripts/fixed_env.sh
 TOP_PLACED_STAGES = floorplan partitions pins pdn taps scan global_place repair detail_place stitch
 TOP_FINAL_STAGES = cts global_route route eco eco_mend eco_drive eco_skew finish
 

@@ -7,7 +7,8 @@ HANDOFF_DIR := $(BUILD)/views
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func scan
 HANDOFF_OPENROAD = $(OPENROAD) -exit -no_init -threads 4
-HANDOFF_SESSION = flow/views/session.tcl scripts/annotation.tcl flow/views/check_views.py flow/common/session.tcl $(TECH_DIR)/tech.tcl
+HANDOFF_SESSION = flow/views/session.tcl scripts/annotation.tcl flow/views/check_views.py flow/common/session.tcl $(TECH_DIR)/tech.tcl \
+    scripts/fixed_env.sh
 
 # Final files of each level
 # A level can be pointed at a copy of its final files: make views-kedge_part VIEW_SOURCE_kedge_part=FOLDER
