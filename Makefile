@@ -12,7 +12,7 @@ PYTHON ?= python3
 # one stage seen to differ between runs, the partition's clock tree, gave the same database with
 # and without randomisation; its result followed the environment that OpenROAD ran in (the value
 # of HOME), not the checkout's path or the machine (runs/release_attempt.rst,
-# runs/top_mend_rounds.rst).
+# runs/clean_checkout.rst).
 OPENROAD ?= scripts/fixed_env.sh setarch -R openroad
 export FLOW_HOME ?= /opt/orfs/flow
 

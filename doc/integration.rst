@@ -9,6 +9,7 @@ Release 1.0 signed off both levels under its own constraints and limits.
 The present top layout is laid out against the port budgets counted from the neighbours' clock, through the ECO stage's threshold-voltage swaps, the mend of the router's last faults, the drive ECO of repeaters, larger drivers, load splits and spaced test port wires, and the clock gate ECO (top finish 8).
 Its whole sign-off run (top sign-off 10) passes every check but the size check, which is open (section "Open items"), so the top is not signed off.
 The present partition layout is the rebuild of release 1.0's flow on this machine, which passed its whole sign-off run (partition sign-off 9).
+Both present layouts were built with OpenROAD in the caller's environment. The flow now runs OpenROAD in one fixed environment, in which the partition's clock tree is release 1.0's and differs from the present partition's, so the flow at main builds other layouts than these; the top's layout in that environment has not been routed or signed off (run record "A clean checkout: the mend stage, and one fixed environment").
 Every figure below is read on these layouts unless it says otherwise.
 Runs are named as in the run table of Kedge-ESP runs, and the tables give times in ps.
 
@@ -320,4 +321,4 @@ The margins below are those of the present layouts, and the README's section "Kn
 * Every SRAM timing and power figure rests on the fakeram's typical-only Liberty view and is an estimate.
 * With a prescaler of 0 the block makes one tick per ``ref_clk`` period, and a period a little under 8 core cycles, a toggle change that the synchroniser resolves a cycle late, or a ``ref_rst_n`` shortly after a change can bring two ticks 7 cycles apart, against the 8 that the partition interface states.
   Each partition registers every tick and counts it, so no tick is lost, but the formal proof of the spine (``spine_rules``) holds only under clean sampling and a period of 8 cycles or more (Kedge-ESP plan, section "Mutant survivors").
-* The views are those of the present layouts, whose top is not signed off while the size check is open. OpenROAD's results follow the environment that it runs in, so ``make views`` after a rebuild under another environment can give other layouts and views (README, "Known weaknesses").
+* The views are those of the present layouts, whose top is not signed off while the size check is open. OpenROAD's results follow the environment that it runs in; the flow now runs it in one fixed environment, other than the one in which these layouts were built, so ``make views`` after a rebuild at main gives the views of other layouts (README, "Known weaknesses").

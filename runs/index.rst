@@ -96,6 +96,7 @@ top sign-off 9        1f37349   slack, clocks, electr.  -7.0      -12.7       +4
 top clock gate ECO 1  5eb4bd4   clock gate ECO          +4.5      0           +4.8      --        0       15 gates to RVT, no wire moved
 top finish 8          5eb4bd4   GDS, extracted (own)    +4.5      0           +1.7      0         0       0 slew, see top_port_budgets.rst
 top sign-off 10       5eb4bd4   GDS, whole signoff      +4.5      0           +4.8      0         0       OPEN: 28 pass, size open
+partition clock tree  329cd69   clock tree, repaired    +7.2      0           +5.7      --        --      fixed env., 13,595 mirrored
 ====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:
@@ -117,5 +118,6 @@ Records:
 * top_drive_eco.rst, the drive ECO on the mended sixth pass (a clone of bus 0's final OR, repeaters, larger drivers, a split net and spaced test port wires), its four runs and the whole sign-off runs on it.
 * release_attempt.rst, four runs of make signoff from an empty build folder, what the clock tree stage follows (the environment, not the checkout path or randomisation), and the fourth run on a new machine, which is the release run of release 1.0.
 * top_port_budgets.rst, the size bar at the planned cells, the port budgets counted from the neighbours' clock, the rebuild of both levels on a new machine, the release flow's global route against the new budgets, and the new top through its clock gate ECO, its whole sign-off run and the checks across both levels.
+* clean_checkout.rst, what the top's mend stage stopped on from a clean checkout, the mend in rounds and its tests, and the flow's OpenROAD runs in one fixed environment, which gives every caller the same partition clock tree, that of release 1.0.
 
 The partition's clock tree reads 293 ps of insertion at SS against its 340 ps share, and 65 ps of skew (scripts/clock_tree.tcl on the tree with estimated parasitics).

@@ -15,6 +15,13 @@ The top's whole sign-off run on the present layout ends SIGNOFF OPEN: every chec
 - The locked limits plan the hand-off sheet's 16,000 cells for the top's own logic and 24,000 for the partition. The top's size check fails with 43,655 cells, buffers and ties aside, against its bar of 24,000: its eight slot FIFOs alone take 25,480 of its 47,210 synthesized cells, and the sheet's estimate leaves them out. The partition passes (28,360 cells against 36,000).
 - The functional SDC counts the port budgets from the neighbours' port registers, clocked at 590 ps at SS, instead of from the block's own mean arrival, which top sign-off 7 read 175 ps earlier. The flow of 4766ba4, rebuilt here to the top's global route, fails the new budgets there (row and credit inputs at SS, transport and `rowN_tready` outputs' hold). The top is laid out again with them (c704f83), through the ECO stage's threshold swaps, the mend of the route's 3 faults and the drive ECO by rule, which left setup at -7.0 ps on three arbiter credit counters. The clock gate ECO (5eb4bd4) swaps the clock gates of 15 credit counters for their RVT twins, which moves no wire and clocks those counters later, and takes setup to +4.5 ps. Top sign-off 10 passes every timing check on that layout: setup +4.5 ps at SS, hold +4.8 ps at FF and output hold +23.1 ps at FF (`row0_tready`); on its extraction `scripts/port_timing.tcl` reads the worst input at +37.5 ps of setup at SS (rows).
 
+From a clean checkout of de51981, `make -j2 signoff` was seen to stop in the top's mend stage on two other machines, with no sign-off of the top (`runs/clean_checkout.rst`). The stage's log was not at hand, so its message was not read; the mend of that commit stopped on any route whose faults had no cell of their nets within a micron, or named a supply net alone. Two changes follow:
+
+- The mend works in rounds (63d6ee5): it moves the cells near a fault, routes every net that a fault names again, and carries the faults that it cannot clear to sign-off instead of stopping. `tests/test_eco_mend.py` shows it on small routed layouts.
+- Every OpenROAD run of the flow goes through one fixed environment (`scripts/fixed_env.sh`, 329cd69). Called with `HOME=/root` and with an empty `HOME`, the partition's clock tree stage then gives the same database, that of release 1.0 (13,595 mirrored cells), where the caller's environment had given 13,596 or 13,597.
+
+The top's present layout, that of top sign-off 10 and of every top figure below, was built in the caller's environment on another partition (13,596 mirrored cells), so the flow at main no longer builds it. The top built in the fixed environment has not yet been routed, mended or signed off, so it is not yet known whether `make -j2 signoff` from a clean checkout now ends with a sign-off of the top.
+
 The build folder of the release run was lost with its machine, so both levels were rebuilt here from an empty folder.
 On this machine the partition's clock tree stage gives another layout than the signed-off one (13,596 mirrored cells against 13,595), and that rebuilt partition passes its whole sign-off run (SIGNOFF PASS, 29 checks, record 16 of 16; setup +3.6 ps, hold +4.1 ps).
 The RTL is frozen; the one change since the freeze groups the egress buses by spine half (004b6c5, design review DR-21).
@@ -49,7 +56,7 @@ It also uses OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosy
 | command | what it does |
 |---|---|
 | `make check` | the test command that CI runs: locked limits, design and bench of both levels, mutants at the top, the model and own-check tests, the partition flow through placement and scan stitching with its checks, early sign-off of both levels, the floorplan and scan settings check, and the Vt mix of both netlists |
-| `make signoff` | both levels from a clean checkout to GDS, the whole `signoff` run of each, and the project's own checks across the hierarchy (outside CI, several hours); `make -j2 signoff` overlaps the two levels' stages; `RECORD=--record` renews `runs/signoff.csv` from the two sign-off runs, and `RECORD=--release` applies the release bars, which compare the figures with that record |
+| `make signoff` | both levels from a clean checkout to GDS, every OpenROAD run in one fixed environment (`scripts/fixed_env.sh`), the whole `signoff` run of each, and the project's own checks across the hierarchy (outside CI, several hours); `make -j2 signoff` overlaps the two levels' stages; `RECORD=--record` renews `runs/signoff.csv` from the two sign-off runs, and `RECORD=--release` applies the release bars, which compare the figures with that record |
 | `make part-place`, `make top-place` | the partition's and the top's flow through detailed placement (the top's reads the routed partition's views, so it routes the partition first) |
 | `make part-gds`, `make part-signoff` | the partition's back end to GDS, and its whole sign-off run |
 | `make top-gds`, `make top-signoff` | the top's back end to GDS against the routed partition's views (detailed route, the ECO stage of threshold-voltage swaps on the routed database, the mend of the router's last faults, the drive ECO of clones, repeaters and larger drivers that it finds on the mended route, with a route of the changed nets, the clock gate ECO, which swaps the clock gates of registers still short of setup for their RVT twins without moving a wire, then the finish), and its whole sign-off run; `DRIVE_ECO=eco_drive` at 4d97025 runs the drive ECO of release 1.0, which names that layout's cells |
@@ -100,8 +107,9 @@ One sign-off item of the top is open, the size check (`signoff/pending`, section
 - The ECO stage's hold swaps (`flow/kedge_esp/eco.tcl`) keep a driver only while its own setup slack stays above 30 ps, but the script scales that slack to ps twice, so the floor acts as 0 ps; the round's undo on the worst setup slack still holds. On the present top the stage found no hold miss and swapped nothing for hold, so the fault did not act.
 - The flow's stages take the neighbours' offsets from the plan's mean arrival (415, 318 and 264 ps at SS, TT and FF), not from the layout at hand, because their estimated wires put the measured mean far from the extracted one (`runs/top_port_budgets.rst`). Where the built tree's mean differs, the flow over- or under-constrains the inputs and the outputs' hold by the difference, and only sign-off, which measures it, times them exactly. A flow session with both corners gives the outputs' hold the FF offset (111 ps) at SS too, where sign-off applies 175 ps.
 - The router's last faults sat where cells are placed under the grid's via columns (the M7 straps' stacks land on M3 at every rail). The mend stage moves such cells after the route; the floorplan does not yet keep cells out from under the columns.
+- The mend stage's rounds have run only on the small layouts of `tests/test_eco_mend.py`, not on a routed top. No test shows the placer leaving a cell in place or failing. Faults that the mend cannot clear stay in the layout for sign-off to judge, and a round that leaves more faults than it was given is kept, not undone (`runs/clean_checkout.rst`).
 - A detailed route of the top takes about 1.5 hours, and any incremental route after it spends 35 to 120 minutes, however few nets are open (the mend 42 minutes and the drive ECO 78 minutes in the release run). The whole `make -j2 signoff` from an empty build folder took 9.1 hours of make time, more than one working session here, so the release run was stopped once and resumed by the same command (`runs/release_attempt.rst`).
-- The flow repeats bit for bit in the same environment, with or without address-space layout randomisation and at any checkout path tried, but OpenROAD's result follows the contents of its environment: with `HOME` changed alone, the partition's clock tree stage mirrored two other cells than the signed-off build, made with `HOME=/root`, and with a minimal fixed environment one other (`runs/release_attempt.rst`). A layout rebuilt in another environment can therefore differ from the signed-off one. On the machine that replaced the release run's, with `HOME=/root`, the partition's clock tree stage mirrored 13,596 cells, so the partition was rebuilt as another layout, which passed its own whole sign-off run (`runs/top_port_budgets.rst`). Running every stage in one fixed environment would give every user the same layouts; the rebuild here still runs in the caller's environment. The drive ECO that finds its edits by rule, now the stage's default, derived nearly the same edits on release 1.0's mended route, and a run by hand on 6 threads routed them with no fault and read setup +3.9 ps and hold +4.7 ps on its own extraction; no sign-off has been run on it (`runs/top_drive_eco.rst`).
+- The flow repeats bit for bit in the same environment, with or without address-space layout randomisation and at any checkout path tried, but OpenROAD's result follows the contents of its environment: with `HOME` changed alone, the partition's clock tree stage mirrored other cells (`runs/release_attempt.rst`), and the same environment gave the same tree on two machines (`runs/clean_checkout.rst`). Every OpenROAD run of the flow now goes through one fixed environment (`scripts/fixed_env.sh`), which gave the same tree for two callers' environments and the tree of release 1.0. The wrapper passes on only the variables that the flow's scripts read; `tests/test_fixed_env.py` fails when a Tcl file under `flow/` or `scripts/` reads a variable as `env(NAME)` that the wrapper does not list, and a read in another form is not found. Synthesis runs in ORFS's make in the caller's environment, and its netlists were the same in every environment tried. The present layouts of the top and of the partition rebuilt before 329cd69 were made in the caller's environment, and the flow at main builds others. The drive ECO that finds its edits by rule, now the stage's default, derived nearly the same edits on release 1.0's mended route, and a run by hand on 6 threads routed them with no fault and read setup +3.9 ps and hold +4.7 ps on its own extraction; no sign-off has been run on it (`runs/top_drive_eco.rst`).
 - The mend stage's database in the signed-off pass came from a trial run of the committed commands in a folder of its own; the release run then ran every stage by make, with the same figures (`runs/release_attempt.rst`).
 - The egress grouping took the spine's centre cut from 1,773 to 976 nets, still above the 875 that the plan's spine holds at half of the tracks (`runs/top_sixth_pass.rst`).
 - The router takes the clock trunk's nets onto M2 to M4 in places, though the block holds clock nets above the leaves to M5 to M7; why was not found.
