@@ -15,15 +15,10 @@ The top's whole sign-off run on the present layout ends SIGNOFF OPEN: every chec
 - The locked limits plan the hand-off sheet's 16,000 cells for the top's own logic and 24,000 for the partition. The top's size check fails with 43,655 cells, buffers and ties aside, against its bar of 24,000: its eight slot FIFOs alone take 25,480 of its 47,210 synthesized cells, and the sheet's estimate leaves them out. The partition passes (28,360 cells against 36,000).
 - The functional SDC counts the port budgets from the neighbours' port registers, clocked at 590 ps at SS, instead of from the block's own mean arrival, which top sign-off 7 read 175 ps earlier. The flow of 4766ba4, rebuilt here to the top's global route, fails the new budgets there (row and credit inputs at SS, transport and `rowN_tready` outputs' hold). The top is laid out again with them (c704f83), through the ECO stage's threshold swaps, the mend of the route's 3 faults and the drive ECO by rule, which left setup at -7.0 ps on three arbiter credit counters. The clock gate ECO (5eb4bd4) swaps the clock gates of 15 credit counters for their RVT twins, which moves no wire and clocks those counters later, and takes setup to +4.5 ps. Top sign-off 10 passes every timing check on that layout: setup +4.5 ps at SS, hold +4.8 ps at FF and output hold +23.1 ps at FF (`row0_tready`); on its extraction `scripts/port_timing.tcl` reads the worst input at +37.5 ps of setup at SS (rows).
 
-From a clean checkout of de51981, `make -j2 signoff` was seen to stop in the top's mend stage on two other machines, with no sign-off of the top (`runs/clean_checkout.rst`). The stage's log was not at hand, so its message was not read; the mend of that commit stopped on any route whose faults had no cell of their nets within a micron, or named a supply net alone. Two changes follow:
-
-- The mend works in rounds (63d6ee5): it moves the cells near a fault, routes every net that a fault names again, and carries the faults that it cannot clear to sign-off instead of stopping. `tests/test_eco_mend.py` shows it on small routed layouts.
-- Every OpenROAD run of the flow goes through one fixed environment (`scripts/fixed_env.sh`, 329cd69). Called with `HOME=/root` and with an empty `HOME`, the partition's clock tree stage then gives the same database, that of release 1.0 (13,595 mirrored cells), where the caller's environment had given 13,596 or 13,597.
-
-The top's present layout, that of top sign-off 10 and of every top figure below, was built in the caller's environment on another partition (13,596 mirrored cells), so the flow at main no longer builds it. The top built in the fixed environment has not yet been routed, mended or signed off, so it is not yet known whether `make -j2 signoff` from a clean checkout now ends with a sign-off of the top.
+Every OpenROAD run of the flow goes through one fixed environment (`scripts/fixed_env.sh`), so the layouts no longer follow the caller's environment as far as it was tried: called with `HOME=/root` and with an empty `HOME` and one more variable, the partition's clock tree stage gives the same database, that of release 1.0 (13,595 mirrored cells). The top's present layout, that of top sign-off 10 and of every top figure below, was built in the caller's environment on another partition (13,596 mirrored cells), and the flow at main builds another top, which has not yet been routed, mended or signed off. Whether `make -j2 signoff` from a clean checkout ends with a sign-off of the top is therefore not known (`runs/clean_checkout.rst`). The mend stage clears what router faults it can in up to three rounds and leaves the rest in the layout for sign-off to judge; `tests/test_eco_mend.py` shows it on small routed layouts.
 
 The build folder of the release run was lost with its machine, so both levels were rebuilt here from an empty folder.
-On this machine the partition's clock tree stage gives another layout than the signed-off one (13,596 mirrored cells against 13,595), and that rebuilt partition passes its whole sign-off run (SIGNOFF PASS, 29 checks, record 16 of 16; setup +3.6 ps, hold +4.1 ps).
+On the machine of top sign-off 10, in the caller's environment, the partition's clock tree stage gave another layout than the signed-off one (13,596 mirrored cells against 13,595), and that rebuilt partition passes its whole sign-off run (SIGNOFF PASS, 29 checks, record 16 of 16; setup +3.6 ps, hold +4.1 ps).
 The RTL is frozen; the one change since the freeze groups the egress buses by spine half (004b6c5, design review DR-21).
 Each figure below names its run in the run table (`runs/index.rst`); the run records in `runs/` tell the story of each pass.
 The rows of release 1.0 hold under the constraints and limits of 4d97025 only.
