@@ -34,21 +34,23 @@ On a route whose faults each have a cell within a micron, the first round does w
 
 ``tests/test_eco_mend.py`` runs the procedures on two small layouts of ``tests/cases/mend_small.v`` (four flops and three inverters), placed and routed in the test: a roomy one routed without faults, to which each case adds a written fault, and a crowded one routed for one iteration below its M5 pins, which leaves one short between ``clk`` and ``q`` at a pin on the die's edge.
 
-=====================================================  ==========================================  ===============
-case                                                   result                                      old rule put back
-=====================================================  ==========================================  ===============
-fault at the pin of ``i2``                             ``i2`` moved, 1 fault before, 0 after        passes
-short far from every cell of ``n4`` and ``clk``        both nets routed again, 0 after              fails
-fault naming ``VDD`` alone                             carried: 1 left, nothing routed              fails
-``VDD`` fault beside the fault at ``i2``'s pin          ``i2`` moved, 2 before, 1 left               (added later)
-the crowded layout's own router fault                  nets routed again, 0 after                   fails
-a net that the database does not hold                  stops, naming the net                        passes
-a report line without its box                          stops: 2 violations, 1 read                  passes
-=====================================================  ==========================================  ===============
+===============================================  =========================================  =================
+case                                             result                                     old rule put back
+===============================================  =========================================  =================
+fault at the pin of ``i2``                       ``i2`` moved, 1 fault before, 0 after      passes
+short far from every cell of ``n4`` and ``clk``  both nets routed again, 0 after            fails
+fault naming ``VDD`` alone                       carried: 1 left, nothing routed            fails
+``VDD`` fault beside the fault at ``i2``'s pin   ``i2`` moved, 2 before, 1 left             (added later)
+fault at ``i2``'s pin, every free site blocked   placer fails (DPL-0036), ``i2`` put back,  (added later)
+                                                 ``n3`` routed again, 0 after
+the crowded layout's own router fault            nets routed again, 0 after                 fails
+a net that the database does not hold            stops, naming the net                      passes
+a report line without its box                    stops: 2 violations, 1 read                passes
+===============================================  =========================================  =================
 
 "Old rule put back" is mend_plan with de51981's stop on no cell within a micron added again: three of the six cases of the first version failed.
 With the carried faults dropped from a round's result, the first six cases passed; the case of a ``VDD`` fault beside a mended one was added, and it fails on that change.
-No case shows the placer leaving a cell in place or failing; those branches are untested.
+The case of a placer with no free site was added last; with the placer's failure no longer caught, it fails on DPL-0036. No case shows the placer succeeding but leaving a cell in place, and that branch is untested.
 
 The crowded layout is mended in M2 to M5.
 Mended in M2 to M4, below its pins, the router stopped with ``[ERROR DRT-0415] Net d already has routes`` on every try; the top's stages route in M2 to M7, the layers of all its pins.

@@ -1,9 +1,9 @@
 """The mend of the detailed router's faults (flow/kedge_esp/eco_mend_steps.tcl) on two small routed
 layouts of tests/cases/mend_small.v: a roomy one without faults, to which each case adds a written
 fault report, and a crowded one routed for one iteration, whose own router faults the mend
-takes. The mend must move a cell at a fault, route again the nets of a fault with no cell near,
-carry a fault that names no signal net, and stop on a report that it cannot read or on a net
-that the database does not hold."""
+takes. The mend must move a cell at a fault, put a cell back where the placer finds it no site,
+route again the nets of a fault with no cell near, carry a fault that names no signal net, and
+stop on a report that it cannot read or on a net that the database does not hold."""
 
 import os
 import subprocess
@@ -174,6 +174,35 @@ def test_the_router_s_own_faults_are_mended(tech_dir, tmp_path, layouts):
     assert result.returncode == 0, output[-3000:]
     assert figures["FAULTS"] >= 1 and figures["LEFT"] == 0, output[-3000:]
     assert figures["UNROUTED"] == 0 and figures["ROUTED"] == 1
+
+
+def test_a_cell_that_the_placer_cannot_move_is_put_back_and_its_net_routed_again(tech_dir, tmp_path, layouts):
+    box = pin_box(tech_dir, tmp_path, layouts["roomy"][0], layouts["roomy"][2], "i2", "A")
+    # Placement blockages over every free site of every row leave the placer no site for the cell.
+    blocked = (
+        "set block [ord::get_db_block]\n"
+        "foreach row [$block getRows] {\n"
+        "    set r [$row getBBox]\n"
+        "    set spans {}\n"
+        "    foreach inst [$block getInsts] {\n"
+        "        set b [$inst getBBox]\n"
+        "        if {[$b yMax] <= [$r yMin] || [$b yMin] >= [$r yMax]} continue\n"
+        "        lappend spans [list [$b xMin] [$b xMax]]\n"
+        "    }\n"
+        "    set x [$r xMin]\n"
+        "    foreach span [lsort -integer -index 0 $spans] {\n"
+        "        if {[lindex $span 0] > $x} { odb::dbBlockage_create $block $x [$r yMin] [lindex $span 0] [$r yMax] }\n"
+        "        set x [expr {max($x, [lindex $span 1])}]\n"
+        "    }\n"
+        "    if {$x < [$r xMax]} { odb::dbBlockage_create $block $x [$r yMin] [$r xMax] [$r yMax] }\n"
+        "}\n")
+    result, figures = mend(tech_dir, tmp_path / "case", layouts["roomy"], fault("net:n3", box, layer="M1"), extra=blocked)
+    output = result.stdout + result.stderr
+    assert result.returncode == 0, output[-3000:]
+    assert "the placer found no new sites (DPL-0036)" in output, output[-3000:]
+    assert "eco mend: i2 now at" not in output
+    assert "0 cells moved" in output and "(n3)" in output
+    assert figures == {"FAULTS": 1, "LEFT": 0, "UNROUTED": 0, "ROUTED": 1}, output[-3000:]
 
 
 def test_a_net_that_the_database_does_not_hold_stops_the_mend(tech_dir, tmp_path, layouts):

@@ -102,7 +102,7 @@ One sign-off item of the top is open, the size check (`signoff/pending`, section
 - The ECO stage's hold swaps (`flow/kedge_esp/eco.tcl`) keep a driver only while its own setup slack stays above 30 ps, but the script scales that slack to ps twice, so the floor acts as 0 ps; the round's undo on the worst setup slack still holds. On the present top the stage found no hold miss and swapped nothing for hold, so the fault did not act.
 - The flow's stages take the neighbours' offsets from the plan's mean arrival (415, 318 and 264 ps at SS, TT and FF), not from the layout at hand, because their estimated wires put the measured mean far from the extracted one (`runs/top_port_budgets.rst`). Where the built tree's mean differs, the flow over- or under-constrains the inputs and the outputs' hold by the difference, and only sign-off, which measures it, times them exactly. A flow session with both corners gives the outputs' hold the FF offset (111 ps) at SS too, where sign-off applies 175 ps.
 - The router's last faults sat where cells are placed under the grid's via columns (the M7 straps' stacks land on M3 at every rail). The mend stage moves such cells after the route; the floorplan does not yet keep cells out from under the columns.
-- The mend stage's rounds have run only on the small layouts of `tests/test_eco_mend.py`, not on a routed top. No test shows the placer leaving a cell in place or failing. Faults that the mend cannot clear stay in the layout for sign-off to judge, and a round that leaves more faults than it was given is kept, not undone (`runs/clean_checkout.rst`).
+- The mend stage's rounds have run only on the small layouts of `tests/test_eco_mend.py`, not on a routed top. No test shows the placer succeeding but leaving a cell in place. Faults that the mend cannot clear stay in the layout for sign-off to judge, and a round that leaves more faults than it was given is kept, not undone (`runs/clean_checkout.rst`).
 - A detailed route of the top takes about 1.5 hours, and any incremental route after it spends 35 to 120 minutes, however few nets are open (the mend 42 minutes and the drive ECO 78 minutes in the release run). The whole `make -j2 signoff` from an empty build folder took 9.1 hours of make time, more than one working session here, so the release run was stopped once and resumed by the same command (`runs/release_attempt.rst`).
 - The flow repeats bit for bit in the same environment, with or without address-space layout randomisation and at any checkout path tried, but OpenROAD's result follows the contents of its environment: with `HOME` changed alone, the partition's clock tree stage mirrored other cells (`runs/release_attempt.rst`), and the same environment gave the same tree on two machines (`runs/clean_checkout.rst`). Every OpenROAD run of the flow now goes through one fixed environment (`scripts/fixed_env.sh`), which gave the same tree for two callers' environments and the tree of release 1.0. The wrapper passes on only the variables that the flow's scripts read; `tests/test_fixed_env.py` fails when a Tcl file under `flow/` or `scripts/` reads a variable as `env(NAME)` that the wrapper does not list, and a read in another form is not found. Synthesis runs in ORFS's make in the caller's environment, and its netlists were the same in every environment tried. The present layouts of the top and of the partition rebuilt before 329cd69 were made in the caller's environment, and the flow at main builds others. The drive ECO that finds its edits by rule, now the stage's default, derived nearly the same edits on release 1.0's mended route, and a run by hand on 6 threads routed them with no fault and read setup +3.9 ps and hold +4.7 ps on its own extraction; no sign-off has been run on it (`runs/top_drive_eco.rst`).
 - The mend stage's database in the signed-off pass came from a trial run of the committed commands in a folder of its own; the release run then ran every stage by make, with the same figures (`runs/release_attempt.rst`).
