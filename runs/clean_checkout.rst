@@ -50,7 +50,8 @@ a report line without its box                    stops: 2 violations, 1 read    
 
 "Old rule put back" is mend_plan with de51981's stop on no cell within a micron added again: three of the six cases of the first version failed.
 With the carried faults dropped from a round's result, the first six cases passed; the case of a ``VDD`` fault beside a mended one was added, and it fails on that change.
-The case of a placer with no free site was added last; with the placer's failure no longer caught, it fails on DPL-0036. No case shows the placer succeeding but leaving a cell in place, and that branch is untested.
+The case of a placer with no free site was added after the first seven; with the placer's failure no longer caught, it fails on DPL-0036. No case shows the placer succeeding but leaving a cell in place, and that branch is untested.
+A ninth case calls one round after another in one session (the second routing ``n2`` again after the first routed ``clk`` and ``n4``), since ``mend_faults`` runs a second round only when the first leaves faults, which no small layout here does; both rounds end with 0 faults, and with the round's ``global_route -start_incremental`` taken out the case fails.
 
 The crowded layout is mended in M2 to M5.
 Mended in M2 to M4, below its pins, the router stopped with ``[ERROR DRT-0415] Net d already has routes`` on every try; the top's stages route in M2 to M7, the layers of all its pins.

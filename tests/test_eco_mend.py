@@ -205,6 +205,29 @@ def test_a_cell_that_the_placer_cannot_move_is_put_back_and_its_net_routed_again
     assert figures == {"FAULTS": 1, "LEFT": 0, "UNROUTED": 0, "ROUTED": 1}, output[-3000:]
 
 
+def test_two_rounds_in_one_session(tech_dir, tmp_path, layouts):
+    # mend_faults runs a second round only when the first leaves faults, which no small layout
+    # here does; the second round's incremental global and detailed route are run directly.
+    database, report, layers = layouts["roomy"]
+    folder = tmp_path / "case"
+    folder.mkdir()
+    (folder / "first.rpt").write_text(fault("net:n4 net:clk", (9.0, 10.0, 9.1, 10.1)))
+    (folder / "second.rpt").write_text(fault("net:n2", (5.0, 5.0, 5.1, 5.1)))
+    result = run_openroad(tech_dir, folder,
+        f"read_db {database}\n"
+        f"set_routing_layers -signal {layers}\n"
+        "source flow/kedge_esp/eco_route.tcl\n"
+        "source flow/kedge_esp/eco_mend_steps.tcl\n"
+        "set reach [[ord::get_db_block] getDbUnitsPerMicron]\n"
+        f"set first [mend_round [read_router_violations {folder}/first.rpt] $reach {folder}/round-1 12]\n"
+        f"set second [mend_round [read_router_violations {folder}/second.rpt] $reach {folder}/round-2 12]\n"
+        "puts \"ROUNDS [llength $first] [llength $second] [llength [unrouted_nets]] [design_is_routed]\"\n")
+    output = result.stdout + result.stderr
+    assert result.returncode == 0, output[-3000:]
+    assert "ROUNDS 0 0 0 1" in output, output[-3000:]
+    assert "(clk n4)" in output and "(n2)" in output
+
+
 def test_a_net_that_the_database_does_not_hold_stops_the_mend(tech_dir, tmp_path, layouts):
     result, figures = mend(tech_dir, tmp_path / "case", layouts["roomy"], fault("net:no_such_net", (5.0, 5.0, 5.1, 5.1)))
     assert result.returncode != 0
