@@ -85,9 +85,18 @@ fe1 and fe2 give the same tree whatever the caller's ``HOME``, and it is the dat
 The tree stage's own report on fe1: setup +7.2 ps and hold +5.7 ps on estimated wires, 34,543 cells, utilization 57.2%.
 Synthesis runs in ORFS's make in the caller's environment, and gave the same netlists in all four.
 
+The partition in the fixed environment
+--------------------------------------
+
+In fe1, ``HOME=/root make -j2 signoff`` at 329cd69 (from 15:16 UTC on 28 December) took the partition through every stage and its whole sign-off run.
+Its global route took 1,726 s, and the detailed route 3,559 s, with violations falling 14,763, 2,648, 2,209, 90, 8, 8, 0 over its iterations; finish and GDS followed, and the partition's scan shift passed (4 chains of 1,676 flops, 0 errors).
+``signoff run signoff/kedge_part.toml --out build/kedge_part/signoff_full`` (partition sign-off 10) ends SIGNOFF PASS with 28 checks passed and record 16 of 16; the lock check was not applicable in that clone, which had no locked limits to compare with.
+Its figures are those of release 1.0's partition: setup +9.8 ps (func, SS), hold +4.3 ps (scan, FF), IR drop 0.195% (1.36 mV), power 30.1 mW, mutants 90% and 100% of the control ones.
+The release's databases were lost with its machine, so the two layouts were not compared byte for byte.
+
 Not done
 --------
 
-* The partition's later stages and the whole top in the fixed environment: ``HOME=/root make -j2 signoff`` runs in fe1 from 15:16 UTC on 28 December, and had reached the partition's route and the top's synthesis when this record was written.
+* The top in the fixed environment: the same make in fe1 had reached the top's clock tree stage when this record was written.
   The top in that environment is built on the partition of release 1.0 and is a layout other than that of top sign-off 10; its route, mend, ECOs and sign-off have not been run, so whether ``make -j2 signoff`` from a clean checkout now ends with a sign-off of the top is not known.
 * The figures of ``runs/signoff.csv`` for the top are those of top sign-off 10, on a layout that the flow at main no longer builds.

@@ -15,7 +15,7 @@ The top's whole sign-off run on the present layout ends SIGNOFF OPEN: every chec
 - The locked limits plan the hand-off sheet's 16,000 cells for the top's own logic and 24,000 for the partition. The top's size check fails with 43,655 cells, buffers and ties aside, against its bar of 24,000: its eight slot FIFOs alone take 25,480 of its 47,210 synthesized cells, and the sheet's estimate leaves them out. The partition passes (28,360 cells against 36,000).
 - The functional SDC counts the port budgets from the neighbours' port registers, clocked at 590 ps at SS, instead of from the block's own mean arrival, which top sign-off 7 read 175 ps earlier. The flow of 4766ba4, rebuilt here to the top's global route, fails the new budgets there (row and credit inputs at SS, transport and `rowN_tready` outputs' hold). The top is laid out again with them (c704f83), through the ECO stage's threshold swaps, the mend of the route's 3 faults and the drive ECO by rule, which left setup at -7.0 ps on three arbiter credit counters. The clock gate ECO (5eb4bd4) swaps the clock gates of 15 credit counters for their RVT twins, which moves no wire and clocks those counters later, and takes setup to +4.5 ps. Top sign-off 10 passes every timing check on that layout: setup +4.5 ps at SS, hold +4.8 ps at FF and output hold +23.1 ps at FF (`row0_tready`); on its extraction `scripts/port_timing.tcl` reads the worst input at +37.5 ps of setup at SS (rows).
 
-Every OpenROAD run of the flow goes through one fixed environment (`scripts/fixed_env.sh`), so the layouts no longer follow the caller's environment as far as it was tried: called with `HOME=/root` and with an empty `HOME` and one more variable, the partition's clock tree stage gives the same database, that of release 1.0 (13,595 mirrored cells). The top's present layout, that of top sign-off 10 and of every top figure below, was built in the caller's environment on another partition (13,596 mirrored cells), and the flow at main builds another top, which has not yet been routed, mended or signed off. Whether `make -j2 signoff` from a clean checkout ends with a sign-off of the top is therefore not known (`runs/clean_checkout.rst`). The mend stage clears what router faults it can in up to three rounds and leaves the rest in the layout for sign-off to judge; `tests/test_eco_mend.py` shows it on small routed layouts.
+Every OpenROAD run of the flow goes through one fixed environment (`scripts/fixed_env.sh`), so the layouts no longer follow the caller's environment as far as it was tried: called with `HOME=/root` and with an empty `HOME` and one more variable, the partition's clock tree stage gives the same database, that of release 1.0 (13,595 mirrored cells). The partition built so at 329cd69 passes its whole sign-off run with release 1.0's figures (partition sign-off 10: SIGNOFF PASS, 28 checks, record 16 of 16; setup +9.8 ps, hold +4.3 ps, IR 0.195%). The top's present layout, that of top sign-off 10 and of every top figure below, was built in the caller's environment on another partition (13,596 mirrored cells), and the flow at main builds another top, which has not yet been routed, mended or signed off. Whether `make -j2 signoff` from a clean checkout ends with a sign-off of the top is therefore not known (`runs/clean_checkout.rst`). The mend stage clears what router faults it can in up to three rounds and leaves the rest in the layout for sign-off to judge; `tests/test_eco_mend.py` shows it on small routed layouts.
 
 The build folder of the release run was lost with its machine, so both levels were rebuilt here from an empty folder.
 On the machine of top sign-off 10, in the caller's environment, the partition's clock tree stage gave another layout than the signed-off one (13,596 mirrored cells against 13,595), and that rebuilt partition passes its whole sign-off run (SIGNOFF PASS, 29 checks, record 16 of 16; setup +3.6 ps, hold +4.1 ps).
@@ -29,7 +29,7 @@ The rows of release 1.0 hold under the constraints and limits of 4d97025 only.
 | ingress throughput, uniform workload | at least 1.8 beats per cycle | 1.83 | bench `+test=workload`, CI at fe817a8 |
 | row beat to SRAM write | at most 8 cycles | 7 | `make latency` (pytest in CI), fe817a8 |
 | credit beat to first transport beat | at most 7 cycles | 7 | bench `+test=latency`, CI at fe817a8 |
-| partition timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | setup +3.6 ps, hold +4.1 ps (scan) on the partition rebuilt here; +9.8 ps and +4.3 ps in release 1.0 | partition sign-off 9, 6c1408c; release part 4, 4d97025 |
+| partition timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | setup +9.8 ps, hold +4.3 ps (scan) on the partition built in the fixed environment, as in release 1.0; +3.6 ps and +4.1 ps on the present partition, built in the caller's environment | partition sign-off 10, 329cd69; release part 4, 4d97025; partition sign-off 9, 6c1408c |
 | top timing at 800 MHz | setup at SS and hold at FF met, 5% OCV | setup +4.5 ps, hold +4.8 ps (func and scan), flat across both levels +3.8 ps and +4.4 ps; in release 1.0, against the block's own clock, setup +2.5 ps, hold +4.7 ps | top sign-off 10 and its `make flat-timing`, 5eb4bd4; release top 4, 4d97025 |
 | port budgets | 560 ps (rows), 625 ps (credits) and 500 ps (transport) outside the block, counted from the neighbours' port registers at 590 ps at SS | met at SS, TT and FF: worst input +37.5 ps of setup at SS (rows), worst output +23.1 ps of hold at FF (`row0_tready`); missed by the flow of 4766ba4 at its global route (inputs' setup -30.0 ps at SS, outputs' hold -80.1 ps at SS and -59.4 ps at FF, placement estimate) | top sign-off 10 and `scripts/port_timing.tcl` on its extraction, 5eb4bd4; top global route 8, 4766ba4 |
 | top's own logic | at most 24,000 cells, 1.5 times the planned 16,000, buffers and ties aside | 43,655 (47,210 synthesized): open | `signoff run --only size` on `make top-synth`, da015d4 |
