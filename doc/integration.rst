@@ -9,7 +9,7 @@ Release 1.0 signed off both levels under its own constraints and limits.
 The present top layout is laid out against the port budgets counted from the neighbours' clock, through the ECO stage's threshold-voltage swaps, the mend of the router's last faults, the drive ECO of repeaters, larger drivers, load splits and spaced test port wires, and the clock gate ECO (top finish 8).
 Its whole sign-off run (top sign-off 10) passes every check but the size check, which is open (section "Open items"), so the top is not signed off.
 The present partition layout is a rebuild of release 1.0's flow in another environment, which passed its whole sign-off run (partition sign-off 9).
-Both present layouts were built with OpenROAD in the caller's environment. The flow now runs OpenROAD in one fixed environment, in which the partition's clock tree is release 1.0's and differs from the present partition's, so the flow at main builds other layouts than these; the top's layout in that environment has not been routed or signed off (run record "A clean checkout: the mend stage, and one fixed environment").
+Both present layouts were built with OpenROAD in the caller's environment. The flow now runs OpenROAD in one fixed environment, in which the partition's clock tree is release 1.0's and differs from the present partition's, so the flow at main builds other layouts than these; its partition passes its whole sign-off run with release 1.0's figures (partition sign-off 10), and the top's layout in that environment has not been routed or signed off (run record "A clean checkout: the mend stage, and one fixed environment").
 Every figure below is read on these layouts unless it says otherwise.
 Runs are named as in the run table of Kedge-ESP runs, and the tables give times in ps.
 
