@@ -97,6 +97,6 @@ The release's databases were lost with its machine, so the two layouts were not 
 Not done
 --------
 
-* The top in the fixed environment: the same make in fe1 had reached the top's clock tree stage when this record was written.
+* The top in the fixed environment: in the same make in fe1, the top's global route (1,361 s) ends with zero overflow, setup +5.3 ps, hold +9.0 ps and 19 slew misses on its estimate (57,484 cells), within the detailed route's start gate, and the detailed route had started when this record was written.
   The top in that environment is built on the partition of release 1.0 and is a layout other than that of top sign-off 10; its route, mend, ECOs and sign-off have not been run, so whether ``make -j2 signoff`` from a clean checkout now ends with a sign-off of the top is not known.
 * The figures of ``runs/signoff.csv`` for the top are those of top sign-off 10, on a layout that the flow at main no longer builds.

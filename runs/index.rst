@@ -98,6 +98,7 @@ top finish 8           5eb4bd4   GDS, extracted (own)    +4.5      0           +
 top sign-off 10        5eb4bd4   GDS, whole signoff      +4.5      0           +4.8      0         0       OPEN: 28 pass, size open
 partition clock tree   329cd69   clock tree, repaired    +7.2      0           +5.7      --        --      fixed env., 13,595 mirrored
 partition sign-off 10  329cd69   GDS, whole signoff      +9.8      0           +4.3      0         0       PASS, fixed env., record 16/16
+top global route 10    329cd69   global route, repaired  +5.3      0           +9.0      0         --      fixed env., 57,484 cells, 19 slew
 =====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:
