@@ -99,6 +99,13 @@ top sign-off 10        5eb4bd4   GDS, whole signoff      +4.5      0           +
 partition clock tree   329cd69   clock tree, repaired    +7.2      0           +5.7      --        --      fixed env., 13,595 mirrored
 partition sign-off 10  329cd69   GDS, whole signoff      +9.8      0           +4.3      0         0       PASS, fixed env., record 16/16
 top global route 10    329cd69   global route, repaired  +5.3      0           +9.0      0         --      fixed env., 57,484 cells, 19 slew
+top detailed route 8   329cd69   route, 12 iterations    -20.6     -717.0      -0.6      0         9       extracted (own), 4,636 s
+top ECO 5              329cd69   ECO, Vt swaps           +2.3      0           +3.2      0         9       96 swaps, 2 of them for hold
+top mend 3             329cd69   mend of route faults    +2.3      0           +3.2      0         0       4 cells moved, 21 nets routed
+top drive ECO 6        56d7e70   drive ECO, by rule      -9.3      -130.0      +3.2      --        0       13 edits, 0 slew, 117 nets
+top clock gate ECO 2   56d7e70   clock gate ECO          +0.8      0           +2.7      --        0       43 gates to RVT, 2 rounds
+top finish 9           56d7e70   GDS, extracted (own)    +0.8      0           +1.6      0         0       0 slew
+top sign-off 11        56d7e70   GDS, whole signoff      +0.8      0           +2.7      0         0       OPEN: 28 pass, size open
 =====================  ========  ======================  ========  ==========  ========  ========  ======  ============================
 
 Records:
@@ -120,6 +127,6 @@ Records:
 * top_drive_eco.rst, the drive ECO on the mended sixth pass (a clone of bus 0's final OR, repeaters, larger drivers, a split net and spaced test port wires), its four runs and the whole sign-off runs on it.
 * release_attempt.rst, four runs of make signoff from an empty build folder, what the clock tree stage follows (the environment, not the checkout path or randomisation), and the fourth run on a new machine, which is the release run of release 1.0.
 * top_port_budgets.rst, the size bar at the planned cells, the port budgets counted from the neighbours' clock, the rebuild of both levels on a new machine, the release flow's global route against the new budgets, and the new top through its clock gate ECO, its whole sign-off run and the checks across both levels.
-* clean_checkout.rst, what the top's mend stage stopped on from a clean checkout, the mend in rounds and its tests, and the flow's OpenROAD runs in one fixed environment, which gives every caller the same partition clock tree, that of release 1.0.
+* clean_checkout.rst, what the top's mend stage stopped on from a clean checkout, the mend in rounds and its tests, the flow's OpenROAD runs in one fixed environment, which gives every caller the same partition clock tree, that of release 1.0, and the make from a clean clone through both levels' sign-off runs (top sign-off 11).
 
 The partition's clock tree reads 293 ps of insertion at SS against its 340 ps share, and 65 ps of skew (scripts/clock_tree.tcl on the tree with estimated parasitics).
