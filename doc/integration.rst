@@ -6,10 +6,10 @@ It is handed over as one hardened block, ``kedge_esp``, of 599.8 x 336.7 um, whi
 The behaviour at the ports is specified in the Kedge-ESP interface, and the sizes and budgets are derived in the Kedge-ESP plan.
 
 Release 1.0 signed off both levels under its own constraints and limits.
-The present top layout is laid out against the port budgets counted from the neighbours' clock, through the ECO stage's threshold-voltage swaps, the mend of the router's last faults, the drive ECO of repeaters, larger drivers, load splits and spaced test port wires, and the clock gate ECO (top finish 8).
-Its whole sign-off run (top sign-off 10) passes every check but the size check, which is open (section "Open items"), so the top is not signed off.
-The present partition layout is a rebuild of release 1.0's flow in another environment, which passed its whole sign-off run (partition sign-off 9).
-Both present layouts were built with OpenROAD in the caller's environment. The flow now runs OpenROAD in one fixed environment, in which the partition's clock tree is release 1.0's and differs from the present partition's, so the flow at main builds other layouts than these; its partition passes its whole sign-off run with release 1.0's figures (partition sign-off 10), and the top's layout in that environment has not been routed or signed off (run record "A clean checkout: the mend stage, and one fixed environment").
+The present layouts are those that ``make -j2 signoff`` builds from a clean checkout of main, with every OpenROAD run in one fixed environment (run record "A clean checkout: the mend stage, and one fixed environment").
+The top is laid out against the port budgets counted from the neighbours' clock, through the ECO stage's threshold-voltage swaps, the mend of the router's last faults, the drive ECO of repeaters, larger drivers, load splits and spaced test port wires, and the clock gate ECO (top finish 9).
+Its whole sign-off run (top sign-off 11) passes every check but the size check, which is open (section "Open items"), so the top is not signed off.
+The partition is built by the same flow, whose clock tree stage gives release 1.0's database, and passes its whole sign-off run with release 1.0's figures (partition sign-off 10).
 Every figure below is read on these layouts unless it says otherwise.
 Runs are named as in the run table of Kedge-ESP runs, and the tables give times in ps.
 
@@ -48,23 +48,23 @@ Insertion delay and skew
 
 The insertion delay from the block's clock pin to any flop or SRAM clock pin, across both levels, must stay within 590 ps, and the skew within 100 ps.
 The query engine and transport balance their trees to the same 590 ps.
-We measure both with ``make flat-clock`` on the final netlists and extracted parasitics of top sign-off 10 and partition sign-off 9.
+We measure both with ``make flat-clock`` on the final netlists and extracted parasitics of top sign-off 11 and partition sign-off 10.
 It was run at SS and FF in both modes and passes in each, and the figures across both levels at TT were not measured.
 
 =========================================  ==============  ============  ==============  =======
 ``core_clk``, flat across both levels      SS              TT            FF              limit
 =========================================  ==============  ============  ==============  =======
-insertion, every flop and SRAM clock pin   430.4 to 521.3  not measured  276.5 to 347.3  590
-skew                                       90.9            not measured  70.8            100
-SRAM clock pins                            479.4 to 520.6  not measured  317.2 to 345.5  --
-top's own registers                        430.4 to 481.6  not measured  276.5 to 310.9  --
-top's tree to the partition clock pins     268.1 to 283.7  not measured  185.0 to 197.4  240 planned
-partition trees, clock pin to sinks        169.1 to 237.5  not measured  109.3 to 149.9  340 planned
+insertion, every flop and SRAM clock pin   422.6 to 512.2  not measured  270.9 to 339.4  590
+skew                                       89.6            not measured  68.5            100
+SRAM clock pins                            474.6 to 509.5  not measured  312.3 to 336.0  --
+top's own registers                        422.6 to 482.0  not measured  270.9 to 311.9  --
+top's tree to the partition clock pins     261.9 to 275.2  not measured  179.2 to 189.5  240 planned
+partition trees, clock pin to sinks        169.2 to 238.8  not measured  109.3 to 150.9  340 planned
 =========================================  ==============  ============  ==============  =======
 
-The latest sinks are inside the partitions (``u_part7/u_pages.g_list[9].count[4]`` at 521.3 ps at SS), and the earliest is a top register (``u_reset.part_rst_n[4]`` at 430.4 ps).
-The repeated trunk brings the eight partition clock pins within 15.6 ps of each other at SS, and the top's tree reaches them up to 43.7 ps after its planned 240 ps share, which the partitions' trees make up within the 590 ps.
-``ref_clk`` has three sinks, reached at 125.4 to 126.0 ps at SS and 82.1 to 82.7 ps at FF in the same run.
+The latest sinks are inside the partitions (``u_part2/u_pages.g_list[9].count[4]`` at 512.2 ps at SS), and the earliest is a top register (``u_reset.slot_rst_n[1]`` at 422.6 ps).
+The repeated trunk brings the eight partition clock pins within 13.3 ps of each other at SS, and the top's tree reaches them up to 35.2 ps after its planned 240 ps share, which the partitions' trees make up within the 590 ps.
+``ref_clk`` has three sinks, reached at 108.4 to 108.9 ps at SS and 68.3 to 68.7 ps at FF in the same run.
 
 The sign-off command times each level by itself, with the partitions of the top taken by their Liberty views.
 It reads the mean clock arrival at the port registers, which is what the port budgets count from, at every corner.
@@ -74,13 +74,13 @@ The limit on each port register's spread from that mean is the sign-off command'
 ================================================  =====  =====  =====  =====  =====================
 figure                                            SS     TT     FF     limit  run
 ================================================  =====  =====  =====  =====  =====================
-mean arrival at the top's port registers          426.8  328.6  274.1  --     top sign-off 10
-largest spread of a top port register from it     13.8   13.6   13.4   62.5   top sign-off 10
-mean arrival at the partition's port registers    228.8  169.2  136.5  --     partition sign-off 9
-largest spread of a partition port register       33.2   25.3   20.8   62.5   partition sign-off 9
+mean arrival at the top's port registers          422.7  324.4  269.9  --     top sign-off 11
+largest spread of a top port register from it     11.4   11.0   10.3   62.5   top sign-off 11
+mean arrival at the partition's port registers    229.0  169.3  136.6  --     partition sign-off 10
+largest spread of a partition port register       33.0   25.2   20.7   62.5   partition sign-off 10
 ================================================  =====  =====  =====  =====  =====================
 
-The partition alone, measured by ``make part-clock`` on the final layout of partition sign-off 9, has 197.5 to 264.1 ps of insertion and 66.6 ps of skew at SS, 147.4 to 196.7 ps and 49.3 ps at TT, and 120.5 to 160.2 ps and 39.7 ps at FF.
+The partition alone, measured by ``make part-clock`` on the final layout of partition sign-off 10, has 197.7 to 265.3 ps of insertion and 67.7 ps of skew at SS, 147.6 to 197.7 ps and 50.2 ps at TT, and 120.6 to 161.1 ps and 40.4 ps at FF.
 
 The port budgets count from the neighbours' port registers, which the query engine and transport clock at 590 ps at SS and, as the Kedge-ESP plan derives in section "Port budgets", at 452 ps at TT and 375 ps at FF.
 The block's own port registers are clocked earlier, so the SDC adds the difference to every ``core_clk`` input delay and takes it off every output's minimum delay.
@@ -94,8 +94,8 @@ Port timing
 Each ``core_clk`` port budget counts from the neighbours' port registers (section "Insertion delay and skew").
 The table gives the neighbour's share outside the block, what is left inside at SS with the plan's offset of 175 ps (1,250 − outside − 35 − 175 on an input), and the shortest path that an output must keep at FF, 111 ps of offset and 8 ps of hold uncertainty.
 An output keeps its setup budget against the block's own clock, which leaves it the offset as margin, and an input keeps a minimum delay of 0 against the block's own clock.
-Top sign-off 10 meets these budgets at SS, TT and FF.
-On its extraction the worst input has +37.5 ps of setup at SS (rows) and the worst output +23.3 ps of hold at FF (``rowN_tready``; sign-off reads +23.1 ps); the worst slack of each group is in the run record "Port budgets against the neighbours' clock, and the size bar".
+Top sign-off 11 meets these budgets at SS, TT and FF.
+On its extraction the worst input has +31.3 ps of setup at SS (rows) and the worst output +18.1 ps of hold at FF (``rowN_tready``; sign-off reads +16.6 ps); the worst slack of each group is in the run record "A clean checkout: the mend stage, and one fixed environment".
 
 =================  ============================================  ====  =======  ======  ===========
 interface          ports                                         dir   outside  inside  hold at FF
@@ -122,22 +122,22 @@ Reference register
 The project's SDCs take their reference register from ``at_mean_arrival``, a procedure of the sign-off command, while they are read.
 Before the clock tree that is the ideal clock, and after it the register whose clock arrival is nearest the mean arrival at the port registers, named as a ``-reference_pin`` and picked at each corner.
 It need not be a port register.
-In top sign-off 10 the pick was ``u_slot0/g_entry[1].data[30]`` at SS (mean 426.8 ps), ``u_map/g_entry[95].value[6]`` at TT (328.6 ps) and ``u_ingress1/main_data[84]`` at FF (274.1 ps), in the functional mode.
+In top sign-off 11 the pick was ``u_slot2/in_data[118]`` at SS (mean 422.7 ps), ``u_ingress1/skid_data[37]`` at TT (324.4 ps) and ``u_slot6/in_data[94]`` at FF (269.9 ps), in the functional mode.
 
 The hand-off SDCs must read in any timer without that procedure, so ``make views`` picks one register on the final layout, nearest the mean at all three corners at once, names it, and sets the clocks propagated.
 The top's functional SDC keeps the neighbours' offsets that it finds in that session as two numbers, ``input_offset`` (the SS figure) and ``output_offset`` (the FF figure), since one set of port delays serves all corners in a timer with several.
-On the present layout they are 163.2 and 100.9 ps (``make views`` at 5eb4bd4).
+On the present layout they are 167.3 and 105.1 ps (``make views`` at 56d7e70).
 The current hand-off SDCs name these registers:
 
 ==============  ======  ============  ==================================================  ======================
 level           mode    clock         reference pin in the hand-off SDC                   layout
 ==============  ======  ============  ==================================================  ======================
-``kedge_esp``   func    ``core_clk``  ``u_slot3/in_data[110]$_DFF_P_/CLK``                top finish 8
-``kedge_esp``   func    ``ref_clk``   ``u_reset.u_ref_sync.q$_DFF_PN0_/CLK``              top finish 8
-``kedge_esp``   scan    ``core_clk``  ``u_slot2/waiting[1]$_SDFFE_PN0P_/CLK``             top finish 8
-``kedge_esp``   scan    ``ref_clk``   ``u_reset.u_ref_sync.q$_DFF_PN0_/CLK``              top finish 8
-``kedge_part``  func    ``core_clk``  ``u_read.g_desc[26].entry[50]$_DFF_P_/CLK``         partition sign-off 9
-``kedge_part``  scan    ``core_clk``  ``u_table.seal_dest[0]$_SDFF_PN0_/CLK``             partition sign-off 9
+``kedge_esp``   func    ``core_clk``  ``u_tx0/g_entry[0].entry[19]$_DFF_P_/CLK``          top finish 9
+``kedge_esp``   func    ``ref_clk``   ``u_reset.u_ref_sync.q$_DFF_PN0_/CLK``              top finish 9
+``kedge_esp``   scan    ``core_clk``  ``u_arbiter/dest_mask[19]$_SDFFE_PN1P_/CLK``        top finish 9
+``kedge_esp``   scan    ``ref_clk``   ``u_reset.u_ref_sync.q$_DFF_PN0_/CLK``              top finish 9
+``kedge_part``  func    ``core_clk``  ``u_read.g_desc[26].entry[52]$_DFF_P_/CLK``         partition sign-off 10
+``kedge_part``  scan    ``core_clk``  ``u_read.grant_q$_SDFF_PN0_/CLK``                   partition sign-off 10
 ==============  ======  ============  ==================================================  ======================
 
 The name belongs to one layout and changes whenever the layout is rebuilt, and ``make views`` then writes it again.
@@ -228,14 +228,14 @@ The static drop limit of 3% per rail is split between the levels, because their 
 ==============  =====  ================  ================  ===============================================  ======================
 level           limit  VDD               VSS               load                                             run
 ==============  =====  ================  ================  ===============================================  ======================
-``kedge_part``  0.5%   0.161%, 1.13 mV   0.194%, 1.36 mV   30.1 mW on the workload, 4 mW added per SRAM     partition sign-off 9
-``kedge_esp``   2.5%   0.944%, 6.61 mV   0.943%, 6.60 mV   255.3 mW, each partition at its run's 30.1 mW    top sign-off 10
-both, added     3%     1.11%             1.14%             --                                               --
+``kedge_part``  0.5%   0.161%, 1.13 mV   0.195%, 1.36 mV   30.1 mW on the workload, 4 mW added per SRAM     partition sign-off 10
+``kedge_esp``   2.5%   0.885%, 6.20 mV   0.917%, 6.42 mV   255.3 mW, each partition at its run's 30.1 mW    top sign-off 11
+both, added     3%     1.05%             1.11%             --                                               --
 ==============  =====  ================  ================  ===============================================  ======================
 
 Both runs are static at TT (0.7 V) with ideal supplies at the feed points, so the bumps and the package are not counted.
 The partition's power holds 25.2 mW of SRAM power from the fakeram's typical-only view, so the power figures and the drops are estimates.
-The top's worst VDD drop is at a clock buffer in the middle of the spine (``clkbuf_0_core_clk_gates1``, at 229.6, 168.8 um), and its worst VSS drop at a clock buffer at the spine's west end (``clkbuf_leaf_5_core_clk_gates0``, at 7.0, 171.7 um).
+The top's worst VDD drop is at a hold buffer at the spine's east end (``hold19555``, at 599.6, 186.6 um), and its worst VSS drop at a hold buffer at the spine's west end (``hold20552``, at 8.0, 173.9 um).
 
 Credits and the query engine
 ----------------------------
@@ -313,12 +313,12 @@ One sign-off item of the top is open.
 
 The margins below are those of the present layouts, and the README's section "Known weaknesses" lists the rest.
 
-* Setup at SS is met by 4.5 ps at the top (``u_credit_port.beat[0]`` to ``u_arbiter/g_credit[29].count[4]``), and by 3.8 ps on the same path across both levels in ``make flat-timing``.
-* Hold at FF is met by 4.8 ps at the top (a scan input of ``u_arbiter/g_credit[29].count[5]``), by 4.4 ps on the same path across both levels, and by 4.1 ps in the partition (partition sign-off 9).
-* The worst output hold at FF is +23.1 ps (``row0_tready``), against a neighbour clocked at 375 ps.
-* The worst slew is 313.6 ps at SS against 320 ps (``input385/Y``, an input port's buffer).
+* Setup at SS is met by 0.8 ps at the top (``u_credit_port.beat[0]`` to ``u_arbiter/g_credit[6].count[4]``), and by 0.2 ps on the same path across both levels in ``make flat-timing``.
+* Hold at FF is met by 2.7 ps at the top (a scan input of ``u_arbiter/g_credit[67].count[0]``), by 2.4 ps on the same path across both levels, and by 4.3 ps in the partition (partition sign-off 10).
+* The worst output hold at FF is +16.6 ps (``row0_tready``), against a neighbour clocked at 375 ps.
+* The worst slew is 307.9 ps at SS against 320 ps (``u_tx0/_1765_/A1``).
   The test ports' nets run 146 um up a channel without rows, and they keep their slew only through the spacing rule of the drive ECO.
 * Every SRAM timing and power figure rests on the fakeram's typical-only Liberty view and is an estimate.
 * With a prescaler of 0 the block makes one tick per ``ref_clk`` period, and a period a little under 8 core cycles, a toggle change that the synchroniser resolves a cycle late, or a ``ref_rst_n`` shortly after a change can bring two ticks 7 cycles apart, against the 8 that the partition interface states.
   Each partition registers every tick and counts it, so no tick is lost, but the formal proof of the spine (``spine_rules``) holds only under clean sampling and a period of 8 cycles or more (Kedge-ESP plan, section "Mutant survivors").
-* The views are those of the present layouts, whose top is not signed off while the size check is open. OpenROAD's results follow the environment that it runs in; the flow now runs it in one fixed environment, other than the one in which these layouts were built, so ``make views`` after a rebuild at main gives the views of other layouts (README, "Known weaknesses").
+* The views are those of the present layouts, whose top is not signed off while the size check is open. OpenROAD's results follow the environment that it runs in; the flow runs it in one fixed environment, in which these layouts were built (README, "Known weaknesses").
