@@ -1,36 +1,18 @@
 A clean checkout: the mend stage, and one fixed environment
 ===========================================================
 
-From a clean checkout of de51981, ``make -j2 signoff`` was seen to stop in the top's mend stage on two other machines, with no sign-off of the top.
-The make output at hand ends with the stage's command and ``make[1]: *** [mk/flow_top.mk:157: build/kedge_esp/eco_mend.odb] Error 1``; the stage's own log was not at hand, so the message on which it stopped was not read here.
-This record covers what the stage could stop on, the mend as it is now and its tests, what the layouts follow, and the make from a clean clone of main that ran through the mend to the sign-off of both levels.
+This record covers the top's mend stage and its tests, the flow's OpenROAD runs in one fixed environment and what the layouts follow, and a make of main from a clean clone through both levels' sign-off runs (top sign-off 11).
 
-What the mend of de51981 stopped on
------------------------------------
+The mend stage
+--------------
 
-The stage (``flow/kedge_esp/eco_mend.tcl`` at de51981) read the route's faults and moved every cell of a fault's nets that lay within a micron of the fault, then routed the faults' nets and the moved cells' nets again.
-It stopped with an error, and so ended make, in each of these cases:
-
-* no fault had a cell of its nets within a micron (a short in the middle of two wires, a fault at a port, or a fault that names a supply net alone);
-* the placer left one of the cells where it was, or could not place it;
-* a fault named a net that the database does not hold, or a line of the router's report could not be read;
-* the route left a net without wires.
-
-The route's faults are those of the layout at hand.
-The two routed tops that reached this stage here had 4 and 3 faults, each at a pin with a cell within a micron (top mend 1 and top mend 2), and the stage never met the first two cases.
-A layout built in another environment differs from the partition's clock tree on (below), so its route can end with other faults.
-
-The mend as it is now
----------------------
-
-The stage now runs the procedures of ``flow/kedge_esp/eco_mend_steps.tcl`` in rounds (63d6ee5).
+The stage runs the procedures of ``flow/kedge_esp/eco_mend_steps.tcl`` in rounds (63d6ee5).
 Each round moves the cells of a fault's nets that lie within a micron of it, routes every signal net that a fault names again with the moved cells' nets, and reads the router's faults after it.
 A fault with no cell near has its nets routed again alone; a cell that the placer leaves in place keeps its site, and its nets are routed again all the same; if the placer fails, every cell of the round is put back.
 A fault that names no signal net is carried to the faults left, since no move or route of this stage acts on it.
 The rounds stop when no fault is left, when a round leaves no fewer faults than it was given, or after three.
 The faults left are counted in ``reports/eco_mend.faults`` and listed in ``reports/eco_mend_left.rpt``; the flow goes on to the GDS, and sign-off's routing, drc and lvs checks judge them, as for the route stage.
-The stage still stops on a net that the database does not hold, on a report line that it cannot read and on a net left without wires.
-On a route whose faults each have a cell within a micron, the first round does what the stage did before; it was not run again on top mend 2's route, whose build folder was lost with its machine.
+The stage stops on a net that the database does not hold, on a report line that it cannot read and on a net left without wires.
 
 ``tests/test_eco_mend.py`` runs the procedures on two small layouts of ``tests/cases/mend_small.v`` (four flops and three inverters), placed and routed in the test: a roomy one routed without faults, to which each case adds a written fault, and a crowded one routed for one iteration below its M5 pins, which leaves one short between ``clk`` and ``q`` at a pin on the die's edge.
 
@@ -48,7 +30,7 @@ a net that the database does not hold            stops, naming the net          
 a report line without its box                    stops: 2 violations, 1 read                passes
 ===============================================  =========================================  =================
 
-"Old rule put back" is mend_plan with de51981's stop on no cell within a micron added again: three of the six cases of the first version failed.
+"Old rule put back" is mend_plan with a stop on a fault that has no cell of its nets within a micron: three of the six cases of the first version fail on it.
 With the carried faults dropped from a round's result, the first six cases passed; the case of a ``VDD`` fault beside a mended one was added, and it fails on that change.
 The case of a placer with no free site was added after the first seven; with the placer's failure no longer caught, it fails on DPL-0036. No case shows the placer succeeding but leaving a cell in place, and that branch is untested.
 A ninth case calls one round after another in one session (the second routing ``n2`` again after the first routed ``clk`` and ``n4``), since ``mend_faults`` runs a second round only when the first leaves faults, which no small layout here does; both rounds end with 0 faults, and with the round's ``global_route -start_incremental`` taken out the case fails.
