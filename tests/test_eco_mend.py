@@ -130,8 +130,7 @@ def test_fault_at_a_pin_moves_the_cell_and_routes_its_net_again(tech_dir, tmp_pa
 
 
 def test_fault_with_no_cell_near_routes_its_net_again(tech_dir, tmp_path, layouts):
-    # A short far from every cell of its net: the first mend stopped here with 'no cell of a
-    # faulty net lies within a micron of its fault'.
+    # A short far from every cell of its nets: no cell is moved, and both nets are routed again.
     result, figures = mend(tech_dir, tmp_path / "case", layouts["roomy"], fault("net:n4 net:clk", (9.0, 10.0, 9.1, 10.1)))
     output = result.stdout + result.stderr
     assert result.returncode == 0, output[-3000:]
